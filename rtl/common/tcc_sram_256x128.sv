@@ -1,0 +1,27 @@
+// Park SRAM wrapper
+
+module tcc_sram_256x128 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Read data is valid in the cycle after the read and is undefined otherwise.
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (read | write),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+  // The port serves one access a cycle, so the pipeline must never ask for both.
+  always_ff @(posedge clk) begin
+    assert (!(read && write)) else $error("tcc_sram_256x128: read and write in one cycle");
+  end
+
+endmodule
