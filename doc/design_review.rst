@@ -1,0 +1,187 @@
+Transport Context Cache Design Review
+=====================================
+
+The architecture was reviewed before design work by readers who had only the
+requirements and the plan, and a second time later in the same way. Each row
+below is a fault that a reviewer showed with a concrete case. TCC-R01 to
+TCC-R13 come from the first review and TCC-R14 to TCC-R19 from the second.
+Testbench runs are named by their ``test=`` plusarg. The Murphi models run
+with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TCC-R01
+     - A response starts at edge 2 and writes at edge 6. A request started
+       three cycles later reads at edge 6 on the same single-port SRAMs.
+     - High
+     - Starts are two cycles apart, or four or more, never three. A fixed
+       cadence was rejected because it costs the hit path its spare cycle.
+     - ``test=ordering`` (arrivals 1, 2, 3 and 4 cycles apart on one slice),
+       the read-and-write assertion in the SRAM wrappers, the pipeline model.
+   * - TCC-R02
+     - A slot times out and is given to request A. The late response for the
+       old issue reads the row before A's write, matches the old seq and
+       completes the old host_tag a second time.
+     - High
+     - The row is forwarded by slot, the retire decision is taken in P2 on
+       the forwarded row, and a forwarded tag word is compared again.
+     - ``test=reissue`` (timeout, reallocation, late response),
+       ``test=ordering`` (reissue, then the original response as the next
+       operation), the pipeline model.
+   * - TCC-R03
+     - Five destinations of one set miss. Four fills pin all four ways and
+       the fifth has none. Nine response misses find no MSHR.
+     - High
+     - The victim is chosen and pinned when the MSHR is allocated, which
+       happens only while the set has an unpinned way. A response that
+       cannot allocate is dropped, counted and recovered by its reissue.
+     - ``test=miss`` (five and nine misses on one set), the message model.
+   * - TCC-R04
+     - A destination that gets a request every 8 cycles after a miss always
+       has one parked, so its MSHR never frees. A request that parks after
+       the last replay was sent is never replayed.
+     - High
+     - Replays take strict priority in the slice. The slice frees an MSHR
+       when its count returns to zero and reports it, and the top keeps the
+       list open until then.
+     - ``test=miss`` (a stream to one missing destination every 8 cycles,
+       checking that the MSHR frees and later hits take at most 10 cycles),
+       the message model.
+   * - TCC-R05
+     - Request A is refused for lack of credit, a response returns a credit,
+       and a later request B issues first. A is resent and leaves after B.
+     - Medium
+     - A RETRY sets a refused flag in the context, and later requests get
+       RETRY until one with the resend bit is issued.
+     - ``test=retry``.
+   * - TCC-R06
+     - No port carries ``csr_clk`` or its phase, so an outside master that
+       divides ``clk`` itself is on the wrong phase after about half of all
+       resets.
+     - High
+     - ``csr_clk`` is forwarded on ``s_axil_aclk``, and the AXI4-Lite port
+       delays count from it.
+     - Sign-off timing of the ``s_axil_`` ports in ``func``. The testbench
+       clocks its AXI4-Lite master from ``s_axil_aclk`` in ``test=csr``.
+   * - TCC-R07
+     - Both resets are asserted together at minimum length. The core reset
+       stops ``csr_clk``, so the AXI4-Lite domain sees no edge and leaves
+       reset in a random state.
+     - High
+     - The divider is held by the AXI4-Lite reset alone, and the domain's own
+       reset lasts two ``csr_clk`` edges after the divider restarts. The core
+       reset leaves ``csr_clk`` running.
+     - ``test=reset_both`` at minimum length from a random start state, the
+       four-state reset simulation.
+   * - TCC-R08
+     - ``rst_n`` falls just after an edge. A synchronizer that asserts two
+       edges later lets up to three transfers be accepted and lost, and
+       ``m_axi_`` VALIDs stay high in reset.
+     - High
+     - The synchronizers assert at once, and every ready and VALID output is
+       gated by the registered reset.
+     - ``test=reset_core`` and ``test=reset_csr`` (assertion in mid-traffic
+       at every phase of a transfer, no handshake while in reset).
+   * - TCC-R09
+     - A fetch on ID 3 is accepted and ``rst_n`` pulses. A new miss after the
+       tag walk uses ID 3 and takes the held R beat as its fill.
+     - High
+     - ``rst_n`` is the ARESETn of ``m_axi_``, and the memory side must be
+       reset with it.
+     - ``test=reset_core`` with fetches and write-backs outstanding and the
+       memory model reset too.
+   * - TCC-R10
+     - Reissue pass 1 reads slot 17. A response retires it and another
+       destination takes it. Pass 2 sends a duplicate and overwrites the new
+       row.
+     - High
+     - The slot is not reallocated between the passes, and pass 2 cancels
+       unless the slot is valid with the seq read in pass 1.
+     - ``test=ordering``, the pipeline model.
+   * - TCC-R11
+     - An event pulse on ``clk`` falls between ``csr_clk`` edges and is
+       never counted, and an age tick one ``csr_clk`` wide ages slots twice.
+     - High
+     - Event counters and the age tick generator run on ``clk``. Only
+       register values cross.
+     - ``test=csr`` (events on both ``clk`` phases, reissue time against the
+       configured age).
+   * - TCC-R12
+     - With random destinations the busiest slice needs about 5,086 slots in
+       10,000 cycles, so the rate comes out near 1,990 against 2,000.
+     - Medium
+     - The workload uses strict rotation over the slices and responses in
+       issue order. The random figure is reported beside it.
+     - ``test=workload`` (``FIGURE ops_per_kcycle`` and
+       ``FIGURE random_ops_per_kcycle``).
+   * - TCC-R13
+     - The top's link registers, queues and list pointers alone come to about
+       4,300 flops, more than four chains of 1,000 hold.
+     - Medium
+     - Chain counts are set from the first synthesis, at most 1,000 flops
+       each, with 8 chains planned in the top.
+     - First-synthesis cell and flop counts per level, the scan shift
+       simulation through every chain.
+   * - TCC-R14
+     - Request A evicts dirty V0 from way 0. Request B for V0 starts two
+       cycles later, hits way 0 in P1 and becomes a miss in P2. It evicts
+       way 1, but only way 0's context reached P2, so V0's context is
+       written back to V1's address.
+     - High
+     - All four ways' contexts are carried to P2 and forwarded by set and
+       way, and the victim is chosen in P2.
+     - ``test=ordering``, the pipeline model.
+   * - TCC-R15
+     - The context of a slot due for reissue has been evicted. Pass 2 misses
+       and has no outcome: parking has no reserved space, replaying takes a
+       second slot, and retrying for ever hangs the slice. TIMEOUT is the
+       same.
+     - High
+     - Pass 2 on a miss allocates an MSHR and fetches, parks nothing, and
+       the slot waits out of arbitration until the MSHR is freed.
+     - ``test=reissue`` (context evicted before the reissue and before the
+       timeout).
+   * - TCC-R16
+     - All eight MSHRs are busy. Request A to an uncached destination gets
+       RETRY with no context to hold the refused flag, so B issues after a
+       free and A is resent behind it.
+     - Medium
+     - A request that may need a missing MSHR or way waits at the head of
+       its port instead of getting RETRY.
+     - ``test=miss`` (A and B to an uncached destination with all MSHRs
+       busy, and with all ways of the set pinned).
+   * - TCC-R17
+     - A and B are refused. The host resends both with the resend bit. A is
+       refused again, a credit returns, and B issues ahead of A.
+     - Medium
+     - The interface requires the host to set resend only on the oldest
+       refused request of a destination.
+     - ``test=retry`` (resends sent without waiting for outcomes).
+   * - TCC-R18
+     - ``csr_rst_n`` falls just before the divider's rising edge.
+       ``csr_clk`` gets a runt pulse and the configuration is left half
+       reset while the core runs on it. ``rst_n`` changes
+       ``host_req_ready`` at any moment.
+     - High
+     - Assertion is synchronized as well as release, the divider stops only
+       in its low phase, the ports are gated by the registered reset, and
+       the minimum length is 4 cycles.
+     - ``test=reset_csr`` and ``test=reset_both`` (assertion at every
+       ``clk`` phase, every phase of ``s_axil_aclk`` at least one ``clk``
+       period), the four-state reset simulation.
+   * - TCC-R19
+     - After a core reset alone a context in memory keeps credits for
+       cleared slots and is refused for ever, or an old response matches a
+       new request with the same slot and seq.
+     - High
+     - The interface states two conditions for releasing ``rst_n``: contexts
+       rewritten with full credits, and no old response still on its way.
+     - ``test=reset_core`` (the testbench meets both conditions and checks
+       that traffic resumes).

@@ -1,0 +1,647 @@
+Transport Context Cache Specification
+=====================================
+
+The transport context cache (TCC) keeps the per-destination state of the
+end-to-end reliability layer of a 400 Gb/s NIC. Host requests are hashed by
+destination to one of four identical slices. A slice looks up the
+destination's context, takes a request slot, stamps the next 24-bit sequence
+number and issues the request to the fabric. Fabric responses retire their
+slot out of order and return a completion to the host. A slot that gets no
+response in time is reissued under a new sequence number and in the end
+completes with TIMEOUT. Operations on a destination whose context is not
+cached are parked at the top while the context is fetched over an AXI4 port.
+
+The process is ASAP7 and the core clock runs at 800 MHz. What is seen at the
+ports and registers, with every format and ordering rule, is given in the
+Transport Context Cache Interface. This document describes the design behind
+it, its floorplan and clocking, and the budgets derived from them.
+
+Levels and sizes
+----------------
+
+============== ================ ================= ============================
+Level          Module           Instances         Size estimate
+============== ================ ================= ============================
+Top            ``tcc_top``      1                 16,000 cells, 2 SRAMs
+Slice          ``tcc_slice``    ``u_slice0`` to   26,000 cells, 6 SRAMs each
+(hardened)                      ``u_slice3``
+============== ================ ================= ============================
+
+The slice has one parameter, ``SLOTS``, the request slots per slice. It is
+256 and can be lowered to 128 if the first synthesis shows the slice too
+large for its outline. Slot numbers at or above ``SLOTS`` are never
+allocated.
+
+========================= ================= ======= ==========================
+Memory                    Macro             Count   Wrapper
+========================= ================= ======= ==========================
+Slice tag SRAM            fakeram_256x64    4       ``tcc_sram_256x64``
+Slice context SRAM, way   fakeram_256x64    16      ``tcc_sram_256x64``
+Slice request table       fakeram_256x64    4       ``tcc_sram_256x64``
+Park SRAMs ``u_park_req``  fakeram_256x128  2       ``tcc_sram_256x128``
+and ``u_park_rsp``
+========================= ================= ======= ==========================
+
+The macros come with typical Liberty only (218 ps read, 50 ps setup and
+hold). Timing is checked with a 10% derate on them, and every figure in this
+document that rests on them is an estimate. Every macro is single-port, and
+its wrapper asserts that no cycle both reads and writes.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk`` is the core clock at 1.25 ns. ``csr_clk`` is ``clk`` divided by two in
+``tcc_clock_divider``, a toggle flop, and passed through ``tcc_clock_mux``,
+which selects ``clk`` when ``scan_mode`` is 1. The generated clock is declared
+on the mux output. Both cells are placed at the clock root. ``csr_clk`` runs
+the AXI4-Lite slave and the configuration registers, and is forwarded through
+a buffer on ``s_axil_aclk``. The AXI4-Lite port delays count from that pin, so
+an outside master always runs on the right phase.
+
+The two domains are synchronous and their paths are timed. Only register
+values cross between them. Anything that happens in a single ``clk`` cycle
+stays on ``clk``: the event counters, the AXI error counters and the age tick
+generator run on ``clk``, and the AXI4-Lite side only reads them. Because the
+divider adds latency to ``csr_clk``, the ``clk`` to ``csr_clk`` paths need
+about 100 ps of hold delay at the fast corner.
+
+============ ============================== ==============================
+Mode         Clocks                         Held by case analysis
+============ ============================== ==============================
+``func``     ``clk`` 1.25 ns,               ``scan_mode`` = 0,
+             ``csr_clk`` 2.5 ns             ``scan_en`` = 0
+``shift``    ``clk`` 10 ns in every domain  ``scan_mode`` = 1,
+                                            ``scan_en`` = 1
+============ ============================== ==============================
+
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``csr_rst_n`` each pass through a ``tcc_reset_sync``. Its first
+two flops are the non-scan DFFASRHQNx1, which assert at once and release
+after two ``clk`` edges. A third plain flop registers the result, so that the
+logic and the ports see the assertion on a clock edge. The wrapper's output
+falls on E1, the first ``clk`` edge after the pin falls, and rises on R3, the
+third edge after the pin rises. In scan mode the output is the pin. The
+synchronizers are kept off the scan chains.
+
+No ASAP7 scan flop has a reset pin, so every other flop uses the registered
+reset as a synchronous reset and is cleared on E2. Every valid and ready
+output of the block is ANDed with the registered reset of its domain and is
+low from just after E1. A handshake that completes on E1 is lost with the
+rest of the state, which is why the host must treat every request without a
+completion as lost.
+
+The paths from the AXI4-Lite synchronizer's third flop and from the
+``csr_domain_rst_n`` flop (below) to the ``s_axil_`` ready and valid outputs
+have a multicycle exception of two ``clk`` cycles. The synchronizer flop can
+fall on a ``clk`` edge between two ``csr_clk`` rising edges, but the next
+rising edge is suppressed because the divider is held from then on, and its
+rise is masked by the domain reset, which lasts longer. The
+``csr_domain_rst_n`` flop loads only on edges where ``csr_clk`` rises.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Both resets must be held low for at least 4 ``clk`` cycles (5 ns). The length
+is the sum of what the reset must cover:
+
+==================================================== ==========
+Step                                                 Cycles
+==================================================== ==========
+Pin seen at one ``clk`` edge whatever its phase (E1) 1
+Registered reset reaches every flop (E2)             1
+One ``csr_clk`` period, so the divider is held over  2
+a would-be rising edge and a ``clk`` to ``csr_clk``
+transfer in flight ends inside the reset
+Total                                                4
+==================================================== ==========
+
+Core reset
+~~~~~~~~~~
+
+The core reset clears the slices, the top's datapath, queues and FIFOs, the
+miss handler with its AXI4 engines, the event and error counters and the age
+tick counter. It leaves ``csr_clk``, the AXI4-Lite slave and the
+configuration registers running. ``rst_n`` is also the ARESETn of ``m_axi_``,
+so the memory side must be reset with it.
+
+After R3 each slice writes zero to its tag SRAM, one set per cycle, for 256
+cycles, and then raises ``init_done``. The request and response dispatch
+units keep ``host_req_ready`` and ``fab_rsp_ready`` low until all four slices
+report ``init_done``. No operation starts in a slice before its walk ends.
+
+AXI4-Lite reset
+~~~~~~~~~~~~~~~
+
+The registered AXI4-Lite reset clears the divider's phase flop
+synchronously, so ``csr_clk`` stops in its low phase and never has a short
+pulse. The domain's own reset, ``csr_domain_rst_n``, comes from two flops on
+``clk`` that are cleared by the registered reset and advance only on the
+``clk`` edges where ``csr_clk`` rises. It therefore stays asserted over the
+first two ``csr_clk`` rising edges after the divider restarts, and the
+configuration registers take their reset values on those edges. Until then
+the registers keep their old values and the core runs on with them. Every
+``s_axil_`` ready and valid output is gated by both the registered reset and
+``csr_domain_rst_n``.
+
+Both resets
+~~~~~~~~~~~
+
+The two resets are independent, and together they act as each alone. At
+power-up ``csr_rst_n`` must be released no later than ``rst_n``, so that the
+core never runs on configuration registers that were never reset. The
+release conditions that the system must meet for ``rst_n`` are given in the
+Transport Context Cache Interface, section Resets.
+
+Top units and data flow
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Place
+     - Function
+   * - Request dispatch
+     - North band, centre
+     - Input skid register on ``host_req_``, hash, a park reservation in
+       ``u_park_req``, and a north queue of 2 entries per slice.
+   * - Completion merge
+     - North band, centre
+     - A completion FIFO of 4 entries per slice, round-robin to the
+       ``host_cpl_`` output register.
+   * - Miss handler
+     - West column
+     - A miss FIFO of 4 entries per slice, park writer, 32 lists, replay
+       engine, fetch and write-back engines, AXI4 master.
+   * - Park SRAMs
+     - West column
+     - ``u_park_req`` and ``u_park_rsp``, 256 x 128 each.
+   * - Response dispatch
+     - South band
+     - Input skid register on ``fab_rsp_``, a park reservation in
+       ``u_park_rsp``, routing by slot_id slice bits, and a south queue of 2
+       entries per slice.
+   * - Issue merge
+     - South band, centre
+     - An issue FIFO of 4 entries per slice, round-robin to the ``fab_tx_``
+       output register. It inserts the slice number as slot_id[9:8].
+   * - CSR
+     - West column
+     - AXI4-Lite slave and configuration registers on ``csr_clk``, event and
+       error counters and the age tick generator on ``clk``.
+   * - Clocks and resets
+     - North centre (root), west
+     - ``tcc_clock_divider``, ``tcc_clock_mux`` and two ``tcc_reset_sync``.
+
+A request enters the input skid register, is hashed, and moves to the north
+queue of its slice once a ``u_park_req`` entry is reserved for it. The slice
+takes it into its north port register and runs it through P0 to P3. An
+issue goes to the slice's issue FIFO and from there, by round-robin, to
+``fab_tx_``. A RETRY or FILL_ERROR goes to the completion FIFO and to
+``host_cpl_``. A response takes the mirror path through the south band. A
+miss record goes to the miss handler, which parks the operation, fetches the
+context and sends the fill and then the parked operations back to the slice.
+
+Every link port is registered next to its pin, with a skid buffer so that
+ready is registered too. A port path is therefore one register and a buffer.
+Empty queues and FIFOs are bypassed where the latency budget needs it.
+
+Slice pipeline
+--------------
+
+A slice takes one operation every other cycle from five sources: its north
+port (requests), its south port (responses), the fill port, the replay port
+and its own reissue engine. All six SRAMs are read at the end of an
+operation's first cycle (P0) and written at the end of its fourth (P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P0
+     - Choose the operation. Drive the set address and a read to the tag
+       SRAM and the four context SRAMs, and the slot address and a read to
+       the request table. Match the destination against the eight MSHRs.
+   * - P1
+     - Compare the tag on four ways, select the context of the hit way,
+       check the request table row against the slot flops. Register the tag
+       word, all four contexts and the row for P2.
+   * - P2
+     - Forward from the previous operation's writes. Compare the forwarded
+       tag word again and check the MSHR match against the MSHR table as it
+       is now. Choose the way and the victim, increment the sequence number,
+       check the credit, allocate the slot, and decide the outcome.
+   * - P3
+     - Write the tag word, the context of the way used and the request table
+       row. Register the issue, completion, miss and event outputs.
+
+The sequence increment, the credit check and the forward selection stay in
+P2 in one cycle, because two updates to one context can arrive two cycles
+apart.
+
+Start spacing
+~~~~~~~~~~~~~
+
+An operation that starts in cycle c reads on edge c+1 and writes on edge c+4.
+The next operation starts in cycle c+2 or in cycle c+4 or later, never in
+cycle c+3, because an operation started in c+3 would read on edge c+4, the
+same edge as the previous write, and each SRAM has one port. A start in c+2
+reads the old data on edge c+3 and gets the new data by forwarding. A start
+in c+4 or later reads after the write. A fixed cadence of one start every
+two cycles would avoid the collision too, but a request reaching an idle
+slice in the wrong phase would wait a cycle, and the hit path would lose its
+spare cycle.
+
+Sources are chosen by priority: fill, replay, reissue, and then requests and
+responses in round-robin. Replays take strict priority over new operations
+so that a stream of requests to one destination cannot keep its MSHR alive
+for ever.
+
+A request starts only if it cannot need an MSHR or a way that may be
+missing. That means a free MSHR and an unpinned way in its set, beyond what
+the operation already in the pipeline may take. Otherwise the request waits
+at the head of the north port, and every other source goes past it. It is
+never refused for lack of an MSHR.
+
+An operation starts only if the slice holds a credit for every top FIFO it
+may write (issue, completion, miss). The slice takes those credits at the
+start and returns the unused ones when P2 knows the outcome. The top
+returns a credit with a one-cycle pulse (``issue_credit``, ``cpl_credit``,
+``miss_credit``) when an entry drains. Each counter resets to 4, the depth of
+each FIFO, so the slice pipeline never stalls after a start.
+
+Forwarding
+~~~~~~~~~~
+
+The write registers of P3 keep the previous operation's writes until the
+next operation's P3 loads them. An operation in P2 whose start was exactly two
+cycles after the previous one takes from them:
+
+* the tag word, when the set matches;
+* the context of one way, when the set and the way match;
+* the request table row, when the slot matches.
+
+All four contexts of the set are carried from P1 to P2, so when forwarding
+turns a hit into a miss, the victim's own context is there for its
+write-back. The forwarded tag word is compared again, and the retire
+decision is taken on the forwarded row. Slot flops, MSHRs and pins are flops
+written by the end of the previous operation's P3, so P2 sees them current.
+
+Operations and outcomes
+-----------------------
+
+The outcomes below are those of the interface, with what the slice does
+inside. A replay of MSHR k is processed as its kind and never parks on k.
+
+Request
+~~~~~~~
+
+============================================== ================================
+Condition in P2                                Outcome
+============================================== ================================
+Live MSHR for the destination, not a replay    Park: miss record with park,
+of it                                          MSHR count + 1
+Tag hit, refused flag set, resend clear        RETRY, flag stays. ev_retry
+Tag hit, credits 0 or no free slot             RETRY, flag set. ev_retry
+Tag hit otherwise                              Issue with the lowest free slot,
+                                               seq = next_seq, next_seq + 1,
+                                               credits - 1, flag cleared,
+                                               slot valid with age 0 and retry
+                                               0. ev_hit
+Tag miss                                       Allocate an MSHR and pin the
+                                               victim, park (count 1), fetch,
+                                               write back the victim if valid
+                                               and dirty. ev_miss
+Replay of an MSHR in state ERROR               FILL_ERROR completion
+============================================== ================================
+
+Response
+~~~~~~~~
+
+============================================== ================================
+Condition in P2                                Outcome
+============================================== ================================
+Live MSHR for the destination, not a replay    Park (count + 1), mark the slot
+of it                                          parked if it is valid
+Tag hit, slot valid, row seq and dest_id       Retire: completion, credits + 1
+equal                                          (saturating), acked_seq = seq,
+                                               slot freed
+Tag hit otherwise                              Drop. ev_drop
+Tag miss, free MSHR and unpinned way           Allocate, park, fetch, write back
+                                               as for a request. ev_miss
+Tag miss otherwise                             Drop. ev_drop
+Replay of an MSHR in state ERROR               Drop. ev_drop
+============================================== ================================
+
+A parked slot does not age. Its flag is cleared when a response for it is
+replayed.
+
+Fill
+~~~~
+
+A fill for MSHR k writes the victim way's tag as valid, clean and the new
+tag, writes ``fill_context`` into that way, updates the pseudo-LRU and sets
+the MSHR to FILLED. With ``fill_error`` set it writes nothing and sets the
+MSHR to ERROR. An MSHR whose count is 0 is freed at once. Otherwise it is
+freed by the replay that brings its count to 0. A freed MSHR unpins its way
+and is reported with ``mshr_free`` and ``mshr_free_id``.
+
+Reissue and timeout
+~~~~~~~~~~~~~~~~~~~
+
+The age tick from the top advances the age of every valid slot that is not
+parked, not due and not held by the reissue engine, saturating at 15. A tick
+that brings the age to ``cfg_age_limit`` or beyond makes the slot due.
+
+The reissue engine handles one slot at a time, the lowest due slot. A
+reissue takes two operations. Pass 1 reads the slot's row. Pass 2 looks up
+the context of the row's dest_id and reads the row again. The slot is not
+reallocated between the passes, and pass 2 cancels itself unless the slot is
+still valid with the seq read in pass 1.
+
+=============================================== ===============================
+Condition in pass 2                             Outcome
+=============================================== ===============================
+Slot freed or seq changed since pass 1          Cancel. The slot leaves the
+                                                engine.
+Hit, retry count below ``cfg_retry_limit``      Reissue with seq = next_seq,
+                                                next_seq + 1, row seq updated,
+                                                retry + 1, age 0. ev_reissue
+Hit, retry count at the limit or above          TIMEOUT completion with the row
+                                                seq, credits + 1, slot freed.
+                                                ev_timeout
+Miss, free MSHR and unpinned way                Allocate an MSHR and fetch,
+                                                park nothing (count 0). The
+                                                engine waits for that MSHR to
+                                                be freed. ev_miss
+Miss, no MSHR or way                            The engine waits for any MSHR
+                                                to be freed
+Live MSHR for the destination                   The engine waits for that MSHR
+                                                to be freed
+=============================================== ===============================
+
+While the engine waits, other due slots wait with it. After the wait, the
+engine starts pass 1 again on the same slot.
+
+MSHRs
+~~~~~
+
+Each slice keeps eight MSHRs, each with a valid bit, a state (FETCH, FILLED
+or ERROR), dest_id, set, victim way and a count of parked operations.
+Allocation takes the lowest free MSHR. The victim is chosen and pinned then:
+the first invalid unpinned way, else the pseudo-LRU way if unpinned, else
+the lowest unpinned way. The victim's tag is cleared in P3 of the allocating
+operation, so later operations on the victim's destination miss. An MSHR is
+allocated only while its set has an unpinned way, so every fill finds its
+way, and the way stays pinned until the MSHR is freed, so every replay hits.
+
+The pseudo-LRU is a three-bit tree. An access to way w sets bit 0 to 1 when
+w is 0 or 1 and to 0 otherwise, and sets bit 1 (for ways 0 and 1) or bit 2
+(for ways 2 and 3) to point at the other way of the pair. Bit 0 at 0 names
+ways 0 and 1, and bit 1 or bit 2 at 1 names the higher way of its pair.
+
+Every operation that hits writes the tag word (pseudo-LRU) and the context of
+its way back, and sets that way's dirty bit. Only a fill writes a context
+clean.
+
+Park lists and replay
+~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps one list per slice and MSHR, 32 in all, holding requests and
+responses together in arrival order. An entry index has 9 bits, bit 8
+selecting ``u_park_rsp``. Next pointers, heads, tails and free lists are
+flops, so an append is one SRAM write. A list opens with the miss record
+that allocates or parks on its MSHR and closes on ``mshr_free``. Once the
+fill for that MSHR has been sent, the top replays every entry appended to
+the open list, in list order, and replays of one slice leave in order.
+Because the slice frees an MSHR only when its count is back to 0, a park
+that arrives after the last replay was sent keeps the list open and is
+replayed too.
+
+Park space
+~~~~~~~~~~
+
+A request is moved to a north queue only with a ``u_park_req`` entry
+reserved, and a response to a south queue only with a ``u_park_rsp`` entry
+reserved. The reservation is released by ``done_req`` or ``done_rsp`` when
+the operation finishes without parking, or when its parked entry is read out
+for replay. A park therefore never finds its SRAM full. Reissue passes never
+park.
+
+Fetch and write-back
+~~~~~~~~~~~~~~~~~~~~
+
+A fetch takes a free entry of a 16-entry read table, whose index is the
+``m_axi_arid``, and holds the slice and MSHR. A fetch is held while any
+write-back of the same destination that the miss handler took earlier has
+no B response. The R beat becomes a fill on the slice's ``fill_`` port, with
+``fill_error`` set if ``m_axi_rresp`` is not OKAY. A write-back takes a free
+entry of a 16-entry write table, whose index is the ``m_axi_awid``, and sends
+AW and W. Its B response frees the entry, and an error response is counted.
+Lane use and addresses are given in the Transport Context Cache Interface,
+section AXI4 fill port.
+
+Scan and clock gating
+---------------------
+
+Every flop except the divider and the reset synchronizers is a scan flop,
+inserted after synthesis. Every register bank with a load enable, 8 bits
+and wider, is clocked through ``tcc_clock_gate`` (ASAP7 ICG, test enable on
+``scan_en``). Pipeline registers that load every cycle are not gated.
+
+A chain holds at most 1,000 flops. The slice is expected to hold about
+3,500 flops (the slot flops alone are about 2,300), so it gets 4 chains, and
+the top, with about 5,000 to 8,000, gets 8. The 24 chains all end on the
+top's ``scan_in`` and ``scan_out`` on the east edge. The first synthesis
+confirms these counts.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline is a 3:2 rectangle at 56% utilization, counting cells and
+macros over the core, placed upright (width 2, height 3). Its size follows
+from the macros and the cell estimate:
+
+================================================= ================
+Item                                              Area (um2)
+================================================= ================
+6 fakeram_256x64, 16.72 x 42.0 um each            4,213
+26,000 cells at about 0.16 um2 each               4,190
+Total placed                                      8,403
+Core at 56%                                       15,005
+3:2 upright outline, W x 1.5 W                    100 x 150 um
+================================================= ================
+
+Three SRAMs are stacked on the west edge, mirrored so that their pins face
+east, and three on the east edge with their pins facing west. The stack is
+126 um of the 150 um height. The pipeline sits in the centre column between
+the stacks, with a channel in front of each stack for pin access and hold
+buffers. North port, fill, replay, completion and miss pins are on the north
+edge, and the south port and issue pins on the south edge. The slice routes
+on M1 to M6 and has its power pins on M6.
+
+Top
+~~~
+
+The four slices are placed in a row, west to east, with 12 um channels that
+hold only routing and buffers. The die is about 490 x 190 um:
+
+================================================= ================
+Item                                              Size (um)
+================================================= ================
+West column (miss handler, CSR, park SRAMs)       54
+4 slices and 3 channels, 4 x 100 + 3 x 12         436
+Width                                             490
+South band, slices, north band, 20 + 150 + 20     190
+================================================= ================
+
+The north band holds request dispatch and completion merge, the south band
+response dispatch and issue merge. The north band is sized by its wiring:
+about 550 east-west nets cross it at the slice 0 cut, and 20 um gives about
+416 tracks on M4 and 312 on M6. The west column holds the miss handler and
+the CSR, with the two park SRAMs (16.72 x 84.0 um) stacked along its east
+side and their pins facing west towards the logic. The top routes signals on
+M1 to M7, crosses the slices on M7 alone, and uses M8 and M9 for power.
+
+Pin edges
+~~~~~~~~~
+
+=========================================== ===================================
+Ports                                       Edge
+=========================================== ===================================
+``host_req_``, ``host_cpl_``                North, centre
+``clk``, ``rst_n``                          North, centre
+``m_axi_``                                  North, west end (west edge in the
+                                            ECO revision, same pin order)
+``fab_tx_``, ``fab_rsp_``                   South
+``s_axil_``, ``s_axil_aclk``, ``csr_rst_n`` West
+``scan_en``, ``scan_mode``, ``scan_in``,    East, within the north and south
+``scan_out``                                bands
+=========================================== ===================================
+
+The AXI4 fill port sits next to the miss handler, so that moving it to the
+west edge changes only short wires.
+
+Clocking
+--------
+
+The clock root is at the north centre, next to the ``clk`` pin, with the
+divider and the clock mux beside it, so that ``csr_clk`` starts at the root
+and stays within its insertion delay. The tree runs along the north band to
+a clock pin at the middle of each slice's north edge, and the slice's own
+tree takes it from there. The top tree allows for each slice's recorded
+insertion delay. ``csr_clk`` goes to the CSR in the west column and is
+forwarded on ``s_axil_aclk`` at the west edge. SRAM clock pins are on the
+register tree.
+
+======================================== ==========
+Target, ``clk`` port to each register    Limit
+======================================== ==========
+Skew                                     100 ps
+Insertion delay, ``clk``                 595 ps
+Insertion delay, ``csr_clk``             714 ps
+======================================== ==========
+
+Power
+-----
+
+Power comes in on an M9 and M8 mesh over the whole die, joined to the slices'
+M6 power pins. The feed points are modelled as a bump array, whose pitch is
+given in the Transport Context Cache Integration Notes. The static drop
+limit of 3% per rail is shared out between the levels, because their drops
+add: 2% for the top (14 mV at 0.7 V) and 1% inside each slice (7 mV). Each
+SRAM macro counts as 3 mW, 78 mW for the 26 macros, which is an estimate.
+The rest of the power comes from the activity of the workload run. SLVT
+cells are at most 35% of all cells.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+A hit request and a response each take 9 edges from handshake to
+handshake, against a limit of 10, on an idle block.
+
+====== ======================================= =======================================
+Edge   Hit request                             Response
+====== ======================================= =======================================
+0      ``host_req_`` handshake, input register ``fab_rsp_`` handshake, input register
+1      Hashed into the north queue             Routed into the south queue
+2      Slice north port register               Slice south port register
+3      P0, SRAM read                           P0, SRAM read
+4      P1                                      P1
+5      P2                                      P2
+6      P3, issue output register               P3, completion output register
+7      Issue FIFO, south band                  Completion FIFO, north band
+8      ``fab_tx_`` output register             ``host_cpl_`` output register
+9      ``fab_tx_`` handshake                   ``host_cpl_`` handshake
+====== ======================================= =======================================
+
+Throughput
+~~~~~~~~~~
+
+Each slice takes one operation every two cycles, so four slices take two per
+cycle, one per input link. Under the workload of strict rotation the
+testbench must measure at least 2,000 handshakes per 1,000 cycles. With
+destinations drawn at random the busiest slice needs about 5,086 operation
+slots in 10,000 cycles against 5,000, so that figure is only reported.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port path is one register and a buffer. The time it has inside the block
+is the period less the outside delay, the setup uncertainty (30 ps) and half
+the skew (50 ps). The AXI4-Lite port counts from ``s_axil_aclk`` at its pin
+over a 2.5 ns period.
+
+=============================== ============== ================
+Port                            Outside delay  Inside budget
+=============================== ============== ================
+``host_req_``, ``host_cpl_``    560 ps         610 ps
+``fab_tx_``, ``fab_rsp_``       500 ps         670 ps
+Same, ECO revision              650 ps         520 ps
+``m_axi_``                      625 ps         545 ps
+``s_axil_``                     1,250 ps       1,170 ps
+=============================== ============== ================
+
+A register next to the pin with a buffer needs about 150 ps to 250 ps at the
+slow corner, so the fabric ports keep about 270 ps even after the ECO takes
+150 ps from their budget. No logic is allowed between a port register and
+its pin.
+
+Protocol model decisions
+------------------------
+
+The reissue, park and replay rules and the slice pipeline with its
+forwarding are checked by two Murphi models, a message model and a pipeline
+model, run with ``make model``. These decisions were taken with them:
+
+* starts two cycles apart, or four or more, never three;
+* contexts forwarded by set and way, with all four ways carried to P2;
+* the tag word re-compared and the MSHR match re-checked in P2;
+* the retire decision taken on the forwarded row;
+* no reallocation of a slot between the reissue passes, and pass 2 cancelled
+  on a changed seq;
+* a reissue pass on a miss allocates an MSHR and parks nothing;
+* a request that may need a missing MSHR or way waits instead of getting
+  RETRY;
+* the victim pinned at allocation and held until the MSHR is freed;
+* a list kept open until the slice reports its MSHR free.
+
+Protocol model results
+~~~~~~~~~~~~~~~~~~~~~~
+
+The results of the message model and the pipeline model are given in the
+Transport Context Cache Protocol Models document.
