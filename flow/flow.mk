@@ -1,0 +1,119 @@
+# Layout flow
+
+PNR ?= tools/pnr.sh
+LAYOUT_RUN = $(or $(PNR_COMMAND),$(PNR))
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_HOOKS ?= tools/hooks
+LAYOUT_OUT ?= build
+
+SLICE_NETLIST ?= build/synth/tcc_slice/tcc_slice.v
+SLICE_SDC ?= constraints/tcc_slice.sdc
+TOP_NETLIST ?= build/synth/tcc_top/tcc_top.v
+TOP_SDC ?= constraints/tcc_top.sdc
+
+
+export PLATFORM_DIR FLOW_HOOKS
+
+# One stage: block, stage name, script, inputs; the stage reruns when its inputs' content changes
+define layout_stage
+$(LAYOUT_OUT)/$(1)/$(2).sum: $(4) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(shell grep -o 'flow/lib/[a-z]*\.tcl' flow/$(1)/$(3).tcl) $(wildcard $(FLOW_HOOKS)/*.tcl) \
+	  flow/$(1)/setup.tcl flow/$(1)/$(3).tcl $(4) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_OUT)/$(1)/$(2).odb: $(LAYOUT_OUT)/$(1)/$(2).sum
+	@echo "layout: $(1) $(2)"
+	@FLOW_OUT=$(LAYOUT_OUT)/$(1) FLOW_NETLIST=$(5) FLOW_SDC=$(6) \
+	  $(LAYOUT_RUN) flow/$(1)/$(3).tcl > $(LAYOUT_OUT)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_OUT)/$(1)/$(2).log; echo "layout: $(1) $(2) failed"; exit 1; }
+	@grep '^flow: ' $(LAYOUT_OUT)/$(1)/$(2).log | tail -n 12
+endef
+
+SLICE_OUT := $(LAYOUT_OUT)/tcc_slice
+TOP_OUT := $(LAYOUT_OUT)/tcc_top
+
+$(eval $(call layout_stage,tcc_slice,1_floorplan,floorplan,$(SLICE_NETLIST) $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call layout_stage,tcc_slice,2_pdn,pdn,$(SLICE_OUT)/1_floorplan.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call layout_stage,tcc_slice,3_place,place,$(SLICE_OUT)/2_pdn.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call layout_stage,tcc_slice,4_cts,clock,$(SLICE_OUT)/3_place.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call layout_stage,tcc_slice,5_route,route,$(SLICE_OUT)/4_cts.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
+
+$(eval $(call layout_stage,tcc_top,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_OUT)/tcc_slice.lef,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call layout_stage,tcc_top,2_pdn,pdn,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call layout_stage,tcc_top,3_place,place,$(TOP_OUT)/2_pdn.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
+
+.PHONY: floorplan-slice pdn-slice place-slice cts-slice route-slice picture-slice FORCE
+.PHONY: floorplan-top pdn-top place-top picture-top
+floorplan-top: $(TOP_OUT)/1_floorplan.odb
+pdn-top: $(TOP_OUT)/2_pdn.odb
+place-top: $(TOP_OUT)/3_place.odb
+floorplan-slice: $(SLICE_OUT)/1_floorplan.odb
+pdn-slice: $(SLICE_OUT)/2_pdn.odb
+place-slice: $(SLICE_OUT)/3_place.odb
+cts-slice: $(SLICE_OUT)/4_cts.odb
+route-slice: $(SLICE_OUT)/5_route.odb
+
+# Picture of the placed slice
+picture-slice: $(SLICE_OUT)/3_place.png
+$(SLICE_OUT)/3_place.png: $(SLICE_OUT)/3_place.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_OUT)/3_place.def PICTURE_OUT=$@ \
+	  PICTURE_MACROS="fakeram_256x64" $(OPENROAD) -exit -no_init flow/lib/picture.tcl
+
+# Picture of the placed top
+picture-top: $(TOP_OUT)/3_place.png
+$(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/3_place.def PICTURE_OUT=$@ \
+	  PICTURE_MACROS="fakeram_256x128 tcc_slice" $(OPENROAD) -exit -no_init flow/lib/picture.tcl
+
+FORCE:
+
+# Hold the placed design and the settings to the floorplan and scan targets
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest
+check-floorplan: check-floorplan-slice
+
+check-floorplan-slice: $(SLICE_OUT)/3_place.odb
+	CHECK_BLOCK=tcc_slice CHECK_DEF=$(SLICE_OUT)/3_place.def CHECK_SETTINGS=flow/tcc_slice/setup.tcl \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP_OUT)/3_place.odb
+	CHECK_BLOCK=tcc_top CHECK_DEF=$(TOP_OUT)/3_place.def CHECK_SETTINGS=flow/tcc_top/setup.tcl \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Each bad case must fail the check, on the named item
+FLOORPLAN_BAD_CASES := \
+  tests/cases/floorplan_bad_pins.def:flow/tcc_slice/setup.tcl:pin_sides \
+  tests/cases/floorplan_bad_pins.def:flow/tcc_slice/setup.tcl:macro_orientation_west \
+  $(SLICE_OUT)/3_place.def:tests/cases/floorplan_bad_settings.tcl:pin_settings \
+  tests/cases/floorplan_unreadable.def:flow/tcc_slice/setup.tcl:input
+
+check-floorplan-selftest: $(SLICE_OUT)/3_place.odb
+	@for case in $(FLOORPLAN_BAD_CASES); do \
+	  def=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; item=$${rest#*:}; \
+	  echo "selftest: $$def with $$settings must fail $$item"; \
+	  status=0; CHECK_BLOCK=tcc_slice CHECK_DEF=$$def CHECK_SETTINGS=$$settings \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(SLICE_OUT)/selftest.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|check_floorplan)' $(SLICE_OUT)/selftest.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL $$item:" $(SLICE_OUT)/selftest.log; then \
+	    echo "selftest: the check did not fail $$item"; exit 1; \
+	  fi; \
+	done; echo "selftest: every bad input failed the check"
+
+# Slice views for the top, from the latest slice stage that the top asks for
+ABSTRACT_STAGE ?= 5_route
+.PHONY: abstract-slice
+abstract-slice: $(SLICE_OUT)/tcc_slice.lef
+$(SLICE_OUT)/tcc_slice.lef: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb flow/tcc_slice/abstract.tcl
+	@for corner in fast slow; do \
+	  echo "layout: tcc_slice views at the $$corner corner"; \
+	  FLOW_OUT=$(SLICE_OUT) FLOW_SDC=$(SLICE_SDC) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=$$corner \
+	    $(LAYOUT_RUN) flow/tcc_slice/abstract.tcl > $(SLICE_OUT)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(SLICE_OUT)/abstract_$$corner.log; exit 1; }; \
+	  grep '^flow: ' $(SLICE_OUT)/abstract_$$corner.log | tail -n 2; \
+	done
+
+# The early sign-off run judges the placed slice, taps included
+EARLY_INPUT_tcc_slice := $(SLICE_OUT)/3_place.def
+$(SLICE_OUT)/3_place.def: $(SLICE_OUT)/3_place.odb

@@ -1,0 +1,80 @@
+# Clock tree steps
+
+# Take the SRAMs off the clock, so the tree builder does not give them a tree of their own
+proc clock_detach_macros {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+        lappend detached [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
+  flow_note "clock: [llength $detached] SRAM clock pins taken off the clock"
+  return $detached
+}
+
+# Leaf nets of the buffered tree below a net that clock registers, gated branches left out
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match "BUF*" $master_name]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match "ICG*" $master_name]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM on the nearest leaf net of its own clock's tree
+proc clock_attach_macros {detached} {
+  foreach entry $detached {
+    lassign $entry iterm root
+    set leaves [clock_leaves $root]
+    if {[llength $leaves] == 0} {
+      $iterm connect $root
+      flow_note "clock: [[$iterm getInst] getName] back on [$root getName], which has no leaves"
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach net $leaves {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lassign [[$driver getInst] getLocation] x y
+        }
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    flow_note "clock: [[$iterm getInst] getName] on [$best getName]"
+  }
+}

@@ -1,0 +1,238 @@
+# Layout flow library
+
+set_thread_count 8
+
+set flow_platform $::env(PLATFORM_DIR)
+set flow_out $::env(FLOW_OUT)
+file mkdir $flow_out
+
+# Print a progress line
+proc flow_note {text} {
+  puts "flow: $text"
+  flush stdout
+}
+
+# Source the layout tool's own settings for one step, where they exist
+proc flow_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+    return
+  }
+  set path [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $path]} {
+    flow_note "hook $name"
+    uplevel #0 [list source $path]
+  }
+}
+
+# Liberty files of one corner (SS, TT or FF) for every threshold flavour
+proc flow_liberty_files {corner} {
+  global flow_platform libs
+  set lib_dir $flow_platform/lib/NLDM
+  set files {}
+  foreach vt $libs(vt) {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  foreach macro $libs(macros) {
+    lappend files [flow_macro_view $macro lib]
+  }
+  return $files
+}
+
+# View of a macro: the kit's, or a block of this project
+proc flow_macro_view {macro kind} {
+  global flow_platform
+  if {$kind eq "lef"} {
+    set own build/$macro/$macro.lef
+    set kit $flow_platform/lef/$macro.lef
+  } else {
+    set own build/$macro/${macro}_$::flow_lib_corner.lib
+    set kit $flow_platform/lib/NLDM/$macro.lib
+  }
+  if {[file exists $kit]} {
+    return $kit
+  }
+  if {[file exists $own]} {
+    return $own
+  }
+  error "no $kind view of $macro"
+}
+
+# Read the technology, the cells and the macros, at one or more corners
+proc flow_read_libraries {corners} {
+  global flow_platform libs
+  read_lef $flow_platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $libs(vt) {
+    read_lef $flow_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $libs(macros) {
+    read_lef [flow_macro_view $macro lef]
+  }
+
+  set kit_corner [dict create slow SS typical TT fast FF]
+  if {[llength $corners] == 1} {
+    set ::flow_lib_corner [lindex $corners 0]
+    foreach file [flow_liberty_files [dict get $kit_corner $::flow_lib_corner]] {
+      read_liberty $file
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set ::flow_lib_corner $corner
+    foreach file [flow_liberty_files [dict get $kit_corner $corner]] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Start a stage from the netlist
+proc flow_read_netlist {} {
+  global design
+  flow_note "netlist $::env(FLOW_NETLIST)"
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $design(name)
+}
+
+# Start a stage from the database of an earlier one
+proc flow_read_stage {name} {
+  global flow_out
+  flow_note "reading $flow_out/$name.odb"
+  read_db $flow_out/$name.odb
+}
+
+# Constraints, wire values and cells kept out of repair
+proc flow_read_constraints {} {
+  global flow_platform libs
+  flow_note "constraints $::env(FLOW_SDC)"
+  read_sdc $::env(FLOW_SDC)
+  source $flow_platform/setRC.tcl
+  set_dont_use $libs(dont_use)
+  flow_free_scan_controls
+  flow_hook constraints
+}
+
+# Leave the scan enable free of the mode's case analysis, so shift paths get hold repair too
+proc flow_free_scan_controls {} {
+  global constraints
+  foreach name $constraints(free_ports) {
+    unset_case_analysis [get_ports $name]
+  }
+}
+
+# Write the stage's database and DEF
+proc flow_save {name} {
+  global flow_out
+  write_db $flow_out/$name.odb
+  write_def $flow_out/$name.def
+  flow_note "saved $flow_out/$name.odb and .def"
+}
+
+# Cell, tap and macro area over the core
+proc flow_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match "FILL*" [$master getName]] || [string match "DECAP*" [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {![$master isBlock]} {
+      incr cells
+    }
+  }
+  return [list [expr {100.0 * $used / $core_area}] $cells]
+}
+
+# Timing, area and cell counts of a stage, on screen and in its report
+proc flow_report {name} {
+  global flow_out
+  lassign [flow_utilization] utilization cells
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set flops [llength [get_cells -quiet -filter "is_sequential==true" *]]
+  set lines [list \
+    "stage $name" \
+    [format "die_um %.3f x %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] \
+    [format "utilization_pct %.1f" $utilization] \
+    "standard_cells $cells" \
+    "sequential_cells $flops" \
+    [format "setup_wns_ns %.3f" [expr {[sta::worst_slack -max] / 1000.0}]] \
+    [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack -max] / 1000.0}]] \
+    [format "hold_wns_ns %.3f" [expr {[sta::worst_slack -min] / 1000.0}]]]
+  set file [open $flow_out/$name.rpt w]
+  foreach line $lines {
+    puts $file $line
+    flow_note $line
+  }
+  close $file
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_out/$name.paths.rpt
+}
+
+# Find the one macro whose name matches a pattern
+proc flow_find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: pattern $pattern matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
+# Supply nets and the rails of the rows
+proc flow_supply_rails {grid} {
+  global pdn
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name $grid -voltage_domains CORE -pins $pdn(pin_layer)
+  add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch $pdn(rail_pitch_um) -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch $pdn(rail_pitch_um) -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn(strap_pitch_um) -offset 0.3
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn(strap_pitch_um) -offset 0.513
+  add_pdn_connect -grid $grid -layers {M1 M2}
+  add_pdn_connect -grid $grid -layers {M2 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+# Global placement for timing, scan stitching by location, and legal places after repair
+proc flow_place {name} {
+  global place route flow_out
+  set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
+
+  flow_note "global placement"
+  global_placement -timing_driven -virtual_cts -density $place(density)
+  scan_stitch
+  scan_enable_tree
+
+  # Remove the placement blockages, which guided global placement only, so repair buffers can use the channels
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  improve_placement
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  flow_report $name
+  flow_save $name
+
+  # Estimate congestion from a global route, which is not kept
+  flow_note "congestion estimate"
+  global_route -allow_congestion -congestion_report_file $flow_out/$name.congestion.rpt -verbose
+}

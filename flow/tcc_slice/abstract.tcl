@@ -1,0 +1,27 @@
+# Slice views for the top
+
+source flow/lib/flow.tcl
+source flow/tcc_slice/setup.tcl
+
+# Write one corner a session, so the fast view gets no slow clock-to-output
+set corner $::env(ABSTRACT_CORNER)
+flow_read_libraries $corner
+flow_read_stage $::env(ABSTRACT_STAGE)
+set ::clock_tree_built 1
+flow_read_constraints
+set_propagated_clock [all_clocks]
+source $flow_platform/setRC.tcl
+if {[string match "5_*" $::env(ABSTRACT_STAGE)]} {
+  extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name $design(name)_$corner $flow_out/$design(name)_$corner.lib
+flow_note "timing view $flow_out/$design(name)_$corner.lib from $::env(ABSTRACT_STAGE)"
+
+# Block every layer the slice uses, so the top crosses it on M7 alone
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $flow_out/$design(name).lef
+  flow_note "abstract $flow_out/$design(name).lef"
+}
