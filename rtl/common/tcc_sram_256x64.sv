@@ -21,7 +21,7 @@ module tcc_sram_256x64 (
 
   // The port serves one access a cycle, so the pipeline must never ask for both.
   always_ff @(posedge clk) begin
-    assert (!(read && write)) else $error("tcc_sram_256x64: read and write in one cycle");
+    assert (!(read === 1'b1 && write === 1'b1)) else $error("tcc_sram_256x64: read and write in one cycle");
   end
 
 endmodule

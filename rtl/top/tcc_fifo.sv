@@ -1,0 +1,71 @@
+// Flop FIFO
+
+module tcc_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             write,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             full,
+  input  logic             read,
+  output logic             valid,
+  output logic [WIDTH-1:0] read_data
+);
+
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+
+  logic [INDEX_WIDTH-1:0] write_index_q;
+  logic [INDEX_WIDTH-1:0] read_index_q;
+  logic [INDEX_WIDTH:0]   count_q;
+  logic [DEPTH-1:0]       entry_clk;
+  logic [WIDTH-1:0]       entry_value [DEPTH];
+
+  assign full      = (count_q == (INDEX_WIDTH + 1)'(DEPTH));
+  assign valid     = (count_q != '0);
+  assign read_data = entry_value[read_index_q];
+
+  // Move the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index_q <= '0;
+      read_index_q  <= '0;
+      count_q       <= '0;
+    end else begin
+      if (write) begin
+        write_index_q <= write_index_q + 1'b1;
+      end
+      if (read) begin
+        read_index_q <= read_index_q + 1'b1;
+      end
+      count_q <= count_q + write - read;
+    end
+  end
+
+  // Store one entry per write
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic [WIDTH-1:0] entry_q;
+
+    tcc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_index_q == INDEX_WIDTH'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_q <= write_data;
+    end
+
+    assign entry_value[entry] = entry_q;
+  end
+
+  // Overflow and underflow
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write |-> !full || read)
+    else $error("tcc_fifo: write to a full FIFO");
+  no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read |-> valid)
+    else $error("tcc_fifo: read from an empty FIFO");
+
+endmodule

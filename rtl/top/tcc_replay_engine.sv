@@ -1,0 +1,128 @@
+// Replay of parked operations
+
+module tcc_replay_engine (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [31:0]      list_ready,
+  output logic             request,
+  output logic [4:0]       request_list,
+  input  logic             grant,
+  input  logic             grant_kind,
+  input  logic [77:0]      request_rdata,
+  input  logic [77:0]      response_rdata,
+  output logic [3:0]       replay_valid,
+  input  logic [3:0]       replay_ready,
+  output logic [3:0][2:0]  replay_mshr,
+  output logic [3:0]       replay_kind,
+  output logic [3:0][77:0] replay_data
+);
+
+  logic        pick_valid_q;
+  logic [4:0]  pick_list_q;
+  logic        read_valid_q;
+  logic [4:0]  read_list_q;
+  logic        read_kind_q;
+  logic [3:0]  output_valid_q;
+  logic [3:0]  busy;
+  logic [31:0] eligible;
+  logic        pick_open;
+  logic        choice_valid;
+  logic [4:0]  choice;
+  logic [77:0] read_data;
+
+  // Keep one replay per slice between the pick and the slice port
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      busy[slice] = (pick_valid_q && pick_list_q[4:3] == 2'(slice))
+                    || (read_valid_q && read_list_q[4:3] == 2'(slice))
+                    || output_valid_q[slice];
+    end
+    for (int list = 0; list < 32; list++) begin
+      eligible[list] = list_ready[list] && !busy[list / 8];
+    end
+  end
+
+  // Pick a list ahead of its SRAM read
+  assign pick_open = ~pick_valid_q | grant;
+
+  tcc_round_robin #(
+    .COUNT (32)
+  ) u_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (eligible),
+    .advance     (pick_open & choice_valid),
+    .grant_valid (choice_valid),
+    .grant_index (choice)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+      read_valid_q <= 1'b0;
+    end else begin
+      if (pick_open) begin
+        pick_valid_q <= choice_valid;
+      end
+      read_valid_q <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_open) begin
+      pick_list_q <= choice;
+    end
+    if (grant) begin
+      read_list_q <= pick_list_q;
+      read_kind_q <= grant_kind;
+    end
+  end
+
+  assign request      = pick_valid_q;
+  assign request_list = pick_list_q;
+
+  // Load the slice port from the SRAM read
+  assign read_data = read_kind_q ? response_rdata : request_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid_q <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (read_valid_q && read_list_q[4:3] == 2'(slice)) begin
+          output_valid_q[slice] <= 1'b1;
+        end else if (replay_ready[slice]) begin
+          output_valid_q[slice] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_port
+    logic        port_clk;
+    logic [2:0]  mshr_q;
+    logic        kind_q;
+    logic [77:0] data_q;
+
+    tcc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_valid_q && read_list_q[4:3] == 2'(slice)),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      mshr_q <= read_list_q[2:0];
+      kind_q <= read_kind_q;
+      data_q <= read_data;
+    end
+
+    assign replay_mshr[slice] = mshr_q;
+    assign replay_kind[slice] = kind_q;
+    assign replay_data[slice] = data_q;
+  end
+
+  assign replay_valid = output_valid_q;
+
+endmodule
