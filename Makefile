@@ -1,0 +1,89 @@
+# Transport context cache build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+LEVELS := tcc_slice tcc_top
+SIGNOFF := signoff
+SIGNOFF_JOBS := 4
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# RTL of a level, as its design.json lists it
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Database judged by the early run of each level, unless the layout flow names a placed DEF
+EARLY_INPUT_tcc_slice ?= $(BUILD)/synth/tcc_slice/tcc_slice.v
+EARLY_INPUT_tcc_top ?= $(BUILD)/synth/tcc_top/tcc_top.v
+
+.PHONY: all synth-slice synth-top equiv-slice equiv-top early bench model signoff FORCE
+.NOTPARALLEL: early bench signoff
+.PRECIOUS: $(BUILD)/synth/%/inputs.sha $(BUILD)/synth/%/done $(BUILD)/equiv/%/done
+
+all: synth-slice synth-top
+
+synth-slice: $(BUILD)/synth/tcc_slice/done
+synth-top: $(BUILD)/synth/tcc_top/done
+equiv-slice: $(BUILD)/equiv/tcc_slice/done
+equiv-top: $(BUILD)/equiv/tcc_top/done
+
+# Hash the inputs of synthesis
+# The stamp is rewritten only when the hash changes, so a stage reruns on new content and not on new dates.
+$(BUILD)/synth/%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call rtl_files,$*) > $(@D)/rtl.f.new
+	@{ echo "$(SYNTH_VERSION)"; \
+	   sha256sum $(call rtl_files,$*) designs/$*.json constraints/$*.sdc tools/synth.tcl tools/tools.mk \
+	     $(SYNTH_EXTRA_LIBS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new $(@D)/rtl.f.new; \
+	 else mv $@.new $@; mv $(@D)/rtl.f.new $(@D)/rtl.f; echo "synth: inputs of $* changed"; fi
+
+# Synthesize a level
+$(BUILD)/synth/%/done: $(BUILD)/synth/%/inputs.sha
+	@echo "synth: $*"
+	@rm -rf $(@D)/stages
+	@$(call synth_level,$*,$(@D),constraints/$*.sdc,$(@D)/rtl.f) 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/summary.txt
+	@touch $@
+
+# Prove a netlist equal to its RTL
+$(BUILD)/equiv/%/done: $(BUILD)/synth/%/done tools/equiv/check.sh tools/equiv/remove_ports.py tools/equiv/%.yaml
+	@$(call equiv_level,$*,$(BUILD)/synth/$*,$(@D),$(BUILD)/synth/$*/rtl.f)
+	@touch $@
+
+# Constraints and taps before routing
+early: $(EARLY_INPUT_tcc_slice) $(EARLY_INPUT_tcc_top)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    case $$level in tcc_slice) input=$(EARLY_INPUT_tcc_slice) ;; tcc_top) input=$(EARLY_INPUT_tcc_top) ;; esac; \
+	    echo "early: $$level on $$input"; \
+	    $(SIGNOFF) run signoff/$$level.toml --early $$input -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "early: failed at$$failed"; exit 1; fi
+
+$(BUILD)/synth/tcc_slice/tcc_slice.v: $(BUILD)/synth/tcc_slice/done
+$(BUILD)/synth/tcc_top/tcc_top.v: $(BUILD)/synth/tcc_top/done
+
+# Testbench at both levels
+bench:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    echo "bench: $$level"; \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench \
+	        -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench: failed at$$failed"; exit 1; fi
+
+# Protocol models
+model:
+	$(MAKE) -C models
+
+# Full sign-off of every level
+signoff: synth-slice synth-top equiv-slice equiv-top early
+
+FORCE:
