@@ -1,0 +1,4 @@
+#!/bin/sh
+# Layout tool launcher
+
+exec laypnr -exit "$@"
