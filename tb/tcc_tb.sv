@@ -1,0 +1,1472 @@
+// Transport context cache testbench
+
+`timescale 1ns / 1ps
+
+module tcc_tb;
+  import tcc_tb_pkg::*;
+
+  // Run settings
+  real             period_ns = 1.25;
+  string           test      = "workload";
+  longint unsigned watchdog  = 60000;
+
+  // Context table base used by most runs
+  localparam logic [39:0] TABLE_BASE = 40'hA5_3F80_0000;
+
+  // Write orders of the AXI4-Lite master
+  localparam int ORDER_TOGETHER = 0;
+  localparam int ORDER_AW_FIRST = 1;
+  localparam int ORDER_W_FIRST  = 2;
+
+  // Clock, resets and test inputs
+  logic        clk       = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic        csr_rst_n = 1'b1;
+  logic        active    = 1'b0;
+  logic        csr_checks = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [23:0] scan_in   = '0;
+  logic [23:0] scan_out;
+
+  // Links
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [95:0]  host_req_data;
+  logic         host_cpl_valid;
+  logic         host_cpl_ready;
+  logic [63:0]  host_cpl_data;
+  logic         fab_tx_valid;
+  logic         fab_tx_ready;
+  logic [111:0] fab_tx_data;
+  logic         fab_rsp_valid;
+  logic         fab_rsp_ready;
+  logic [63:0]  fab_rsp_data;
+
+  // AXI4 fill port
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [3:0]   m_axi_arid;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [3:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [39:0]  m_axi_awaddr;
+  logic [3:0]   m_axi_awid;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+
+  // AXI4-Lite port
+  logic         s_axil_aclk;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+
+  tcc_top dut (.*);
+
+  tcc_host_agent host (
+    .clk            (clk),
+    .active         (active),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_data  (host_req_data),
+    .host_cpl_valid (host_cpl_valid),
+    .host_cpl_ready (host_cpl_ready),
+    .host_cpl_data  (host_cpl_data)
+  );
+
+  tcc_fabric_agent fabric (
+    .clk           (clk),
+    .active        (active),
+    .fab_tx_valid  (fab_tx_valid),
+    .fab_tx_ready  (fab_tx_ready),
+    .fab_tx_data   (fab_tx_data),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_data  (fab_rsp_data)
+  );
+
+  tcc_axi_memory memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arid    (m_axi_arid),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rid     (m_axi_rid),
+    .rresp   (m_axi_rresp),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awaddr  (m_axi_awaddr),
+    .awid    (m_axi_awid),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp)
+  );
+
+  tcc_axil_master csr (
+    .clk       (clk),
+    .aclk      (s_axil_aclk),
+    .csr_rst_n (csr_rst_n),
+    .active    (csr_checks),
+    .awvalid   (s_axil_awvalid),
+    .awready   (s_axil_awready),
+    .awaddr    (s_axil_awaddr),
+    .wvalid    (s_axil_wvalid),
+    .wready    (s_axil_wready),
+    .wdata     (s_axil_wdata),
+    .wstrb     (s_axil_wstrb),
+    .bvalid    (s_axil_bvalid),
+    .bready    (s_axil_bready),
+    .bresp     (s_axil_bresp),
+    .arvalid   (s_axil_arvalid),
+    .arready   (s_axil_arready),
+    .araddr    (s_axil_araddr),
+    .rvalid    (s_axil_rvalid),
+    .rready    (s_axil_rready),
+    .rdata     (s_axil_rdata),
+    .rresp     (s_axil_rresp)
+  );
+
+  // Clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Bench time
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Handshake counts for the throughput figures
+  longint unsigned request_handshakes  = 0;
+  longint unsigned response_handshakes = 0;
+
+  always @(posedge clk) begin
+    if (host_req_valid && host_req_ready) request_handshakes <= request_handshakes + 1;
+    if (fab_rsp_valid && fab_rsp_ready) response_handshakes <= response_handshakes + 1;
+  end
+
+  // Watchdog, error limit and late credit checks
+  always @(posedge clk) begin
+    if (active) model.sweep();
+    if (error_count > 20) begin
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
+    if (cycle > watchdog) begin
+      $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test, cycle);
+      $finish;
+    end
+  end
+
+  // Reset checks
+
+  bit port_checks = 1'b0;
+  int core_low_edges  = 0;
+  int core_high_edges = 100000;
+  int csr_low_edges   = 0;
+  int csr_high_edges  = 100000;
+  bit request_ready_seen  = 1'b0;
+  bit response_ready_seen = 1'b0;
+  int aclk_edges = 0;
+  realtime aclk_rise_time = -1.0;
+  realtime aclk_fall_time = -1.0;
+
+  // Count clk edges since each pin last changed (E1 and R1 are 1), then check the ports: no handshake from E2
+  // through R3, and none on the input links during the tag walk
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      request_ready_seen = 1'b0;
+      response_ready_seen = 1'b0;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 100000) core_high_edges++;
+    end
+    if (!csr_rst_n) begin
+      csr_low_edges++;
+      csr_high_edges = 0;
+    end else begin
+      csr_low_edges = 0;
+      if (csr_high_edges < 100000) csr_high_edges++;
+    end
+
+    if (port_checks) begin
+      if ((!rst_n && core_low_edges >= 2) || (rst_n && core_high_edges <= 3)) begin
+        if (host_req_ready || fab_rsp_ready || host_cpl_valid || fab_tx_valid || m_axi_arvalid || m_axi_awvalid
+            || m_axi_wvalid || m_axi_rready || m_axi_bready) begin
+          fail($sformatf("a core port is ready or valid in core reset (%s edge %0d)", rst_n ? "release" : "assertion",
+                         rst_n ? core_high_edges : core_low_edges));
+        end
+      end
+      if (rst_n && core_high_edges <= 3 + 256 && (host_req_ready || fab_rsp_ready)) begin
+        fail($sformatf("host_req_ready or fab_rsp_ready high at R3+%0d, during the tag walk", core_high_edges - 3));
+      end
+      if (rst_n) begin
+        if (host_req_ready) request_ready_seen = 1'b1;
+        if (fab_rsp_ready) response_ready_seen = 1'b1;
+        if (core_high_edges == 3 + 264 && !(request_ready_seen && response_ready_seen)) begin
+          fail("host_req_ready and fab_rsp_ready not both high by R3+264");
+        end
+      end
+      if ((!csr_rst_n && csr_low_edges >= 2) || (csr_rst_n && csr_high_edges <= 3)) begin
+        if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
+          fail($sformatf("an s_axil_ port is ready or valid in AXI4-Lite reset (%s edge %0d)",
+                         csr_rst_n ? "release" : "assertion", csr_rst_n ? csr_high_edges : csr_low_edges));
+        end
+        if (csr_low_edges >= 3 && s_axil_aclk) fail("s_axil_aclk is high after E2 of the AXI4-Lite reset");
+      end
+    end
+  end
+
+  // The forwarded clock stops low, restarts at R3+1 and never has a phase shorter than one clk period
+  always @(posedge s_axil_aclk) begin
+    aclk_edges++;
+    if (port_checks) begin
+      if (aclk_fall_time >= 0.0 && $realtime - aclk_fall_time < period_ns - 0.001) begin
+        fail("s_axil_aclk low phase shorter than a clk period");
+      end
+      if ((!csr_rst_n && csr_low_edges >= 2) || (csr_rst_n && csr_high_edges <= 3)) begin
+        fail("s_axil_aclk rises between E1 and R3+1 of the AXI4-Lite reset");
+      end
+    end
+    if (port_checks) aclk_rise_time = $realtime;
+  end
+
+  always @(negedge s_axil_aclk) begin
+    if (port_checks && aclk_rise_time >= 0.0 && $realtime - aclk_rise_time < period_ns - 0.001) begin
+      fail("s_axil_aclk high phase shorter than a clk period");
+    end
+    if (port_checks) aclk_fall_time = $realtime;
+  end
+
+  // Common steps
+
+  logic [31:0] shadow_age_tick = RESET_AGE_TICK;
+  logic [31:0] shadow_limits   = RESET_LIMITS;
+  logic [31:0] shadow_base_lo  = '0;
+  logic [31:0] shadow_base_hi  = '0;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Take the reset pins low for length_ns; a core reset also clears what the system must clear. With both
+  // resets, skew_ns moves the core pin after (positive) or before (negative) the AXI4-Lite pin on assertion,
+  // and the AXI4-Lite pin is always released first.
+  task automatic pulse_reset(bit core, bit csr_domain, real length_ns, real skew_ns = 0.0);
+    if (core && skew_ns < 0.0) drop_core();
+    if (csr_domain) begin
+      csr_checks = 1'b0;
+      csr_rst_n = 1'b0;
+    end
+    if (core && skew_ns < 0.0) #(-skew_ns);
+    if (core && skew_ns > 0.0) #(skew_ns);
+    if (core && skew_ns >= 0.0) drop_core();
+    $display("cycle %0d (%0.3f ns): %0s reset pin low for %0.2f ns", cycle, $realtime,
+             core ? (csr_domain ? "core and AXI4-Lite" : "core") : "AXI4-Lite", length_ns);
+    #(length_ns);
+    if (csr_domain) begin
+      csr_rst_n = 1'b1;
+      shadow_age_tick = RESET_AGE_TICK;
+      shadow_limits = RESET_LIMITS;
+      shadow_base_lo = '0;
+      shadow_base_hi = '0;
+    end
+    if (core) begin
+      if (skew_ns != 0.0) #(skew_ns < 0.0 ? -skew_ns : skew_ns);
+      rst_n = 1'b1;
+      active = 1'b1;
+    end
+  endtask
+
+  task automatic drop_core();
+    active = 1'b0;
+    model.core_reset();
+    fabric.flush();
+    memory_store.refresh();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!(host_req_ready && fab_rsp_ready) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(host_req_ready && fab_rsp_ready)) fail($sformatf("link readies still low %0d cycles after reset", limit));
+  endtask
+
+  // Power-up: both resets, taken low before the first clk edge so that no edge sees the start state unreset
+  task automatic start_up(bit minimum_length);
+    #(0.3 * period_ns);
+    port_checks = 1'b1;
+    memory.enable = 1'b1;
+    pulse_reset(1'b1, 1'b1, (minimum_length ? 4.0 : 6.0) * period_ns);
+    wait_ready(300);
+    csr_checks = 1'b1;
+    $display("cycle %0d: out of reset", cycle);
+  endtask
+
+  task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, int order = 0,
+                           logic [1:0] expected = 2'b00);
+    logic [1:0] resp;
+    csr.write(addr, data, strb, order, resp);
+    if (resp !== expected) fail($sformatf("AXI4-Lite write of %03h answered %b, expected %b", addr, resp, expected));
+  endtask
+
+  task automatic csr_read(logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected = 2'b00);
+    logic [1:0] resp;
+    csr.read(addr, data, resp);
+    if (resp !== expected) fail($sformatf("AXI4-Lite read of %03h answered %b, expected %b", addr, resp, expected));
+  endtask
+
+  task automatic csr_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    csr_read(addr, data);
+    if (data !== expected) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  // Configure aging, limits and the context table
+  task automatic configure(int age_tick, int age_limit, int retry_limit, logic [39:0] base);
+    shadow_age_tick = 32'(age_tick) & 32'h000F_FFFF;
+    shadow_limits   = {26'd0, 2'(retry_limit), 4'(age_limit)};
+    shadow_base_lo  = {base[31:23], 23'd0};
+    shadow_base_hi  = {24'd0, base[39:32]};
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
+    csr_write(CSR_LIMITS, shadow_limits);
+    csr_write(CSR_CTX_BASE_LO, shadow_base_lo);
+    csr_write(CSR_CTX_BASE_HI, shadow_base_hi);
+    model.set_retry_limit(retry_limit, retry_limit);
+    memory.base = base;
+    wait_cycles(6);
+  endtask
+
+  // Wait until every request has its outcome and nothing moves
+  task automatic drain(int limit, string where);
+    int waited;
+    waited = 0;
+    while (waited < limit && !(host.idle() && fabric.idle() && model.live_count() == 0 && memory.idle())) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: not idle after %0d cycles, %0d requests live, %0d not issued", where, limit,
+                     model.live_count(), model.unissued_count()));
+    end
+    wait_cycles(16);
+    model.audit_memory();
+    $display("cycle %0d: %s done, %0d accepted, %0d completed", cycle, where, host.accepted_count,
+             host.completed_count);
+  endtask
+
+  task automatic await_issue(logic [15:0] tag, int count, output transmit_t word, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (fabric.issues(tag) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fabric.issues(tag) < count) fail($sformatf("host_tag %04h: transmit word %0d did not come", tag, count));
+    word = fabric.tx_of.exists(tag) ? fabric.tx_of[tag] : '0;
+  endtask
+
+  task automatic await_completion(logic [15:0] tag, int count, output completion_t word, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (host.completions(tag) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (host.completions(tag) < count) fail($sformatf("host_tag %04h: completion %0d did not come", tag, count));
+    word = host.completion_of.exists(tag) ? host.completion_of[tag] : '0;
+  endtask
+
+  // Wait for the first outcome of a request sent after issues and completions already seen for its tag
+  task automatic await_outcome(logic [15:0] tag, int issues_before, int completions_before, output int outcome,
+                               input int limit = 3000);
+    int waited;
+    waited = 0;
+    outcome = OUTCOME_NONE;
+    while (outcome == OUTCOME_NONE && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (fabric.issues(tag) > issues_before) begin
+        outcome = OUTCOME_ISSUED;
+      end else if (host.completions(tag) > completions_before) begin
+        outcome = (host.completion_of[tag].status == STATUS_RETRY) ? OUTCOME_RETRY : OUTCOME_FILL_ERROR;
+      end
+    end
+    if (outcome == OUTCOME_NONE) fail($sformatf("host_tag %04h has no outcome", tag));
+  endtask
+
+  function automatic void expect_status(logic [15:0] tag, logic [3:0] status, string what);
+    if (!host.completion_of.exists(tag) || host.completion_of[tag].status !== status) begin
+      fail($sformatf("%s: host_tag %04h completed with status %0d, expected %0d", what, tag,
+                     host.completion_of.exists(tag) ? int'(host.completion_of[tag].status) : -1, status));
+    end
+  endfunction
+
+  // Answer the latest transmit word of a request
+  int answered_of[logic [15:0]];
+
+  task automatic reply(logic [15:0] tag, int delay = 0);
+    fabric.respond(fabric.answer(fabric.tx_of[tag]), cycle + longint'(delay));
+    answered_of[tag] = fabric.issues(tag);
+  endtask
+
+  // Answer every transmit word of a request not answered yet, until it completes
+  task automatic serve(logic [15:0] tag, int limit = 3000);
+    int waited;
+    waited = 0;
+    while ((host.queued(tag) || model.live.exists(tag)) && waited < limit) begin
+      if (fabric.issues(tag) > (answered_of.exists(tag) ? answered_of[tag] : 0)) reply(tag, 3);
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("host_tag %04h never completed", tag));
+  endtask
+
+  // Send one request to each destination and let the contexts be fetched
+  task automatic warm(logic [19:0] dests[$], string where);
+    foreach (dests[index]) void'(host.send(dests[index]));
+    drain(4000, where);
+  endtask
+
+  task automatic warm_one(logic [19:0] dest, string where);
+    logic [19:0] dests[$];
+    dests.push_back(dest);
+    warm(dests, where);
+  endtask
+
+  // Compare every event counter and AXI_ERRORS with the model on an idle block
+  task automatic check_counters(string where);
+    logic [31:0] data;
+    logic [31:0] expected;
+    wait_cycles(20);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int event_number = 0; event_number < 6; event_number++) begin
+        csr_read(CSR_EVENTS + 12'(32 * slice + 4 * event_number), data);
+        case (event_number)
+          EVENT_HIT:  expected = 32'(model.new_issues[slice]);
+          EVENT_MISS: expected = 32'(model.fetches[slice]);
+          default:    expected = 32'(model.expected_event(slice, event_number));
+        endcase
+        if (data !== expected) begin
+          fail($sformatf("%s: event %0d of slice %0d counts %0d, expected %0d", where, event_number, slice, data,
+                         expected));
+        end
+      end
+    end
+    csr_read(CSR_AXI_ERRORS, data);
+    expected = {16'(model.write_error_count), 16'(model.fetch_error_count)};
+    if (data !== expected) fail($sformatf("%s: AXI_ERRORS reads %08h, expected %08h", where, data, expected));
+    $display("cycle %0d: %s counters checked", cycle, where);
+  endtask
+
+  // Measure a reissue against the configured age
+  task automatic check_reissue_time(logic [19:0] dest, int age_tick, int age_limit, string where);
+    logic [15:0] tag;
+    transmit_t   word;
+    longint unsigned interval;
+    int          limit;
+    csr_write(CSR_AGE_TICK, 32'(age_tick));
+    csr_write(CSR_LIMITS, {26'd0, shadow_limits[5:4], 4'(age_limit)});
+    wait_cycles(8);
+    limit = (age_limit == 0) ? 1 : age_limit;
+    fabric.auto_respond = 1'b0;
+    tag = host.send(dest);
+    await_issue(tag, 1, word);
+    await_issue(tag, 2, word, limit * age_tick + 200);
+    interval = model.last_reissue_interval;
+    if (interval < longint'((limit - 1) * age_tick) || interval > longint'(limit * age_tick + 20)) begin
+      fail($sformatf("%s: reissue came %0d cycles after the issue with AGE_TICK %0d and age limit %0d", where,
+                     interval, age_tick, age_limit));
+    end
+    $display("cycle %0d: %s: reissue after %0d cycles (AGE_TICK %0d, limit %0d)", cycle, where, interval, age_tick,
+             age_limit);
+    reply(tag, 2);
+    serve(tag);
+    fabric.auto_respond = 1'b1;
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
+    csr_write(CSR_LIMITS, shadow_limits);
+  endtask
+
+  // Background traffic over a small pool that keeps sets busy with misses and evictions
+  bit traffic_on = 1'b0;
+  logic [31:0] test_age_tick = RESET_AGE_TICK;
+  logic [31:0] test_limits   = RESET_LIMITS;
+  int reissues_before = 0;
+  int reissues_seen_in_reset = 0;
+
+  task automatic traffic();
+    logic [19:0] pool[$];
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int tag = 0; tag < 6; tag++) pool.push_back(dest_of(slice, 9 + slice, tag));
+    end
+    while (traffic_on) begin
+      if (host.queue.size() < 3) void'(host.send(pool[$urandom_range(pool.size() - 1, 0)]));
+      wait_cycles($urandom_range(3, 0));
+    end
+  endtask
+
+  // Runs
+
+  logic [19:0] pool[4][32];
+
+  // Offer a stream and count handshakes over the steady-state window
+  task automatic measure_stream(bit random_dest, string figure);
+    longint unsigned requests_start;
+    longint unsigned responses_start;
+    longint unsigned operations;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    int              index;
+    window_start = cycle + 400;
+    window_end = window_start + 10000;
+    index = 0;
+    while (cycle < window_end) begin
+      while (host.queue.size() < 8) begin
+        int slice;
+        int entry;
+        slice = random_dest ? int'($urandom_range(3, 0)) : index % 4;
+        entry = random_dest ? int'($urandom_range(31, 0)) : (index / 4) % 32;
+        void'(host.send(pool[slice][entry]));
+        index++;
+      end
+      if (cycle == window_start) begin
+        requests_start = request_handshakes;
+        responses_start = response_handshakes;
+      end
+      @(posedge clk);
+    end
+    operations = (request_handshakes - requests_start) + (response_handshakes - responses_start);
+    $display("FIGURE %s %0.1f", figure, real'(operations) / 10.0);
+    if (!random_dest && operations < 20000) begin
+      fail($sformatf("%0d handshakes in 10,000 cycles, the specification asks for 20,000", operations));
+    end
+  endtask
+
+  task automatic test_workload();
+    logic [19:0] dests[$];
+    watchdog = 40000;
+    configure(RESET_AGE_TICK, 8, 2, TABLE_BASE);
+    fabric.delay_min = 16;
+    fabric.delay_max = 16;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        pool[slice][entry] = dest_of(slice, 7 * entry + 5, 3 + entry);
+        dests.push_back(pool[slice][entry]);
+      end
+    end
+    warm(dests, "warm-up");
+    measure_stream(1'b0, "ops_per_kcycle");
+    drain(2000, "rotation");
+    measure_stream(1'b1, "random_ops_per_kcycle");
+    drain(2000, "random destinations");
+    check_counters("workload");
+  endtask
+
+  task automatic test_latency();
+    logic [19:0] dests[$];
+    longint unsigned hit_most;
+    longint unsigned response_most;
+    watchdog = 20000;
+    configure(RESET_AGE_TICK, 8, 2, TABLE_BASE);
+    for (int slice = 0; slice < 4; slice++) begin
+      dests.push_back(dest_of(slice, 17 + slice, 1));
+      dests.push_back(dest_of(slice, 200 - slice, 2));
+    end
+    warm(dests, "warm-up");
+    fabric.auto_respond = 1'b0;
+    hit_most = 0;
+    response_most = 0;
+    for (int round = 0; round < 24; round++) begin
+      logic [15:0]     tag;
+      transmit_t       word;
+      completion_t     done;
+      longint unsigned latency;
+      wait_cycles(20 + round % 3);
+      tag = host.send(dests[round % dests.size()]);
+      await_issue(tag, 1, word);
+      latency = fabric.tx_cycle_of[tag] - host.accept_cycle_of[tag];
+      if (latency > hit_most) hit_most = latency;
+      wait_cycles(15 + round % 2);
+      fabric.respond(fabric.answer(word, 8'(round % 5 == 4 ? 7 : 0)), cycle);
+      await_completion(tag, 1, done);
+      latency = host.completion_cycle_of[tag] - fabric.last_response_cycle;
+      if (latency > response_most) response_most = latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", hit_most);
+    $display("FIGURE response_latency_cycles %0d", response_most);
+    if (hit_most > 10) fail($sformatf("hit latency %0d edges, limit 10", hit_most));
+    if (response_most > 10) fail($sformatf("response latency %0d edges, limit 10", response_most));
+    fabric.auto_respond = 1'b1;
+    drain(1000, "latency");
+  endtask
+
+  // Fill a set with four dirty contexts and leave way `victim` as the pseudo-LRU choice
+  task automatic fill_set(logic [19:0] ways[4], int victim);
+    logic [19:0] dests[$];
+    int partner;
+    for (int way = 0; way < 4; way++) dests.push_back(ways[way]);
+    warm(dests, "set fill");
+    partner = victim ^ 1;
+    void'(host.send(ways[partner]));
+    drain(1000, "pseudo-LRU set-up");
+    void'(host.send(ways[victim < 2 ? 2 : 0]));
+    drain(1000, "pseudo-LRU set-up");
+  endtask
+
+  task automatic test_ordering();
+    logic [19:0] dest;
+    logic [19:0] other;
+    completion_t done;
+    watchdog = 60000;
+    configure(RESET_AGE_TICK, 8, 2, TABLE_BASE);
+
+    // Operations 1 to 4 cycles apart on one destination, one set and one slot
+    $display("cycle %0d: spacing on one slot", cycle);
+    dest = dest_of(1, 50, 3);
+    other = dest_of(1, 50, 4);
+    warm_one(dest, "warm-up");
+    fabric.auto_respond = 1'b0;
+    for (int spacing = 0; spacing <= 5; spacing++) begin
+      logic [15:0]     first;
+      logic [15:0]     second;
+      transmit_t       word;
+      transmit_t       word2;
+      longint unsigned start;
+
+      // Retire a slot and allocate it again
+      first = host.send(dest);
+      await_issue(first, 1, word);
+      start = cycle + 4;
+      fabric.respond(fabric.answer(word), start);
+      second = host.send(dest, 4'h2, 1'b0, start + longint'(spacing) - 1);
+      await_issue(second, 1, word2);
+      fabric.respond(fabric.answer(word2), cycle + 2);
+      await_completion(second, 1, done);
+
+      // Two requests, then two responses
+      start = cycle + 4;
+      first = host.send(dest, 4'h3, 1'b0, start);
+      second = host.send(dest, 4'h4, 1'b0, start + longint'(spacing));
+      await_issue(second, 1, word2);
+      word = fabric.tx_of[first];
+      start = cycle + 4;
+      fabric.respond(fabric.answer(word), start);
+      fabric.respond(fabric.answer(word2), start + longint'(spacing));
+      await_completion(second, 1, done);
+
+      // A hit and a miss on one set
+      start = cycle + 4;
+      first = host.send(dest, 4'h5, 1'b0, start);
+      second = host.send(other, 4'h6, 1'b0, start + longint'(spacing));
+      serve(first);
+      serve(second);
+      drain(1000, $sformatf("spacing %0d", spacing));
+    end
+    fabric.auto_respond = 1'b1;
+
+    // Miss right after an eviction from a set whose ways are all dirty
+    $display("cycle %0d: miss after eviction", cycle);
+    for (int victim = 0; victim < 4; victim++) begin
+      for (int spacing = 1; spacing <= 4; spacing++) begin
+        logic [19:0] ways[4];
+        logic [19:0] newcomer;
+        int          set;
+        longint unsigned start;
+        set = 100 + 4 * victim + spacing;
+        for (int way = 0; way < 4; way++) ways[way] = dest_of(2, set, 20 + way);
+        newcomer = dest_of(2, set, 40);
+        fill_set(ways, victim);
+        start = cycle + 4;
+        void'(host.send(newcomer, 4'h7, 1'b0, start));
+        void'(host.send(ways[victim], 4'h8, 1'b0, start + longint'(spacing)));
+        drain(2000, $sformatf("eviction race, way %0d, spacing %0d", victim, spacing));
+        for (int way = 0; way < 4; way++) void'(host.send(ways[way]));
+        void'(host.send(newcomer));
+        drain(2000, "refetch after eviction race");
+      end
+    end
+
+    // Reissue, then the original response around the same operation
+    $display("cycle %0d: reissue against the original response", cycle);
+    configure(16, 2, 3, TABLE_BASE);
+    fabric.auto_respond = 1'b0;
+    dest = dest_of(3, 60, 5);
+    for (int offset = 0; offset < 36; offset++) begin
+      logic [15:0] tag;
+      transmit_t   word;
+      tag = host.send(dest);
+      await_issue(tag, 1, word);
+      fabric.respond(fabric.answer(word), fabric.tx_cycle_of[tag] + 4 + longint'(offset));
+      answered_of[tag] = 1;
+      serve(tag);
+      wait_cycles(40);
+    end
+    drain(1000, "reissue against response");
+
+    // Timeout, reallocation of the slot and the late response
+    $display("cycle %0d: timeout, reallocation, late response", cycle);
+    configure(16, 2, 1, TABLE_BASE);
+    for (int spacing = -2; spacing <= 4; spacing++) begin
+      logic [15:0]     lost;
+      logic [15:0]     next;
+      transmit_t       word;
+      transmit_t       late;
+      completion_t     done;
+      longint unsigned start;
+      lost = host.send(dest);
+      await_issue(lost, 1, word);
+      await_completion(lost, 1, done);
+      expect_status(lost, STATUS_TIMEOUT, "lost request");
+      late = fabric.tx_of[lost];
+      start = cycle + 6;
+      next = host.send(dest, 4'h9, 1'b0, start);
+      fabric.respond(fabric.answer(late), start + longint'(spacing));
+      fabric.respond(fabric.answer(word), start + longint'(spacing) + 2);
+      await_issue(next, 1, word);
+      if (word.slot_id !== late.slot_id) fail("the freed slot was not allocated to the next request");
+      serve(next);
+    end
+    fabric.auto_respond = 1'b1;
+    drain(1000, "timeout and reallocation");
+    check_counters("ordering");
+  endtask
+
+  task automatic test_miss();
+    logic [19:0] dests[$];
+    logic [15:0] tags[$];
+    logic [19:0] dest;
+    watchdog = 40000;
+    configure(64, 2, 3, TABLE_BASE);
+    memory.read_latency_min = 20;
+    memory.read_latency_max = 60;
+    memory.reorder = 1'b1;
+    fabric.delay_min = 5;
+    fabric.delay_max = 30;
+
+    // Five, then nine misses on one set
+    $display("cycle %0d: five and nine misses on one set", cycle);
+    for (int tag = 1; tag <= 5; tag++) void'(host.send(dest_of(1, 40, tag)));
+    drain(3000, "five misses");
+    for (int tag = 10; tag <= 18; tag++) void'(host.send(dest_of(1, 40, tag)));
+    drain(3000, "nine misses");
+
+    // Nine responses that miss on one set
+    $display("cycle %0d: nine response misses", cycle);
+    fabric.auto_respond = 1'b0;
+    for (int tag = 20; tag <= 28; tag++) tags.push_back(host.send(dest_of(1, 41, tag)));
+    foreach (tags[index]) begin
+      transmit_t word;
+      await_issue(tags[index], 1, word);
+    end
+    wait_cycles(20);
+    foreach (tags[index]) fabric.respond(fabric.answer(fabric.tx_of[tags[index]]), cycle);
+    fabric.auto_respond = 1'b1;
+    foreach (tags[index]) begin
+      completion_t done;
+      await_completion(tags[index], 1, done, 6000);
+    end
+    drain(3000, "nine response misses");
+
+    // A and B to an uncached destination while every MSHR of the slice is busy
+    $display("cycle %0d: requests with every MSHR busy", cycle);
+    memory.read_latency_min = 120;
+    memory.read_latency_max = 120;
+    for (int set = 0; set < 8; set++) void'(host.send(dest_of(2, 120 + set, 1)));
+    dest = dest_of(2, 130, 1);
+    void'(host.send(dest));
+    void'(host.send(dest));
+    drain(3000, "every MSHR busy");
+
+    // A and B to a set whose four ways are all pinned by fetches
+    for (int tag = 2; tag <= 5; tag++) void'(host.send(dest_of(2, 131, tag)));
+    dest = dest_of(2, 131, 6);
+    void'(host.send(dest));
+    void'(host.send(dest));
+    drain(3000, "every way pinned");
+    memory.read_latency_min = 40;
+    memory.read_latency_max = 40;
+
+    // A stream to one uncached destination every 8 cycles
+    $display("cycle %0d: stream every 8 cycles", cycle);
+    dest = dest_of(3, 77, 9);
+    fabric.delay_min = 20;
+    fabric.delay_max = 20;
+    tags.delete();
+    for (int index = 0; index < 64; index++) tags.push_back(host.send(dest, 4'h1, 1'b0, cycle + 8 * index));
+    drain(3000, "stream");
+    begin
+      longint unsigned latency;
+      longint unsigned most;
+      int              slow;
+      most = 0;
+      slow = 0;
+      for (int index = 32; index < 64; index++) begin
+        if (fabric.issues(tags[index]) == 0) begin
+          slow++;
+          continue;
+        end
+        latency = fabric.tx_cycle_of[tags[index]] - host.accept_cycle_of[tags[index]];
+        if (latency > most) most = latency;
+        if (latency > 10) slow++;
+      end
+      $display("cycle %0d: stream requests 32 to 63 took at most %0d cycles", cycle, most);
+      if (slow > 0) begin
+        fail($sformatf("%0d of the stream requests 32 to 63 were refused or took over 10 cycles (at most %0d)", slow,
+                       most));
+      end
+    end
+
+    // Replay order per destination, with a response held behind the fetch
+    $display("cycle %0d: replay order", cycle);
+    memory.read_latency_min = 30;
+    memory.read_latency_max = 90;
+    dests.delete();
+    for (int tag = 0; tag < 3; tag++) dests.push_back(dest_of(0, 90 + 7 * tag, 30 + tag));
+    for (int round = 0; round < 6; round++) begin
+      foreach (dests[index]) void'(host.send(dests[index], 4'(round)));
+    end
+    drain(3000, "replay order");
+    begin
+      logic [15:0] held;
+      transmit_t   word;
+      fabric.auto_respond = 1'b0;
+      dest = dest_of(0, 95, 1);
+      held = host.send(dest);
+      await_issue(held, 1, word);
+      fabric.auto_respond = 1'b1;
+      for (int tag = 2; tag <= 5; tag++) void'(host.send(dest_of(0, 95, tag)));
+      wait_cycles(300);
+      fabric.respond(fabric.answer(word), cycle);
+      for (int round = 0; round < 4; round++) void'(host.send(dest, 4'(round)));
+      drain(3000, "response held behind a fetch");
+    end
+    check_counters("miss");
+  endtask
+
+  task automatic test_reissue();
+    logic [19:0] dest;
+    logic [15:0] tag;
+    logic [15:0] tags[$];
+    transmit_t   word;
+    transmit_t   first;
+    completion_t done;
+    watchdog = 40000;
+    configure(32, 3, 2, TABLE_BASE);
+    dest = dest_of(0, 33, 7);
+    warm_one(dest, "warm-up");
+
+    // Lost response, reissue under a new seq, superseded response dropped
+    $display("cycle %0d: lost responses", cycle);
+    for (int round = 0; round < 4; round++) begin
+      tag = host.send(dest);
+      fabric.lose[tag] = 1;
+      await_issue(tag, 1, first);
+      await_issue(tag, 2, word, 400);
+      fabric.respond(fabric.answer(first), cycle);
+      await_completion(tag, 1, done);
+      if (done.seq !== word.seq) fail("the completion does not carry the reissue's seq");
+    end
+    drain(1000, "lost responses");
+    check_counters("superseded responses");
+
+    // Timeout after the retry limit, with the credit returned
+    $display("cycle %0d: timeout and credit return", cycle);
+    dest = dest_of(1, 34, 2);
+    memory_store.provide(dest, 2, 24'hFFFFFD);
+    tag = host.send(dest);
+    fabric.lose[tag] = 100;
+    await_completion(tag, 1, done, 1000);
+    expect_status(tag, STATUS_TIMEOUT, "request with every response lost");
+    fabric.auto_respond = 1'b0;
+    tags.delete();
+    for (int index = 0; index < 3; index++) tags.push_back(host.send(dest));
+    await_issue(tags[0], 1, word);
+    await_issue(tags[1], 1, word);
+    await_completion(tags[2], 1, done);
+    expect_status(tags[2], STATUS_RETRY, "request beyond the credits");
+    fabric.auto_respond = 1'b1;
+    serve(tags[0]);
+    serve(tags[1]);
+    void'(host.send(dest, 4'h1, 1'b1, 0, tags[2]));
+    drain(1000, "timeout");
+
+    // Reissue and timeout of a slot whose context was evicted
+    $display("cycle %0d: reissue with the context evicted", cycle);
+    for (int round = 0; round < 2; round++) begin
+      dest = dest_of(2, 70 + round, 1);
+      tag = host.send(dest);
+      fabric.lose[tag] = (round == 0) ? 1 : 100;
+      await_issue(tag, 1, word);
+      for (int evict = 0; evict < 3; evict++) begin
+        for (int other = 2; other <= 5; other++) void'(host.send(dest_of(2, 70 + round, other + 4 * evict)));
+        wait_cycles(60);
+      end
+      await_completion(tag, 1, done, 2000);
+      expect_status(tag, round == 0 ? STATUS_OK : STATUS_TIMEOUT, "evicted slot");
+      drain(2000, "evicted slot");
+      for (int other = 1; other <= 13; other++) void'(host.send(dest_of(2, 70 + round, other)));
+      drain(2000, "refetch after evicted slot");
+    end
+
+    // Response with the wrong dest_id and to a free slot
+    $display("cycle %0d: responses that match no slot", cycle);
+    dest = dest_of(0, 33, 7);
+    fabric.auto_respond = 1'b0;
+    tag = host.send(dest);
+    await_issue(tag, 1, word);
+    begin
+      response_t wrong;
+      wrong = fabric.answer(word);
+      wrong.dest = wrong.dest ^ 20'h00400;
+      fabric.respond(wrong, cycle);
+      wrong = fabric.answer(word);
+      wrong.slot_id = wrong.slot_id ^ 10'h07F;
+      fabric.respond(wrong, cycle + 1);
+    end
+    wait_cycles(30);
+    reply(tag);
+    serve(tag);
+    fabric.auto_respond = 1'b1;
+    drain(1000, "mismatched responses");
+
+    // Reissue time against the age settings, and no aging with AGE_TICK 0
+    check_reissue_time(dest, 32, 3, "reissue timing");
+    check_reissue_time(dest, 13, 2, "reissue timing");
+    check_reissue_time(dest, 9, 0, "reissue timing");
+    csr_write(CSR_AGE_TICK, 32'd0);
+    fabric.auto_respond = 1'b0;
+    tag = host.send(dest);
+    await_issue(tag, 1, word);
+    wait_cycles(600);
+    if (fabric.issues(tag) != 1) fail("a slot was reissued with AGE_TICK 0");
+    csr_write(CSR_AGE_TICK, 32'd16);
+    fabric.auto_respond = 1'b1;
+    serve(tag);
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
+    drain(1000, "aging stopped");
+    check_counters("reissue");
+  endtask
+
+  task automatic test_retry();
+    logic [19:0] dest;
+    logic [15:0] tags[$];
+    logic [15:0] held;
+    transmit_t   word;
+    completion_t done;
+    int          outcome;
+    watchdog = 30000;
+    configure(RESET_AGE_TICK, 8, 2, TABLE_BASE);
+    fabric.auto_respond = 1'b0;
+
+    // No credit: RETRY, the refused flag, and the oldest resent with resend set
+    $display("cycle %0d: refusal and resend", cycle);
+    dest = dest_of(1, 12, 3);
+    memory_store.provide(dest, 1, 24'h000010);
+    held = host.send(dest);
+    await_issue(held, 1, word);
+    for (int index = 0; index < 3; index++) tags.push_back(host.send(dest));
+    foreach (tags[index]) await_completion(tags[index], 1, done);
+    foreach (tags[index]) expect_status(tags[index], STATUS_RETRY, "request without credit");
+    serve(held);
+    held = host.send(dest);
+    await_completion(held, 1, done);
+    expect_status(held, STATUS_RETRY, "request to a refused destination");
+    tags.push_back(held);
+
+    // Resend in order, oldest with resend set, and return one credit per round
+    while (tags.size() > 0) begin
+      logic [15:0] round_tags[$];
+      int          issues_before[$];
+      int          completions_before[$];
+      int          issued;
+      round_tags = tags;
+      foreach (round_tags[index]) begin
+        issues_before.push_back(fabric.issues(round_tags[index]));
+        completions_before.push_back(host.completions(round_tags[index]));
+        void'(host.send(dest, 4'h1, index == 0, 0, round_tags[index]));
+      end
+      foreach (round_tags[index]) begin
+        await_outcome(round_tags[index], issues_before[index], completions_before[index], outcome);
+      end
+      tags.delete();
+      issued = -1;
+      foreach (round_tags[index]) begin
+        if (fabric.issues(round_tags[index]) > issues_before[index]) begin
+          if (issued >= 0) fail("two refused requests issued with one credit");
+          issued = index;
+        end else begin
+          tags.push_back(round_tags[index]);
+        end
+      end
+      if (issued != 0) fail($sformatf("resend round issued position %0d, not the oldest", issued));
+      if (issued < 0) break;
+      serve(round_tags[issued]);
+    end
+    drain(1000, "refusal and resend");
+
+    // A refused, response, B refused, then A and B resent without waiting
+    $display("cycle %0d: resends without waiting", cycle);
+    dest = dest_of(2, 13, 4);
+    memory_store.provide(dest, 1, 24'hFFFFFF);
+    begin
+      logic [15:0] first;
+      logic [15:0] second;
+      logic [15:0] outstanding;
+      transmit_t   word_first;
+      int          seen;
+      outstanding = host.send(dest);
+      await_issue(outstanding, 1, word);
+      first = host.send(dest);
+      await_completion(first, 1, done);
+      expect_status(first, STATUS_RETRY, "A without credit");
+      serve(outstanding);
+      second = host.send(dest);
+      await_completion(second, 1, done);
+      expect_status(second, STATUS_RETRY, "B behind refused A");
+
+      // One credit: A is issued and B refused again
+      void'(host.send(dest, 4'h1, 1'b1, 0, first));
+      void'(host.send(dest, 4'h1, 1'b0, 0, second));
+      await_completion(second, 2, done);
+      expect_status(second, STATUS_RETRY, "resent B with the credit taken by A");
+      word_first = fabric.tx_of[first];
+      if (fabric.issues(first) != 1) fail("resent A was not issued");
+      serve(first);
+      void'(host.send(dest, 4'h1, 1'b1, 0, second));
+      await_issue(second, 1, word);
+      if (word.seq !== word_first.seq + 24'd1) fail("resent B did not follow resent A");
+
+      // No credit: both resends refused, then a credit returns just before the next resends
+      outstanding = second;
+      first = host.send(dest);
+      second = host.send(dest);
+      await_completion(second, 1, done);
+      expect_status(first, STATUS_RETRY, "A without credit");
+      expect_status(second, STATUS_RETRY, "B without credit");
+      void'(host.send(dest, 4'h1, 1'b1, 0, first));
+      void'(host.send(dest, 4'h1, 1'b0, 0, second));
+      await_completion(second, 2, done);
+      expect_status(first, STATUS_RETRY, "resent A without credit");
+      expect_status(second, STATUS_RETRY, "resent B behind A");
+      seen = host.completions(outstanding);
+      fabric.respond(fabric.answer(word), cycle);
+      await_completion(outstanding, seen + 1, done);
+      void'(host.send(dest, 4'h1, 1'b1, cycle + 2, first));
+      void'(host.send(dest, 4'h1, 1'b0, cycle + 2, second));
+      await_completion(second, 3, done);
+      expect_status(second, STATUS_RETRY, "resent B with the credit taken by A");
+      await_issue(first, 1, word_first);
+      serve(first);
+      void'(host.send(dest, 4'h1, 1'b1, 0, second));
+      await_issue(second, 1, word);
+      if (word.seq !== word_first.seq + 24'd1) fail("resent B did not follow resent A");
+      serve(second);
+    end
+
+    // Two credits: A and B resent together are issued in order
+    dest = dest_of(3, 14, 5);
+    memory_store.provide(dest, 2, 24'h123456);
+    begin
+      logic [15:0] holders[2];
+      logic [15:0] first;
+      logic [15:0] second;
+      transmit_t   word_first;
+      holders[0] = host.send(dest);
+      holders[1] = host.send(dest);
+      first = host.send(dest);
+      second = host.send(dest);
+      await_completion(second, 1, done);
+      expect_status(first, STATUS_RETRY, "A without credit");
+      expect_status(second, STATUS_RETRY, "B without credit");
+      serve(holders[0]);
+      serve(holders[1]);
+      void'(host.send(dest, 4'h1, 1'b1, 0, first));
+      void'(host.send(dest, 4'h1, 1'b0, 0, second));
+      await_issue(second, 1, word);
+      word_first = fabric.tx_of[first];
+      if (word.seq !== word_first.seq + 24'd1) fail("resent A and B left out of order");
+      serve(first);
+      serve(second);
+    end
+    fabric.auto_respond = 1'b1;
+    drain(1000, "resends without waiting");
+    check_counters("retry");
+  endtask
+
+  task automatic test_axi_errors();
+    logic [19:0] dest;
+    logic [15:0] tags[$];
+    logic [15:0] tag;
+    transmit_t   word;
+    completion_t done;
+    watchdog = 30000;
+    configure(64, 2, 3, TABLE_BASE);
+    memory.read_latency_min = 10;
+    memory.read_latency_max = 30;
+
+    // Fetch errors: held requests complete FILL_ERROR in order
+    $display("cycle %0d: fetch errors", cycle);
+    for (int kind = 0; kind < 2; kind++) begin
+      dest = dest_of(kind, 44, 2);
+      memory.read_error[dest] = (kind == 0) ? 2'b10 : 2'b11;
+      tags.delete();
+      for (int index = 0; index < 3; index++) tags.push_back(host.send(dest));
+      foreach (tags[index]) await_completion(tags[index], 1, done);
+      foreach (tags[index]) expect_status(tags[index], STATUS_FILL_ERROR, "request held for a failed fetch");
+      void'(host.send(dest));
+      drain(1000, "after a fetch error");
+    end
+
+    // A response held for a failing fetch is dropped and recovered by the reissue
+    $display("cycle %0d: response held for a failing fetch", cycle);
+    dest = dest_of(2, 45, 1);
+    fabric.auto_respond = 1'b0;
+    tag = host.send(dest);
+    await_issue(tag, 1, word);
+    fabric.auto_respond = 1'b1;
+    for (int other = 2; other <= 5; other++) void'(host.send(dest_of(2, 45, other)));
+    wait_cycles(40);
+    memory.read_error[dest] = 2'b10;
+    fabric.respond(fabric.answer(word), cycle);
+    await_completion(tag, 1, done, 2000);
+    expect_status(tag, STATUS_OK, "request whose response met a fetch error");
+    drain(1000, "held response");
+
+    // Write-back error: the context in memory is lost
+    $display("cycle %0d: write-back error", cycle);
+    dest = dest_of(3, 46, 1);
+    warm_one(dest, "write-back error set-up");
+    memory.write_error[dest] = 2'b10;
+    for (int other = 2; other <= 5; other++) void'(host.send(dest_of(3, 46, other)));
+    drain(1000, "eviction with write-back error");
+    void'(host.send(dest));
+    drain(1000, "refetch after write-back error");
+
+    // Fetch held until the write-back of the same context has its B
+    $display("cycle %0d: read after write", cycle);
+    for (int round = 0; round < 3; round++) begin
+      dest = dest_of(1, 47 + round, 1);
+      warm_one(dest, "read-after-write set-up");
+      memory.write_latency_of[dest] = 150;
+      for (int other = 2; other <= 5; other++) void'(host.send(dest_of(1, 47 + round, other)));
+      void'(host.send(dest, 4'h1, 1'b0, cycle + 6 + longint'(round)));
+      drain(2000, "read after write");
+      memory.write_latency_of.delete(dest);
+    end
+    check_counters("axi_errors");
+  endtask
+
+  // Reset in the middle of traffic and of an AXI4-Lite transfer, at a phase that moves each round
+  task automatic reset_round(bit core, bit csr_domain, int round, bit long_reset);
+    logic [31:0] value;
+    logic [1:0]  resp;
+    logic [15:0] tag;
+    real         offset_ns;
+    real         length_ns;
+    int          aclk_before;
+    int          handshakes_before;
+    value = 32'h100 + 32'(round);
+    offset_ns = (0.43 + 0.61 * round) * period_ns;
+    length_ns = long_reset ? 300.0 * period_ns : 4.0 * period_ns;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+      begin
+        wait_cycles(60 + round % 7);
+        @(posedge s_axil_aclk);
+        fork
+          begin
+            if (round % 2 == 0) csr.write(CSR_AGE_TICK, value, 4'hF, round % 3, resp);
+            else csr.read(CSR_LIMITS, value, resp);
+          end
+          begin
+            #(offset_ns);
+            aclk_before = aclk_edges;
+            handshakes_before = int'(request_handshakes);
+            reissues_before = model.reissues[0] + model.reissues[1] + model.reissues[2] + model.reissues[3];
+            pulse_reset(core, csr_domain, length_ns, (core && csr_domain && round % 2 == 1)
+                        ? ((round % 4 == 1 ? 0.4 : -0.7) * period_ns) : 0.0);
+            reissues_seen_in_reset = model.reissues[0] + model.reissues[1] + model.reissues[2] + model.reissues[3]
+                                     - reissues_before;
+          end
+        join
+        if (!csr_domain && resp !== 2'b00) fail($sformatf("AXI4-Lite transfer answered %b across a core reset", resp));
+        if (!csr_domain && round % 2 == 0) shadow_age_tick = value;
+        if (core && !csr_domain && aclk_edges - aclk_before < 1) fail("s_axil_aclk stopped in a core reset");
+        if (csr_domain && !core && long_reset && int'(request_handshakes) == handshakes_before) begin
+          fail("no request was accepted while the AXI4-Lite domain was in reset");
+        end
+        traffic_on = 1'b0;
+      end
+    join
+
+    // Access the AXI4-Lite port in the cycle after C2 of its restart, then check and restore the configuration
+    if (csr_domain) begin
+      realtime start;
+      repeat (2) @(posedge s_axil_aclk);
+      csr_checks = 1'b1;
+      start = $realtime;
+      csr.read(CSR_LIMITS, value, resp);
+      if (resp !== 2'b00 || value !== RESET_LIMITS) begin
+        fail($sformatf("first read after the AXI4-Lite reset gave %08h (%b)", value, resp));
+      end
+      if ($realtime - start > 3.5 * 2.0 * period_ns) fail("first AXI4-Lite read after reset was not answered by C5");
+      check_configuration("AXI4-Lite reset");
+      model.set_retry_limit(test_limits[5:4], 2);
+      csr_write(CSR_AGE_TICK, test_age_tick);
+      csr_write(CSR_LIMITS, test_limits);
+      shadow_age_tick = test_age_tick;
+      shadow_limits = test_limits;
+    end
+
+    // Send a request in the first cycle after the core reset
+    if (core) begin
+      tag = host.send(dest_of(round % 4, 222, round));
+      wait_ready(300);
+    end
+    drain(4000, $sformatf("reset round %0d", round));
+    model.set_retry_limit(shadow_limits[5:4], shadow_limits[5:4]);
+
+    // Check what each reset cleared and kept
+    check_configuration("after reset");
+    check_counters($sformatf("reset round %0d", round));
+  endtask
+
+  task automatic check_configuration(string where);
+    csr_expect(CSR_AGE_TICK, shadow_age_tick, {"AGE_TICK ", where});
+    csr_expect(CSR_LIMITS, shadow_limits, {"LIMITS ", where});
+    csr_expect(CSR_CTX_BASE_LO, shadow_base_lo, {"CTX_BASE_LO ", where});
+    csr_expect(CSR_CTX_BASE_HI, shadow_base_hi, {"CTX_BASE_HI ", where});
+  endtask
+
+  task automatic test_reset(bit core, bit csr_domain);
+    watchdog = 40000;
+    test_age_tick = 32'd40;
+    test_limits = 32'h13;
+    if (!csr_domain) begin
+      configure(40, 3, 1, TABLE_BASE);
+    end else begin
+      csr_write(CSR_AGE_TICK, test_age_tick);
+      csr_write(CSR_LIMITS, test_limits);
+      shadow_age_tick = test_age_tick;
+      shadow_limits = test_limits;
+      model.set_retry_limit(1, 1);
+    end
+    fabric.delay_min = 4;
+    fabric.delay_max = 40;
+    memory.read_latency_min = 4;
+    memory.read_latency_max = 30;
+    memory.reorder = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      $display("cycle %0d: reset round %0d", cycle, round);
+      reset_round(core, csr_domain, round, 1'b0);
+    end
+
+    // Core running on its old configuration through a long AXI4-Lite reset, with lost responses
+    if (csr_domain && !core) begin
+      test_age_tick = 32'd24;
+      test_limits = 32'h12;
+      csr_write(CSR_AGE_TICK, test_age_tick);
+      csr_write(CSR_LIMITS, test_limits);
+      shadow_age_tick = test_age_tick;
+      shadow_limits = test_limits;
+      fabric.drop_percent = 30;
+      reissues_before = model.reissues[0] + model.reissues[1] + model.reissues[2] + model.reissues[3];
+      reset_round(1'b0, 1'b1, 12, 1'b1);
+      fabric.drop_percent = 0;
+      if (reissues_seen_in_reset == 0) fail("no reissue while the AXI4-Lite domain was in reset");
+    end
+
+    // Counters read during a long core reset return 0
+    if (core && !csr_domain) begin
+      logic [31:0] data;
+      fork
+        pulse_reset(1'b1, 1'b0, 60.0 * period_ns);
+        begin
+          wait_cycles(8);
+          csr_read(CSR_EVENTS, data);
+          if (data !== 0) fail("an event counter read during core reset is not 0");
+          csr_read(CSR_AXI_ERRORS, data);
+          if (data !== 0) fail("AXI_ERRORS read during core reset is not 0");
+        end
+      join
+      wait_ready(300);
+      drain(1000, "long core reset");
+    end
+  endtask
+
+  task automatic test_csr();
+    logic [31:0] data;
+    logic [11:0] unmapped[$];
+    logic [19:0] dests[$];
+    logic [15:0] tag;
+    transmit_t   word;
+    watchdog = 30000;
+
+    // Reset values
+    $display("cycle %0d: reset values", cycle);
+    csr_expect(CSR_ID, RESET_ID, "ID");
+    csr_expect(CSR_AGE_TICK, RESET_AGE_TICK, "AGE_TICK reset value");
+    csr_expect(CSR_LIMITS, RESET_LIMITS, "LIMITS reset value");
+    csr_expect(CSR_CTX_BASE_LO, 32'd0, "CTX_BASE_LO reset value");
+    csr_expect(CSR_CTX_BASE_HI, 32'd0, "CTX_BASE_HI reset value");
+    csr_expect(CSR_AXI_ERRORS, 32'd0, "AXI_ERRORS reset value");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int event_number = 0; event_number < 6; event_number++) begin
+        csr_expect(CSR_EVENTS + 12'(32 * slice + 4 * event_number), 32'd0, "event counter reset value");
+      end
+    end
+
+    // Read and write with every order of AW and W, and byte strobes
+    $display("cycle %0d: read and write", cycle);
+    csr_write(CSR_AGE_TICK, 32'hFFFF_FFFF, 4'hF, ORDER_TOGETHER);
+    csr_expect(CSR_AGE_TICK, 32'h000F_FFFF, "AGE_TICK all ones");
+    csr_write(CSR_LIMITS, 32'hFFFF_FFFF, 4'hF, ORDER_AW_FIRST);
+    csr_expect(CSR_LIMITS, 32'h0000_003F, "LIMITS all ones");
+    csr_write(CSR_CTX_BASE_LO, 32'hFFFF_FFFF, 4'hF, ORDER_W_FIRST);
+    csr_expect(CSR_CTX_BASE_LO, 32'hFF80_0000, "CTX_BASE_LO all ones");
+    csr_write(CSR_CTX_BASE_HI, 32'hFFFF_FFFF, 4'hF, ORDER_TOGETHER);
+    csr_expect(CSR_CTX_BASE_HI, 32'h0000_00FF, "CTX_BASE_HI all ones");
+    csr_write(CSR_AGE_TICK, 32'h0001_2345, 4'h1, ORDER_W_FIRST);
+    csr_expect(CSR_AGE_TICK, 32'h000F_FF45, "AGE_TICK byte 0");
+    csr_write(CSR_AGE_TICK, 32'h0003_0000, 4'h4, ORDER_AW_FIRST);
+    csr_expect(CSR_AGE_TICK, 32'h0003_FF45, "AGE_TICK byte 2");
+    csr_write(CSR_AGE_TICK, 32'h0000_0000, 4'h0, ORDER_TOGETHER);
+    csr_expect(CSR_AGE_TICK, 32'h0003_FF45, "AGE_TICK with wstrb 0");
+    csr_write(CSR_CTX_BASE_LO, 32'h0000_0000, 4'h4, ORDER_AW_FIRST);
+    csr_expect(CSR_CTX_BASE_LO, 32'hFF00_0000, "CTX_BASE_LO byte 2");
+    csr_write(CSR_CTX_BASE_LO, 32'h0080_0000, 4'h4, ORDER_W_FIRST);
+    csr_write(CSR_CTX_BASE_LO, 32'h0000_0000, 4'h8, ORDER_TOGETHER);
+    csr_expect(CSR_CTX_BASE_LO, 32'h0080_0000, "CTX_BASE_LO byte 3");
+    csr_write(CSR_LIMITS, 32'h0000_0017, 4'h1, ORDER_TOGETHER);
+    csr_expect(CSR_LIMITS, 32'h0000_0017, "LIMITS byte 0");
+    csr_write(CSR_LIMITS | 12'h003, 32'h0000_0025, 4'hF, ORDER_TOGETHER);
+    csr_expect(CSR_LIMITS | 12'h002, 32'h0000_0025, "LIMITS through ignored address bits");
+
+    // Unmapped addresses and read-only registers answer SLVERR and keep their value
+    $display("cycle %0d: SLVERR", cycle);
+    unmapped = '{12'h018, 12'h01C, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h17C, 12'h180, 12'h800, 12'hFFC};
+    foreach (unmapped[index]) begin
+      csr_read(unmapped[index], data, 2'b10);
+      if (data !== 32'd0) fail($sformatf("unmapped read of %03h returned %08h", unmapped[index], data));
+      csr_write(unmapped[index], 32'hFFFF_FFFF, 4'hF, index % 3, 2'b10);
+    end
+    csr_write(CSR_ID, 32'h0, 4'hF, ORDER_TOGETHER, 2'b10);
+    csr_write(CSR_AXI_ERRORS, 32'hFFFF_FFFF, 4'h0, ORDER_AW_FIRST, 2'b10);
+    csr_write(CSR_EVENTS + 12'h064, 32'hFFFF_FFFF, 4'hF, ORDER_W_FIRST, 2'b10);
+    csr_expect(CSR_ID, RESET_ID, "ID after a write");
+    csr_expect(CSR_AXI_ERRORS, 32'd0, "AXI_ERRORS after a write");
+    csr_expect(CSR_EVENTS + 12'h064, 32'd0, "event counter after a write");
+    csr_expect(CSR_AGE_TICK, 32'h0003_FF45, "AGE_TICK after the SLVERR writes");
+
+    // Events on both clk phases against the model
+    $display("cycle %0d: event counters", cycle);
+    configure(24, 2, 1, TABLE_BASE);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int set = 0; set < 3; set++) dests.push_back(dest_of(slice, 150 + set, slice + set));
+    end
+    foreach (dests[index]) begin
+      void'(host.send(dests[index], 4'h1, 1'b0, cycle + 1 + longint'(index % 2)));
+      wait_cycles(9 + index % 2);
+    end
+    for (int round = 0; round < 40; round++) begin
+      void'(host.send(dests[$urandom_range(dests.size() - 1, 0)]));
+      wait_cycles($urandom_range(3, 0));
+    end
+    fabric.drop_percent = 25;
+    for (int round = 0; round < 30; round++) begin
+      void'(host.send(dests[$urandom_range(dests.size() - 1, 0)]));
+      wait_cycles($urandom_range(5, 0));
+    end
+    fabric.drop_percent = 0;
+    fabric.auto_respond = 1'b0;
+    tag = host.send(dests[0]);
+    await_issue(tag, 1, word);
+    fabric.auto_respond = 1'b1;
+    for (int index = 0; index < 20; index++) begin
+      fabric.respond(fabric.answer(word), cycle + 1 + 2 * index + index % 2);
+    end
+    drain(3000, "event traffic");
+    check_counters("csr");
+
+    // Reissue time against the configured age
+    check_reissue_time(dests[5], 20, 3, "reissue timing");
+    check_reissue_time(dests[6], 7, 4, "reissue timing");
+    drain(1000, "reissue timing");
+    check_counters("csr after reissue timing");
+  endtask
+
+  // Main
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    host.trace = $test$plusargs("trace");
+    fabric.trace = $test$plusargs("trace");
+    $display("test %s, clk period %0.3f ns", test, period_ns);
+    start_up(test == "reset_core" || test == "reset_csr" || test == "reset_both");
+    case (test)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "ordering":   test_ordering();
+      "miss":       test_miss();
+      "reissue":    test_reissue();
+      "retry":      test_retry();
+      "axi_errors": test_axi_errors();
+      "reset_core": test_reset(1'b1, 1'b0);
+      "reset_csr":  test_reset(1'b0, 1'b1);
+      "reset_both": test_reset(1'b1, 1'b1);
+      "csr":        test_csr();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    drain(4000, "end of test");
+    model.final_check();
+    if (error_count == 0) begin
+      $display("test %s: %0d requests, %0d transmit words, %0d completions", test, host.accepted_count,
+               fabric.tx_count, host.completed_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  end
+
+endmodule
