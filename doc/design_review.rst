@@ -3,10 +3,11 @@ Transport Context Cache Design Review
 
 The architecture was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later in the same way. Each row
-below is a fault that a reviewer showed with a concrete case. TCC-R01 to
-TCC-R13 come from the first review and TCC-R14 to TCC-R19 from the second.
-Testbench runs are named by their ``test=`` plusarg. The Murphi models run
-with ``make model``.
+below is a fault shown with a concrete case. TCC-R01 to TCC-R13 come from
+the first review and TCC-R14 to TCC-R19 from the second. TCC-R20 and
+TCC-R21 come from the first synthesis and the workload run, and TCC-R21 is
+still open. Testbench runs are named by their ``test=`` plusarg. The Murphi
+models run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,8 @@ with ``make model``.
        old issue reads the row before A's write, matches the old seq and
        completes the old host_tag a second time.
      - High
-     - The row is forwarded by slot, the retire decision is taken in P2 on
-       the forwarded row, and a forwarded tag word is compared again.
+     - The row is forwarded by slot, the retire decision is taken on the
+       forwarded row, and the tag is compared on the forwarded tag word.
      - ``test=reissue`` (timeout, reallocation, late response),
        ``test=ordering`` (reissue, then the original response as the next
        operation), the pipeline model.
@@ -126,7 +127,8 @@ with ``make model``.
        4,300 flops, more than four chains of 1,000 hold.
      - Medium
      - Chain counts are set from the first synthesis, at most 1,000 flops
-       each, with 8 chains planned in the top.
+       each. The first synthesis set 20 chains in the top and 5 in each
+       slice.
      - First-synthesis cell and flop counts per level, the scan shift
        simulation through every chain.
    * - TCC-R14
@@ -185,3 +187,23 @@ with ``make model``.
        rewritten with full credits, and no old response still on its way.
      - ``test=reset_core`` (the testbench meets both conditions and checks
        that traffic resumes).
+   * - TCC-R20
+     - The park lists kept next pointers for all 512 park entries, heads,
+       tails and free lists in flops. At the first synthesis they took
+       about 10,300 cells and 5,300 flops and held the top's critical path.
+     - High
+     - The links to the next request slot and the next response slot are
+       stored in the park SRAMs with the payload, one flop bit per entry
+       records its successor's kind, and the free lists are bitmaps. Each list always holds a spare slot in each SRAM, so an
+       append is still one SRAM write, and at most 224 entries of each kind
+       are parked, the reservation limit.
+     - ``test=miss`` and the park stress.
+   * - TCC-R21
+     - With destinations at random the workload run falls well short of
+       the rate that the load alone allows. One slice's full north queue
+       stops the request link for every slice. The figures are in the
+       Transport Context Cache Specification, section Throughput.
+     - Medium
+     - Open. Stated as a known limit of the design. The figure is reported
+       and has no pass limit.
+     - ``test=workload`` (``FIGURE random_ops_per_kcycle``).

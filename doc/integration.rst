@@ -61,6 +61,9 @@ Signal                         Value
 The memory must accept up to 16 reads and 16 writes outstanding, one per ID,
 and may return R and B transfers in any order across IDs. Data is 128 bits
 wide, and each context uses the 64-bit lane that address bit 3 selects.
+``m_axi_bready`` stays high out of reset, but ``m_axi_rready`` falls while
+the block cannot pass a fill on to its slice, so the memory must be able to
+hold an R beat.
 
 Context table
 -------------
@@ -78,7 +81,10 @@ word format of the Transport Context Cache Interface:
 
 The block writes entries back as it evicts them, so the table is only
 current for contexts that are not cached. A write-back that gets an error
-response loses that context, and AXI_ERRORS counts it.
+response leaves its entry undefined. The block counts it in AXI_ERRORS and
+does not retry. Software must then rewrite that entry and treat the
+destination as after a core reset, as the Transport Context Cache
+Interface, section AXI4 fill port, describes.
 
 Port timing
 -----------
@@ -131,11 +137,24 @@ Scan
 ----
 
 Set ``scan_mode`` and ``scan_en`` to 1 and shift at up to 100 MHz on
-``clk``. The reset pins act directly in scan mode. There are 24 chains, the
-number set at first synthesis: chains 4s to 4s + 3 run through slice s, and
-chains 16 to 23 through the top. Chain n runs from ``scan_in[n]`` to
+``clk``. The reset pins act directly in scan mode. There are 40 chains, the
+number set at first synthesis: chains 5s to 5s + 4 run through slice s, and
+chains 20 to 39 through the top. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and each holds at most 1,000 flops. Hold ``scan_mode`` and
 ``scan_en`` at 0 in functional operation.
+
+Simulation
+----------
+
+``s_axil_aclk`` and the block's ``csr_clk`` come from a flop on ``clk``. In a
+zero-delay simulation the AXI4-Lite slave's outputs therefore change in the
+same time step as ``s_axil_aclk`` rises. Drive the ``s_axil_`` inputs from
+your model a little after that edge, and sample the outputs before the next
+one.
+
+Drive every other input a little after the rising edge of ``clk`` as well,
+never exactly on it. The block's registers on gated clocks race with inputs
+that change in the same time step as the edge.
 
 Hand-off views
 --------------

@@ -14,7 +14,9 @@ of ``s_axil_aclk``, which the block drives. All link and AXI handshakes follow
 the usual rule: a transfer takes place on a clock edge at which valid and
 ready are both high, and a sender that has raised valid keeps it and its data
 stable until that edge. The block keeps this rule on every output it drives
-and relies on it at every input.
+and relies on it at every input. How to drive the inputs in a zero-delay
+simulation is given in the Transport Context Cache Integration Notes,
+section Simulation.
 
 Ports
 -----
@@ -214,11 +216,11 @@ Ports
      - Test mode. Held at 0 in functional operation.
    * - ``scan_in``
      - in
-     - 24
+     - 40
      - One bit per scan chain.
    * - ``scan_out``
      - out
-     - 24
+     - 40
      - One bit per scan chain. Driven low in the RTL, where no chain exists
        yet.
 
@@ -402,13 +404,18 @@ slot's last issue, and its dest_id equals the dest_id of the slot's request.
    * - does not match (slot free, superseded seq, other dest_id, or a slot
        number of SLOTS or more)
      - Dropped without a completion and counted as a drop.
+   * - context not cached, and the slot is not valid or holds a request of
+       another dest_id
+     - Dropped and counted at once, without a fetch.
    * - context not cached and no MSHR, or no free way in its set
      - Dropped and counted. The slot is recovered by its reissue.
    * - context not cached, fetch failed
      - Dropped and counted.
 
 A response to a context that is not cached otherwise waits for the fetch and
-then has one of the first two outcomes.
+then has one of the first two outcomes. A response that is dropped while its
+context is cached still marks the context modified, so the context is
+written back when it is evicted.
 
 Reissue and timeout
 -------------------
@@ -443,7 +450,8 @@ such a request therefore comes between ``(limit - 1) * AGE_TICK`` and
 ``limit * AGE_TICK + 20`` cycles after its issue, for a limit of at least 1.
 Slots that fall due on one tick are reissued one after another, lowest slot
 first. A slice with no fill or replay waiting makes one reissue every four
-cycles.
+cycles on average, in pairs 2 cycles apart with 6 cycles from one pair to
+the next.
 
 Sequence rule
 -------------
@@ -485,9 +493,12 @@ bresp         OKAY frees the entry. Any other value also frees it and is
 ============= ==============================================================
 
 The block sends one AR transfer per fetch and one AW and one W transfer per
-write-back of a dirty context. The W transfer is offered in the cycle of its
-AW or later, and W transfers follow AW order. ``m_axi_rready`` and
-``m_axi_bready`` can be held high whenever the block is out of reset.
+write-back of a modified context. A context is modified when any operation
+has hit it since its fill, and it is written back when it is evicted. The W
+transfer is offered in the cycle of its AW or later, and W transfers follow
+AW order. ``m_axi_bready`` is high whenever the block is out of reset.
+``m_axi_rready`` can be low. It falls while the fill register of the slice
+that owns the next R beat is full, and the memory must then hold the beat.
 
 R and B transfers may return in any order across IDs. An ID is not used
 again until its R (or B) transfer has been taken. An R or B with an ID that
@@ -506,9 +517,14 @@ Outcome of an error response:
   for it are dropped and counted, and a slot waiting for it stays due. The
   destination stays uncached, so the next operation to it fetches again. The
   fill error counter in AXI_ERRORS is incremented.
-* A write-back error (bresp not OKAY) loses the context in memory. The
-  write-back error counter in AXI_ERRORS is incremented, and nothing else
-  changes.
+* A write-back error (bresp not OKAY) leaves the memory at that address
+  undefined. The block does not retry the write. It increments the
+  write-back error counter in AXI_ERRORS, and nothing else changes inside
+  it. The destination's state is lost. Before the destination is used
+  again, software must meet for it the two conditions for releasing
+  ``rst_n`` given under `Resets`_, rewriting its context and making sure
+  that no response to an earlier request of it can still arrive. Until
+  then the outcomes of its requests and responses are undefined.
 
 Registers
 ---------
@@ -569,7 +585,8 @@ Events counted per slice:
 e     Event     Counted once for each
 ===== ========= ==========================================================
 0     hit       transmit word with reissue 0
-1     miss      fetch (equal to the slice's AR transfers)
+1     miss      MSHR allocation, which is one fetch (equal to the
+                slice's AR transfers)
 2     retry     RETRY completion
 3     drop      dropped response
 4     reissue   transmit word with reissue 1
@@ -753,10 +770,9 @@ AXI4-Lite reset (``csr_rst_n``) alone:
   the core uses them from then on.
 * ``s_axil_aclk`` restarts with a rising edge at R3 + 1. Call its rising
   edges C1, C2 and so on. The configuration takes its reset values on C1 and
-  C2. The ready outputs are low until C2 has passed, and on an idle slave
-  they are high just after C3 at the latest. A master that raises valid in the cycle after C2 and holds it
-  has its transfer completed on C3 or C4, and a read then returns reset
-  values. The testbench makes an access in exactly that cycle.
+  C2, and the ready and valid outputs stay low through both edges. The port
+  accepts a transfer from C3 on, so a master can raise valid in the cycle
+  after C2. A read then returns reset values.
 
 Both resets together behave as each alone, in either order of assertion and
 release. At power-up both must be asserted, and ``csr_rst_n`` must be
@@ -783,6 +799,7 @@ Scan
 
 In scan shift (``scan_mode`` 1, ``scan_en`` 1) ``clk`` runs at 10 ns and
 clocks every chain, ``s_axil_aclk`` follows ``clk``, and the reset pins act
-directly. There are 24 chains (4 in each slice and 8 in the top), each from a
-bit of ``scan_in`` to the same bit of ``scan_out``. In functional operation
+directly. There are 40 chains, each from a bit of ``scan_in`` to the same
+bit of ``scan_out``. Chains 5s to 5s + 4 run through slice s (s = 0 to 3),
+and chains 20 to 39 through the rest of the block. In functional operation
 ``scan_mode`` and ``scan_en`` must be held at 0.

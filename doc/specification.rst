@@ -19,18 +19,28 @@ it, its floorplan and clocking, and the budgets derived from them.
 Levels and sizes
 ----------------
 
-============== ================ ================= ============================
-Level          Module           Instances         Size estimate
-============== ================ ================= ============================
-Top            ``tcc_top``      1                 16,000 cells, 2 SRAMs
-Slice          ``tcc_slice``    ``u_slice0`` to   26,000 cells, 6 SRAMs each
-(hardened)                      ``u_slice3``
-============== ================ ================= ============================
+============== ============== =============== ================ =================
+Level          Module         Instances       Estimate         First synthesis
+============== ============== =============== ================ =================
+Top            ``tcc_top``    1               16,000 cells,    32,503 cells,
+                                              2 SRAMs          15,749 flops
+Slice          ``tcc_slice``  ``u_slice0`` to 26,000 cells,    25,016 cells,
+(hardened)                    ``u_slice3``    6 SRAMs each     4,332 flops
+============== ============== =============== ================ =================
 
-The slice has one parameter, ``SLOTS``, the request slots per slice. It is
-256 and can be lowered to 128 if the first synthesis shows the slice too
-large for its outline. Slot numbers at or above ``SLOTS`` are never
-allocated.
+The top's figures are its own logic, without the slices. The latest
+synthesis gives 34,654 cells and 14,384 flops for the top and 26,634 cells
+and 4,410 flops for the slice.
+
+The top came out at about twice its estimate. The estimate undercounted its
+queues, the per-slice issue, completion and miss FIFOs, and the park-list
+state. The park lists were the largest single item, and their links were
+moved into the park SRAMs for that reason (see `Park lists and replay`_).
+
+The slice has one parameter, ``SLOTS``, the request slots per slice. It
+could be lowered to 128 if the slice outgrew its outline, but the first
+synthesis came within 4% of the 26,000-cell estimate, so ``SLOTS`` stays at
+256. Slot numbers at or above ``SLOTS`` are never allocated.
 
 ========================= ================= ======= ==========================
 Memory                    Macro             Count   Wrapper
@@ -95,14 +105,6 @@ low from just after E1. A handshake that completes on E1 is lost with the
 rest of the state, which is why the host must treat every request without a
 completion as lost.
 
-The paths from the AXI4-Lite synchronizer's third flop and from the
-``csr_domain_rst_n`` flop (below) to the ``s_axil_`` ready and valid outputs
-have a multicycle exception of two ``clk`` cycles. The synchronizer flop can
-fall on a ``clk`` edge between two ``csr_clk`` rising edges, but the next
-rising edge is suppressed because the divider is held from then on, and its
-rise is masked by the domain reset, which lasts longer. The
-``csr_domain_rst_n`` flop loads only on edges where ``csr_clk`` rises.
-
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -138,15 +140,16 @@ AXI4-Lite reset
 ~~~~~~~~~~~~~~~
 
 The registered AXI4-Lite reset clears the divider's phase flop
-synchronously, so ``csr_clk`` stops in its low phase and never has a short
-pulse. The domain's own reset, ``csr_domain_rst_n``, comes from two flops on
-``clk`` that are cleared by the registered reset and advance only on the
-``clk`` edges where ``csr_clk`` rises. It therefore stays asserted over the
-first two ``csr_clk`` rising edges after the divider restarts, and the
-configuration registers take their reset values on those edges. Until then
-the registers keep their old values and the core runs on with them. Every
-``s_axil_`` ready and valid output is gated by both the registered reset and
-``csr_domain_rst_n``.
+synchronously, so ``csr_clk`` stops low while ``csr_rst_n`` is asserted and
+never has a short pulse. The configuration registers keep their old values
+while the clock is stopped, and the core runs on with them.
+
+An AXI4-Lite master sees the restart as follows. The configuration takes its
+reset values on the first two rising edges of ``s_axil_aclk`` after the
+divider restarts, and the ready and valid outputs of the port stay low
+through those edges. The port accepts a transfer from the third rising edge
+on. The edge numbers are given in the Transport Context Cache Interface,
+section Resets.
 
 Both resets
 ~~~~~~~~~~~
@@ -229,23 +232,28 @@ operation's first cycle (P0) and written at the end of its fourth (P3).
    * - P0
      - Choose the operation. Drive the set address and a read to the tag
        SRAM and the four context SRAMs, and the slot address and a read to
-       the request table. Match the destination against the eight MSHRs.
+       the request table.
    * - P1
-     - Compare the tag on four ways, select the context of the hit way,
-       check the request table row against the slot flops. Register the tag
-       word, all four contexts and the row for P2.
+     - Compare the tag on four ways, on the SRAM word or on the forwarded
+       tag word, and select that word. Compare the row's dest_id and seq
+       with the operation's, on the SRAM row or the forwarded row. Match
+       the destination against the eight MSHRs and collect the pinned ways
+       of the set. Read the slot flops. Register the tag word, the hit
+       ways, all four contexts with their forward flags, and the compare
+       results for P2.
    * - P2
-     - Forward from the previous operation's writes. Compare the forwarded
-       tag word again and check the MSHR match against the MSHR table as it
-       is now. Choose the way and the victim, increment the sequence number,
-       check the credit, allocate the slot, and decide the outcome.
+     - Select each way's context, from the SRAM or forwarded. Choose the
+       hit way and the victim, increment the 24-bit sequence number, check
+       the credit, take the free slot, and decide the outcome. Update the
+       MSHRs at the end of the cycle.
    * - P3
      - Write the tag word, the context of the way used and the request table
-       row. Register the issue, completion, miss and event outputs.
+       row. Register the issue, completion, miss and event outputs, and give
+       back the unused credits.
 
-The sequence increment, the credit check and the forward selection stay in
-P2 in one cycle, because two updates to one context can arrive two cycles
-apart.
+The per-way context select, the sequence increment and the credit check
+stay together in P2, because two updates to one context can arrive two
+cycles apart.
 
 Start spacing
 ~~~~~~~~~~~~~
@@ -260,40 +268,65 @@ two cycles would avoid the collision too, but a request reaching an idle
 slice in the wrong phase would wait a cycle, and the hit path would lose its
 spare cycle.
 
-Sources are chosen by priority: fill, replay, reissue, and then requests and
-responses in round-robin. Replays take strict priority over new operations
-so that a stream of requests to one destination cannot keep its MSHR alive
-for ever.
+Sources are chosen by priority: fill, replay, reissue pass 2, reissue pass
+1, and then requests and responses in round-robin. Replays take strict
+priority over new operations so that a stream of requests to one
+destination cannot keep its MSHR alive for ever.
 
 A request starts only if it cannot need an MSHR or a way that may be
 missing. That means a free MSHR and an unpinned way in its set, beyond what
-the operation already in the pipeline may take. Otherwise the request waits
-at the head of the north port, and every other source goes past it. It is
-never refused for lack of an MSHR.
+the operations started one and two cycles earlier may take, because they
+have not yet updated the MSHRs. The check is made a cycle ahead, on the
+request at the head of the north port. If it fails, the request waits there
+and every other source goes past it. It is never refused for lack of an
+MSHR.
 
 An operation starts only if the slice holds a credit for every top FIFO it
 may write (issue, completion, miss). The slice takes those credits at the
-start and returns the unused ones when P2 knows the outcome. The top
-returns a credit with a one-cycle pulse (``issue_credit``, ``cpl_credit``,
-``miss_credit``) when an entry drains. Each counter resets to 4, the depth of
-each FIFO, so the slice pipeline never stalls after a start.
+start and gives the unused ones back one cycle after the P2 decision. The
+top returns a credit with a one-cycle pulse (``issue_credit``,
+``cpl_credit``, ``miss_credit``) when an entry drains. Each counter resets to
+4, the depth of each FIFO, so the slice pipeline never stalls after a start.
+
+Free and due slots
+~~~~~~~~~~~~~~~~~~
+
+The lowest free slot and the lowest due slot are found a cycle ahead of
+their use by two tree finders over the slot flops, and registered. The free
+finder leaves out the slots held by the reissue engine, the due slot that
+pass 1 may take in the same cycle, and the slot that the operation in P3
+allocates. An operation in P2 never meets another in P2 a cycle later, so
+its own allocation needs no exclusion.
 
 Forwarding
 ~~~~~~~~~~
 
-The write registers of P3 keep the previous operation's writes until the
-next operation's P3 loads them. An operation in P2 whose start was exactly two
-cycles after the previous one takes from them:
+The write registers of P3 hold the last operation's writes until the next
+operation reaches P3. An operation started two cycles after the previous one
+reads the SRAMs on the edge before that operation's write lands, and takes
+from the registers instead:
 
 * the tag word, when the set matches;
 * the context of one way, when the set and the way match;
 * the request table row, when the slot matches.
 
+The registers are already loaded while the later operation is in P1, so the
+tag compare on the forwarded word, the tag word select and the row's
+dest_id and seq compare are made in P1. Only the per-way context select is
+left to P2. An operation started four or more cycles after the previous one
+reads after the write, and the registers then hold the same data as the
+SRAMs, so forwarding needs no check of the start distance.
+
 All four contexts of the set are carried from P1 to P2, so when forwarding
 turns a hit into a miss, the victim's own context is there for its
-write-back. The forwarded tag word is compared again, and the retire
-decision is taken on the forwarded row. Slot flops, MSHRs and pins are flops
-written by the end of the previous operation's P3, so P2 sees them current.
+write-back. The retire decision is taken on the forwarded row.
+
+The slot flops are read in P1 with the change that the operation in P3
+writes at the end of that cycle already applied. The MSHR flops are updated
+at the end of P2, so the match in P1 sees every earlier operation, including
+one started two cycles before. The match is therefore exact, and an
+operation started two cycles after one that allocates an MSHR for the same
+destination parks behind it.
 
 Operations and outcomes
 -----------------------
@@ -335,11 +368,19 @@ Tag hit, slot valid, row seq and dest_id       Retire: completion, credits + 1
 equal                                          (saturating), acked_seq = seq,
                                                slot freed
 Tag hit otherwise                              Drop. ev_drop
-Tag miss, free MSHR and unpinned way           Allocate, park, fetch, write back
-                                               as for a request. ev_miss
-Tag miss otherwise                             Drop. ev_drop
+Tag miss, slot valid, row dest_id equal, free  Allocate, park, fetch, write back
+MSHR and unpinned way                          as for a request, mark the slot
+                                               parked. ev_miss
+Tag miss otherwise                             Drop at once. ev_drop
 Replay of an MSHR in state ERROR               Drop. ev_drop
 ============================================== ================================
+
+A response that misses allocates an MSHR only for a destination of this
+slice. A slice rebuilds a victim's dest_id from its tag and the allocating
+operation's index, so the victim's dest_id bits 9:8 come from that index and
+are right only when the operation's destination hashes to this slice. A response is routed by its slot_id, and its dest_id is known to
+belong here only when the slot is valid and its row holds the same dest_id.
+Any other response that misses is dropped without a fetch.
 
 A parked slot does not age. Its flag is cleared when a response for it is
 replayed.
@@ -358,14 +399,22 @@ Reissue and timeout
 ~~~~~~~~~~~~~~~~~~~
 
 The age tick from the top advances the age of every valid slot that is not
-parked, not due and not held by the reissue engine, saturating at 15. A tick
-that brings the age to ``cfg_age_limit`` or beyond makes the slot due.
+parked, not due, not held by the reissue engine and not waiting for an
+MSHR, saturating at 15. A tick that brings the age to ``cfg_age_limit`` or
+beyond makes the slot due.
 
-The reissue engine handles one slot at a time, the lowest due slot. A
-reissue takes two operations. Pass 1 reads the slot's row. Pass 2 looks up
+A reissue takes two operations. Pass 1 reads the slot's row. Pass 2 looks up
 the context of the row's dest_id and reads the row again. The slot is not
 reallocated between the passes, and pass 2 cancels itself unless the slot is
 still valid with the seq read in pass 1.
+
+The reissue engine holds two slots, so that pass 1 of one slot can run while
+the other waits for its pass 2. An idle entry takes the lowest due slot.
+With no fill or replay waiting, the passes run in the order pass 1, pass 1,
+pass 2, pass 2, two cycles apart, and each entry takes a new slot in the
+cycle after its pass 2 has been in P3. Reissues therefore come in pairs 2
+cycles apart with 6 cycles from one pair to the next, one every four cycles
+on average.
 
 =============================================== ===============================
 Condition in pass 2                             Outcome
@@ -380,16 +429,18 @@ Hit, retry count at the limit or above          TIMEOUT completion with the row
                                                 ev_timeout
 Miss, free MSHR and unpinned way                Allocate an MSHR and fetch,
                                                 park nothing (count 0). The
-                                                engine waits for that MSHR to
-                                                be freed. ev_miss
-Miss, no MSHR or way                            The engine waits for any MSHR
-                                                to be freed
-Live MSHR for the destination                   The engine waits for that MSHR
+                                                slot waits for that MSHR to be
+                                                freed. ev_miss
+Miss, no MSHR or way                            The slot waits for any MSHR to
+                                                be freed
+Live MSHR for the destination                   The slot waits for that MSHR
                                                 to be freed
 =============================================== ===============================
 
-While the engine waits, other due slots wait with it. After the wait, the
-engine starts pass 1 again on the same slot.
+A waiting slot leaves the engine and stays out of arbitration on its own,
+with the number of the MSHR it waits for kept in its timer. When that MSHR
+(or, in the second case, any MSHR) is freed, the slot is due at once and
+starts again with pass 1. Other due slots go on meanwhile.
 
 MSHRs
 ~~~~~
@@ -408,23 +459,53 @@ w is 0 or 1 and to 0 otherwise, and sets bit 1 (for ways 0 and 1) or bit 2
 (for ways 2 and 3) to point at the other way of the pair. Bit 0 at 0 names
 ways 0 and 1, and bit 1 or bit 2 at 1 names the higher way of its pair.
 
-Every operation that hits writes the tag word (pseudo-LRU) and the context of
-its way back, and sets that way's dirty bit. Only a fill writes a context
-clean.
+Every operation that hits writes its context back with the way's dirty bit
+set and updates the pseudo-LRU, a response dropped on a hit included. A park
+writes no context. Only a fill writes a context clean. ``ev_miss`` counts
+every MSHR allocation, those of reissue passes included, so it equals the
+slice's fetches.
 
 Park lists and replay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps one list per slice and MSHR, 32 in all, holding requests and
 responses together in arrival order. An entry index has 9 bits, bit 8
-selecting ``u_park_rsp``. Next pointers, heads, tails and free lists are
-flops, so an append is one SRAM write. A list opens with the miss record
-that allocates or parks on its MSHR and closes on ``mshr_free``. Once the
-fill for that MSHR has been sent, the top replays every entry appended to
-the open list, in list order, and replays of one slice leave in order.
-Because the slice frees an MSHR only when its count is back to 0, a park
-that arrives after the last replay was sent keeps the list open and is
-replayed too.
+selecting ``u_park_rsp``. The links of the lists are held in the park SRAMs
+beside the payload:
+
+=========== ===============================================================
+Bits        Contents of a park SRAM entry
+=========== ===============================================================
+[77:0]      Payload, a request as ``replay_data`` or a response in [59:0]
+[85:78]     Slot of the next entry if it is a request (``u_park_req``)
+[93:86]     Slot of the next entry if it is a response (``u_park_rsp``)
+[127:94]    Zero
+=========== ===============================================================
+
+Every list holds one spare slot in each SRAM at all times. An append writes
+the operation into the list's spare of its own kind, with links to the
+list's spares of both kinds after the append, so the slot of the next entry
+is named whichever kind it turns out to be. The append takes a new spare of
+its kind from the free slots, and it stays one SRAM write. One flop bit per
+entry records the kind of its successor and is written a cycle after the
+successor's append. Heads, last entries and spares are flops, and the free
+slots of each SRAM are a 256-bit map, from which the lowest free slot is
+taken a cycle ahead as the next spare. A replay reads the head entry, frees
+its slot, and takes the next head from the entry's links and kind bit when
+the data returns. Appends and replays share the SRAMs, one access a cycle,
+and take turns when both wait.
+
+The 32 spares leave 224 slots of each SRAM for parked entries. The links
+were first held in flops, with a next pointer for each of the 512 entries.
+That cost and its effect on the top's critical path are recorded in the
+Transport Context Cache Design Review, TCC-R20.
+
+A list opens with the miss record that allocates or parks on its MSHR and
+closes on ``mshr_free``. Once the fill for that MSHR has been sent, the top
+replays every entry appended to the open list, in list order, and replays of
+one slice leave in order. Because the slice frees an MSHR only when its
+count is back to 0, a park that arrives after the last replay was sent keeps
+the list open and is replayed too.
 
 Park space
 ~~~~~~~~~~
@@ -433,8 +514,9 @@ A request is moved to a north queue only with a ``u_park_req`` entry
 reserved, and a response to a south queue only with a ``u_park_rsp`` entry
 reserved. The reservation is released by ``done_req`` or ``done_rsp`` when
 the operation finishes without parking, or when its parked entry is read out
-for replay. A park therefore never finds its SRAM full. Reissue passes never
-park.
+for replay. Each dispatch unit holds at most 224 reservations, the slots
+that the spares leave in its SRAM, so a park never finds its SRAM full.
+Reissue passes never park.
 
 Fetch and write-back
 ~~~~~~~~~~~~~~~~~~~~
@@ -457,11 +539,15 @@ inserted after synthesis. Every register bank with a load enable, 8 bits
 and wider, is clocked through ``tcc_clock_gate`` (ASAP7 ICG, test enable on
 ``scan_en``). Pipeline registers that load every cycle are not gated.
 
-A chain holds at most 1,000 flops. The slice is expected to hold about
-3,500 flops (the slot flops alone are about 2,300), so it gets 4 chains, and
-the top, with about 5,000 to 8,000, gets 8. The 24 chains all end on the
-top's ``scan_in`` and ``scan_out`` on the east edge. The first synthesis
-confirms these counts.
+A chain holds at most 1,000 flops, and the chain counts are set from the
+flop counts of the first synthesis (see `Levels and sizes`_). A slice has 5
+chains of about 870 flops, and the top has 20 chains of about 790 for its
+own logic. Both keep room for the growth seen in later builds.
+
+The slice's scan ports are ``scan_in[4:0]`` and ``scan_out[4:0]``. The top's
+ports are ``scan_in[39:0]`` and ``scan_out[39:0]`` on the east edge. Chains
+5s to 5s + 4 run through slice s (s = 0 to 3), and chains 20 to 39 through
+the top's own logic.
 
 Floorplan
 ---------
@@ -594,9 +680,15 @@ Throughput
 
 Each slice takes one operation every two cycles, so four slices take two per
 cycle, one per input link. Under the workload of strict rotation the
-testbench must measure at least 2,000 handshakes per 1,000 cycles. With
-destinations drawn at random the busiest slice needs about 5,086 operation
-slots in 10,000 cycles against 5,000, so that figure is only reported.
+testbench must measure at least 2,000 handshakes per 1,000 cycles.
+
+With destinations drawn at random the rate is lower, and it is only
+reported. The load alone would allow about 1,990 per 1,000 cycles, because
+the busiest slice needs about 5,086 operation slots in 10,000 cycles against
+5,000. The workload run measured 1,628.9 (``random_ops_per_kcycle``). The
+rest is lost to head-of-line blocking at the request link: when the north
+queue of one slice is full, the request at the head of the link waits for
+it, and the link stops for every slice. This is a known limit of the design.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -621,6 +713,19 @@ slow corner, so the fabric ports keep about 270 ps even after the ECO takes
 150 ps from their budget. No logic is allowed between a port register and
 its pin.
 
+Every slice input and output faces a register, queue or FIFO of the top.
+The slice is closed with a delay of 40% of the ``clk`` period on every port,
+counted from the mean arrival of ``clk`` at its registers. That share is the
+top's, for the wire across the channel and the queue or FIFO logic behind
+it. The slice keeps the rest less the setup uncertainty.
+
+================================= ================ ================
+Side of a slice port              Share            Time in ``func``
+================================= ================ ================
+Top, channel wire and queue logic 40% of 1,250 ps  500 ps
+Slice, port register and logic    60% less 30 ps   720 ps
+================================= ================ ================
+
 Protocol model decisions
 ------------------------
 
@@ -630,7 +735,8 @@ model, run with ``make model``. These decisions were taken with them:
 
 * starts two cycles apart, or four or more, never three;
 * contexts forwarded by set and way, with all four ways carried to P2;
-* the tag word re-compared and the MSHR match re-checked in P2;
+* the forwarded tag word compared, and the MSHR match made against the
+  MSHR state left by every earlier operation;
 * the retire decision taken on the forwarded row;
 * no reallocation of a slot between the reissue passes, and pass 2 cancelled
   on a changed seq;
