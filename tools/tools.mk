@@ -43,13 +43,21 @@ synth_level = SYNTH_THREADS=$(THREADS) \
     SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
     $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4)
 
-# Equivalence of one level against its RTL: $(call equiv_level,DESIGN,SYNTH_DIR,WORK_DIR,FILE_LIST)
+# Equivalence of a netlist against its level's RTL: $(call equiv_level,DESIGN,NETLIST,SYNTH_DIR,WORK_DIR,FILE_LIST)
 equiv_level = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) \
     EQUIV_LIBS="$(strip $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS))" \
     EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
     EQUIV_JOB=$(EQUIV_JOB_$(1)) \
-    tools/equiv/check.sh $(1) $(2) $(3) $(4)
+    tools/equiv/check.sh $(1) $(2) $(3)/stages $(4) $(5)
 
 # Layout and simulation
 PNR_COMMAND = $(PNR) -threads $(THREADS) -exit
 SIM_COMMAND = $(SIM) sim
+
+# Check that the tools are installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "tools: missing $$tool"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH_VERSION)"

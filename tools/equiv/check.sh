@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
-# Equivalence of a synthesized level against its RTL
+# Equivalence of a netlist against its RTL
 
 set -euo pipefail
 design=$1
-synth_dir=$2
-file_list=$4
+netlist=$2
+stages=$3
+file_list=$5
 root=$(pwd)
 
 # Work in the real folder, since the checker refuses paths through links and inputs beside its job
-work=$(realpath -m "$3")
+work=$(realpath -m "$4")
 rm -rf "$work"
 mkdir -p "$work/in"
-echo "equiv: $design in $work"
+echo "equiv: $netlist against the RTL of $design in $work"
 
 # Write the reference without the scan outputs
 lib_args=()
@@ -28,8 +29,8 @@ $SYNTH ref --top "$design" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_
 echo "equiv: reference written, $(wc -l < "$work/in/ref.findings") findings"
 
 # Take the scan outputs off a copy of the netlist
-python3 "$root/tools/equiv/remove_ports.py" "$synth_dir/$design.v" "$work/in/net.v" scan_out
-cp -r "$synth_dir/stages" "$work/in/stages"
+python3 "$root/tools/equiv/remove_ports.py" "$netlist" "$work/in/net.v" scan_out
+cp -r "$stages" "$work/in/stages"
 
 # Fill in the job
 liberty=$(printf "'%s', " $EQUIV_LIBS)
