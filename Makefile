@@ -21,7 +21,7 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 EARLY_INPUT_tcc_slice ?= $(BUILD)/synth/tcc_slice/tcc_slice.v
 EARLY_INPUT_tcc_top ?= $(BUILD)/synth/tcc_top/tcc_top.v
 
-.PHONY: all synth-slice synth-top equiv-slice equiv-top early bench model signoff FORCE
+.PHONY: all synth-slice synth-top equiv-slice equiv-top equiv-slice-place early bench model signoff FORCE
 .NOTPARALLEL: early bench signoff
 .PRECIOUS: $(BUILD)/synth/%/inputs.sha $(BUILD)/synth/%/done $(BUILD)/equiv/%/done
 
@@ -31,6 +31,7 @@ synth-slice: $(BUILD)/synth/tcc_slice/done
 synth-top: $(BUILD)/synth/tcc_top/done
 equiv-slice: $(BUILD)/equiv/tcc_slice/done
 equiv-top: $(BUILD)/equiv/tcc_top/done
+equiv-slice-place: $(BUILD)/equiv/tcc_slice_place/done
 
 # Hash the inputs of synthesis
 # The stamp is rewritten only when the hash changes, so a stage reruns on new content and not on new dates.
@@ -51,9 +52,15 @@ $(BUILD)/synth/%/done: $(BUILD)/synth/%/inputs.sha
 	@cat $(@D)/summary.txt
 	@touch $@
 
-# Prove a netlist equal to its RTL
+# Prove a synthesized netlist equal to its RTL
 $(BUILD)/equiv/%/done: $(BUILD)/synth/%/done tools/equiv/check.sh tools/equiv/remove_ports.py tools/equiv/%.yaml
-	@$(call equiv_level,$*,$(BUILD)/synth/$*,$(@D),$(BUILD)/synth/$*/rtl.f)
+	@$(call equiv_level,$*,$(BUILD)/synth/$*/$*.v,$(BUILD)/synth/$*,$(@D),$(BUILD)/synth/$*/rtl.f)
+	@touch $@
+
+# Prove the placed, scan-stitched slice equal to its RTL, with the scan enable held low
+$(BUILD)/equiv/tcc_slice_place/done: $(SLICE_OUT)/3_place.odb tools/equiv/check.sh tools/equiv/remove_ports.py \
+  tools/equiv/tcc_slice.yaml
+	@$(call equiv_level,tcc_slice,$(SLICE_OUT)/3_place.v,$(BUILD)/synth/tcc_slice,$(@D),$(BUILD)/synth/tcc_slice/rtl.f)
 	@touch $@
 
 # Constraints and taps before routing
@@ -84,6 +91,58 @@ model:
 	$(MAKE) -C models
 
 # Full sign-off of every level
-signoff: synth-slice synth-top equiv-slice equiv-top early
+signoff: synth-slice synth-top equiv-slice equiv-slice-place equiv-top final-slice abstract-slice early
 
 FORCE:
+
+# Continuous integration
+# Every stage runs even after another has failed, so one run shows all that is broken. The testbench needs only the
+# RTL, so it runs beside the layout stages once synthesis has written the netlists that its design check reads.
+CI_STAGES := lock synth place equiv floorplan views early
+.PHONY: ci $(addprefix ci-,$(CI_STAGES) bench)
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); passed=0; failed=0; failures=""; \
+	 for stage in $(CI_STAGES); do \
+	   echo "ci: stage $$stage"; stage_start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory ci-$$stage; then result=passed; passed=$$((passed + 1)); \
+	   else result=FAILED; failed=$$((failed + 1)); failures="$$failures $$stage"; fi; \
+	   echo "ci: stage $$stage $$result in $$(( $$(date +%s) - stage_start )) s"; \
+	   if [ $$stage = synth ]; then \
+	     echo "ci: stage bench started beside the others, log in $(BUILD)/ci/bench.log"; \
+	     { bench_start=$$(date +%s); status=0; \
+	       $(MAKE) --no-print-directory ci-bench > $(BUILD)/ci/bench.log 2>&1 || status=$$?; \
+	       echo "$$status $$(( $$(date +%s) - bench_start ))" > $(BUILD)/ci/bench.result; } & \
+	     bench_job=$$!; \
+	   fi; \
+	 done; \
+	 echo "ci: waiting for the bench"; wait $$bench_job; \
+	 cat $(BUILD)/ci/bench.log; \
+	 read status seconds < $(BUILD)/ci/bench.result; \
+	 if [ "$$status" = 0 ]; then result=passed; passed=$$((passed + 1)); \
+	 else result=FAILED; failed=$$((failed + 1)); failures="$$failures bench"; fi; \
+	 echo "ci: stage bench $$result in $$seconds s"; \
+	 echo "ci: total $$(( $$(date +%s) - start )) s"; \
+	 if [ $$failed -gt 0 ]; then echo "ci: failed stages:$$failures"; fi; \
+	 echo "$$passed passed, $$failed failed"; \
+	 [ $$failed -eq 0 ]
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-synth: synth-slice synth-top
+
+# Floorplan, scan, power grid and placement of the slice, each stage stopping on its own checks
+ci-place: place-slice
+
+ci-equiv: equiv-slice-place
+
+ci-floorplan: check-floorplan-slice check-floorplan-selftest
+
+# Route the slice and write its views, so the top's early run also judges the paths into the slices
+ci-views: abstract-slice
+
+ci-early: early
+
+ci-bench: bench

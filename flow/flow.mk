@@ -101,12 +101,35 @@ check-floorplan-selftest: $(SLICE_OUT)/3_place.odb
 	  fi; \
 	done; echo "selftest: every bad input failed the check"
 
+# Final DEF and GDS of the slice
+# KLayout merges the cells' layouts into the routed DEF. The SRAMs have no layout in the kit, so they stay empty.
+KLAYOUT ?= klayout
+SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SLICE_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+.PHONY: final-slice
+final-slice: $(SLICE_OUT)/6_final.gds
+$(SLICE_OUT)/6_final.def: $(SLICE_OUT)/5_route.odb flow/tcc_slice/final.tcl
+	@echo "layout: tcc_slice 6_final"
+	@FLOW_OUT=$(SLICE_OUT) $(LAYOUT_RUN) flow/tcc_slice/final.tcl > $(SLICE_OUT)/6_final.log 2>&1 \
+	  || { tail -n 20 $(SLICE_OUT)/6_final.log; exit 1; }
+	@grep '^flow: ' $(SLICE_OUT)/6_final.log | tail -n 1
+$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.def
+	@echo "layout: tcc_slice GDS"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(SLICE_OUT)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_OUT)
+	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=tcc_slice -rd in_def=$< -rd in_files="$(SLICE_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(SLICE_OUT)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_OUT)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(SLICE_OUT)/6_final_gds.log; exit 1; }
+	@echo "layout: wrote $@"
+
 # Slice views for the top, from the latest slice stage that the top asks for
 ABSTRACT_STAGE ?= 5_route
 .PHONY: abstract-slice
 abstract-slice: $(SLICE_OUT)/tcc_slice.lef
-$(SLICE_OUT)/tcc_slice.lef: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb flow/tcc_slice/abstract.tcl
-	@for corner in fast slow; do \
+$(SLICE_OUT)/tcc_slice.lef: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb flow/tcc_slice/abstract.tcl $(SLICE_SDC)
+	@for corner in fast typical slow; do \
 	  echo "layout: tcc_slice views at the $$corner corner"; \
 	  FLOW_OUT=$(SLICE_OUT) FLOW_SDC=$(SLICE_SDC) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=$$corner \
 	    $(LAYOUT_RUN) flow/tcc_slice/abstract.tcl > $(SLICE_OUT)/abstract_$$corner.log 2>&1 \

@@ -12,7 +12,7 @@ set targets(tcc_slice) {
   west {}
   max_layer M6
   supply_pin_layer M6
-  scan_ports 4
+  scan_ports 5
   chain_limit 1000
 }
 set targets(tcc_top) {
@@ -21,7 +21,7 @@ set targets(tcc_top) {
   east {scan_*}
   west {s_axil_* csr_rst_n}
   max_layer M7
-  scan_ports 24
+  scan_ports 40
   chain_limit 1000
   slices 4
   slice_channel_um 12

@@ -1,7 +1,5 @@
 # Layout flow library
 
-set_thread_count 8
-
 set flow_platform $::env(PLATFORM_DIR)
 set flow_out $::env(FLOW_OUT)
 file mkdir $flow_out
@@ -107,18 +105,37 @@ proc flow_read_stage {name} {
 proc flow_read_constraints {} {
   global flow_platform libs
   flow_note "constraints $::env(FLOW_SDC)"
-  read_sdc $::env(FLOW_SDC)
+  flow_read_sdc $::env(FLOW_SDC)
   source $flow_platform/setRC.tcl
   set_dont_use $libs(dont_use)
   flow_free_scan_controls
   flow_hook constraints
 }
 
+# Read an SDC and stop where an object is not found or a command is left with nothing to act on
+proc flow_read_sdc {path} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $path} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*(?:not found|does nothing|matches nothing).*$} $text]
+  if {[llength $unmatched] > 0} {
+    error "constraints: [llength $unmatched] unmatched objects in $path, such as: [lindex $unmatched 0]"
+  }
+}
+
 # Leave the scan enable free of the mode's case analysis, so shift paths get hold repair too
+# A free port gets the 40% input budget that every port takes in shift, or its pins would go untimed.
 proc flow_free_scan_controls {} {
   global constraints
+  set period [get_property [get_clocks clk] period]
   foreach name $constraints(free_ports) {
-    unset_case_analysis [get_ports $name]
+    set port [get_ports $name]
+    unset_case_analysis $port
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.40 * $period}] $port
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $port
   }
 }
 
@@ -176,6 +193,86 @@ proc flow_report {name} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_out/$name.paths.rpt
 }
 
+# Fail on a data pin or output port that no constraint reaches
+# Pins held constant are left out, and so are cell outputs that drive nothing, such as unused SRAM read bits.
+proc flow_check_endpoints {} {
+  set open {}
+  foreach pin [sta::endpoints] {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      continue
+    }
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      continue
+    }
+    if {[get_property $pin slack_max] eq "INF"} {
+      lappend open [get_full_name $pin]
+    }
+  }
+  if {[llength $open] > 0} {
+    error "check: [llength $open] unconstrained endpoints, such as [lrange [lsort $open] 0 4]"
+  }
+  flow_note "check: every endpoint is constrained"
+}
+
+# Fail on a macro that is unplaced, off its rows' grid, outside the core or on top of another
+proc flow_check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set faults {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      lappend faults "$name is off the site grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst || [$other getName] < $name} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "check: [llength $faults] macro faults: [lrange $faults 0 4]"
+  }
+  flow_note "check: [llength $macros] macros placed, inside the core and apart"
+}
+
+# Fail on a cell whose supply pin has no net, then on a grid that falls apart
+proc flow_check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "check: [llength $open] supply pins are not connected, such as [lrange $open 0 4]"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  flow_note "check: every supply pin is connected and the grid is whole"
+}
+
 # Find the one macro whose name matches a pattern
 proc flow_find_macro {pattern} {
   set found {}
@@ -224,9 +321,16 @@ proc flow_place {name} {
 
   estimate_parasitics -placement
   repair_design
+  if {[info exists place(repair_setup)] && $place(repair_setup)} {
+    flow_note "setup repair"
+    repair_timing -setup -skip_buffer_removal
+  }
   detailed_placement
   improve_placement
   check_placement -verbose
+
+  # Connect the supplies of the scan and repair buffers, which were made after the grid
+  global_connect
 
   estimate_parasitics -placement
   flow_report $name

@@ -314,6 +314,34 @@ proc scan_enable_tree {} {
   set root [scan_net_of_port $scan(enable)]
   set master [$db findMaster $scan(enable_buffer)]
 
+  # Take out buffers that placement put on the clock gates' test enables, so the tree below reaches every load
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match "BUF*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $root
+          }
+        }
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+      break
+    }
+  }
+  flow_note "scan: $removed buffers taken off the enable"
+
   # Connect every scan flop's SE to the enable
   foreach flop [scan_flops] {
     set iterm [[lindex $flop 0] findITerm SE]
@@ -354,6 +382,18 @@ proc scan_enable_tree {} {
       }
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
+
+      # Put the buffer at the load nearest the centre, which keeps it off the macros and out of the channels
+      set best -1
+      foreach load $group {
+        set distance [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set nearest $load
+        }
+      }
+      set x [lindex $nearest 1]
+      set y [lindex $nearest 2]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set input [$buffer findITerm A]

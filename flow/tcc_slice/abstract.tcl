@@ -8,8 +8,22 @@ set corner $::env(ABSTRACT_CORNER)
 flow_read_libraries $corner
 flow_read_stage $::env(ABSTRACT_STAGE)
 set ::clock_tree_built 1
+
+# Leave the port drivers out of the views, since the top's own cells drive the slice's inputs
+set source [open $::env(FLOW_SDC)]
+set view_sdc $flow_out/$design(name)_views.sdc
+set target [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+set ::env(FLOW_SDC) $view_sdc
 flow_read_constraints
 set_propagated_clock [all_clocks]
+
 source $flow_platform/setRC.tcl
 if {[string match "5_*" $::env(ABSTRACT_STAGE)]} {
   extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules

@@ -10,3 +10,12 @@ flow_read_constraints
 flow_hook place
 
 flow_place 3_place
+
+# Hold the placed slice to its constraints, macros and supplies
+flow_check_endpoints
+flow_check_macros
+flow_check_supplies
+
+# Write the scan-stitched netlist for the equivalence check, without the taps, which have no function
+write_verilog -remove_cells [list $taps(master)] $flow_out/3_place.v
+flow_note "netlist $flow_out/3_place.v"
