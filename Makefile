@@ -13,6 +13,7 @@ SIGNOFF_JOBS := 4
 
 include tools/tools.mk
 -include flow/flow.mk
+include tests/checks.mk
 
 # RTL of a level, as its design.json lists it
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)

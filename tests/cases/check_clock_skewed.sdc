@@ -1,0 +1,3 @@
+# Clock of the skewed case
+
+create_clock -name clk -period 1250 [get_ports clk]

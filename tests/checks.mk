@@ -1,0 +1,184 @@
+# Project checks
+
+CHECK_OUT := $(BUILD)/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON ?= python3
+CHECK_RUN := SIM=$(SIM) $(PYTHON)
+CHECK_SIMULATOR := tools/checks/simulate.sh
+CHECK_TIMEOUT := timeout 1800
+
+CHECK_CELL_MODELS := $(CHECK_OUT)/cells/asap7_cells.v
+CHECK_SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+CHECK_CELL_LEFS := $(foreach vt,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CHECK_LIBERTY := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Layouts and netlists that the checks read
+# They are read where they stand and never rebuilt from here, so a missing one fails its check.
+SCAN_DEF_tcc_slice ?= $(BUILD)/tcc_slice/3_place.def
+SCAN_DEF_tcc_top ?= $(BUILD)/tcc_top/3_place.def
+SCAN_DEF_slice_copy ?= $(BUILD)/tcc_slice/6_final.def
+SLICE_ABSTRACT_LEF ?= $(BUILD)/tcc_slice/tcc_slice.lef
+last_layout = $(or $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_route.def 4_cts.def 3_place.def))),\
+  $(BUILD)/$(1)/6_final.def)
+VT_INPUT_tcc_slice ?= $(call last_layout,tcc_slice)
+VT_INPUT_tcc_top ?= $(call last_layout,tcc_top)
+VT_LIMIT_PCT ?= 35
+SCAN_MAX_LENGTH ?= 1000
+
+.PHONY: check-scan check-scan-slice check-scan-top check-scan-selftest
+.PHONY: check-reset-x check-reset-x-slice check-reset-x-top check-reset-x-selftest
+.PHONY: check-vt check-vt-selftest check-clock check-clock-slice check-clock-top check-clock-selftest check-selftest
+
+check-selftest: check-scan-selftest check-reset-x-selftest check-vt-selftest check-clock-selftest
+
+# Cell models for every threshold flavour
+# The kit models RVT alone, and the flavours differ only in their names. Each model file carries its own copy of the
+# cells' primitives, so they are taken once.
+$(CHECK_CELL_MODELS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	@test -n "$^" || { echo "checks: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@{ awk '/^primitive/ { keep = !($$2 in seen); seen[$$2] = 1 } keep { print } /^endprimitive/ { keep = 0 }' $^; \
+	   for vt in R L SL SRAM; do \
+	     sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; \
+	   done; } > $@.new
+	@mv $@.new $@
+	@echo "checks: cell models in $@"
+
+# Netlist of a level, and its parasitics where EXTRACT is 1: $(call check_netlist,DEF,OUT,MACRO_LEFS,EXTRACT)
+# OUT is a path without a suffix, and gets .v, .spef and .log.
+check_netlist = test -f $(1) || { echo "checks: FAIL missing $(1)"; exit 1; }; \
+  echo "checks: reading $(1)"; mkdir -p $(dir $(2)); \
+  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(1) CHECK_OUT=$(2) CHECK_MACRO_LEFS="$(strip $(3))" \
+    CHECK_LIBERTY="$(CHECK_LIBERTY)" CHECK_EXTRACT=$(or $(4),0) \
+    $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -threads 3 scripts/check_netlist.tcl > $(2).log 2>&1 \
+    || { tail -n 20 $(2).log; echo "checks: FAIL no netlist from $(1)"; exit 1; }
+
+# Scan flush
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(CHECK_CELL_MODELS)
+	@$(call check_netlist,$(SCAN_DEF_tcc_slice),$(CHECK_OUT)/scan/tcc_slice/netlist,$(CHECK_SRAM_LEFS))
+	@$(CHECK_RUN) scripts/check_scan.py --top tcc_slice --netlist $(CHECK_OUT)/scan/tcc_slice/netlist.v \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)) \
+	  $(addprefix --models ,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)) \
+	  --max-length $(SCAN_MAX_LENGTH) --simulator $(CHECK_SIMULATOR) --work $(CHECK_OUT)/scan/tcc_slice
+
+check-scan-top: $(CHECK_CELL_MODELS)
+	@$(call check_netlist,$(SCAN_DEF_slice_copy),$(CHECK_OUT)/scan/tcc_top/slice,$(CHECK_SRAM_LEFS))
+	@$(call check_netlist,$(SCAN_DEF_tcc_top),$(CHECK_OUT)/scan/tcc_top/netlist,$(CHECK_SRAM_LEFS) $(SLICE_ABSTRACT_LEF))
+	@$(CHECK_RUN) scripts/check_scan.py --top tcc_top \
+	  --netlist $(CHECK_OUT)/scan/tcc_top/netlist.v --netlist $(CHECK_OUT)/scan/tcc_top/slice.v \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)) \
+	  $(addprefix --models ,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)) \
+	  --max-length $(SCAN_MAX_LENGTH) --simulator $(CHECK_SIMULATOR) --work $(CHECK_OUT)/scan/tcc_top
+
+# The bad netlist must fail on chains 1 and 2, and chain 0 must still pass
+check-scan-selftest: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECK_OUT)/selftest
+	@echo "selftest: tests/cases/check_scan_broken_chain.v must fail chains 1 and 2"
+	@status=0; $(CHECK_RUN) scripts/check_scan.py --top scan_case \
+	  --netlist tests/cases/check_scan_broken_chain.v $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --models $(CHECK_CELL_MODELS) --simulator $(CHECK_SIMULATOR) --work $(CHECK_OUT)/selftest/scan \
+	  > $(CHECK_OUT)/selftest/scan.log 2>&1 || status=$$?; \
+	 cat $(CHECK_OUT)/selftest/scan.log; \
+	 if [ $$status -eq 0 ] || ! grep -Eq '^ +1 .* FAIL ' $(CHECK_OUT)/selftest/scan.log \
+	    || ! grep -Eq '^ +2 .* FAIL ' $(CHECK_OUT)/selftest/scan.log \
+	    || ! grep -Eq '^ +0 .* PASS$$' $(CHECK_OUT)/selftest/scan.log; then \
+	   echo "selftest: check_scan did not single out the broken chains"; exit 1; \
+	 fi; echo "selftest: check_scan failed the broken chains"
+
+# Reset from X: $(call check_reset_x,TOP,WORK,SOURCES)
+# Ready and valid outputs must be known from the first clk edge after the resets fall. The top's forwarded AXI4-Lite
+# clock has one edge more, because the divider is cleared by the registered reset.
+check_reset_x = $(CHECK_RUN) scripts/check_reset_x.py --top $(1) --work $(2) --settle-edges 1 \
+  --reset rst_n $(if $(filter tcc_top,$(1)),--reset csr_rst_n --settle s_axil_aclk=2) $(addprefix --source ,$(3)) \
+  --simulator $(CHECK_SIMULATOR)
+
+check-reset-x: check-reset-x-slice check-reset-x-top
+
+check-reset-x-slice: $(CHECK_CELL_MODELS)
+	@echo "check_reset_x: tcc_slice RTL"
+	@$(call check_reset_x,tcc_slice,$(CHECK_OUT)/reset_x/tcc_slice_rtl,\
+	  $(call rtl_files,tcc_slice) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	@echo "check_reset_x: tcc_slice netlist"
+	@$(call check_reset_x,tcc_slice,$(CHECK_OUT)/reset_x/tcc_slice_netlist,\
+	  $(BUILD)/synth/tcc_slice/tcc_slice.v $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+
+check-reset-x-top: $(CHECK_CELL_MODELS)
+	@echo "check_reset_x: tcc_top RTL"
+	@$(call check_reset_x,tcc_top,$(CHECK_OUT)/reset_x/tcc_top_rtl,\
+	  $(call rtl_files,tcc_top) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	@echo "check_reset_x: tcc_top netlist with the slice netlist"
+	@$(call check_reset_x,tcc_top,$(CHECK_OUT)/reset_x/tcc_top_netlist,\
+	  $(BUILD)/synth/tcc_top/tcc_top.v $(BUILD)/synth/tcc_slice/tcc_slice.v $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+
+# A slice RTL copy whose tag walk leaves init_done unreset must fail on init_done
+RESET_X_SELFTEST := $(CHECK_OUT)/selftest/reset_x
+check-reset-x-selftest: $(CHECK_CELL_MODELS)
+	@echo "selftest: tests/cases/check_reset_x_unreset_init_done.patch must fail init_done"
+	@rm -rf $(RESET_X_SELFTEST) && mkdir -p $(RESET_X_SELFTEST)
+	@tar -cf - $(call rtl_files,tcc_slice) | tar -xf - -C $(RESET_X_SELFTEST)
+	@patch -s -p1 -d $(RESET_X_SELFTEST) < tests/cases/check_reset_x_unreset_init_done.patch
+	@status=0; $(call check_reset_x,tcc_slice,$(RESET_X_SELFTEST)/run,\
+	  $(addprefix $(RESET_X_SELFTEST)/,$(call rtl_files,tcc_slice)) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)) \
+	  > $(RESET_X_SELFTEST).log 2>&1 || status=$$?; \
+	 cat $(RESET_X_SELFTEST).log; \
+	 if [ $$status -eq 0 ] || ! grep -Eq '^init_done .* FAIL ' $(RESET_X_SELFTEST).log; then \
+	   echo "selftest: check_reset_x did not fail init_done"; exit 1; \
+	 fi; echo "selftest: check_reset_x failed init_done"
+
+# Threshold flavours over all levels, the top first
+check-vt:
+	@$(PYTHON) scripts/check_vt.py --limit $(VT_LIMIT_PCT) \
+	  --level tcc_top=$(VT_INPUT_tcc_top) --level tcc_slice=$(VT_INPUT_tcc_slice)
+
+check-vt-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	@echo "selftest: tests/cases/check_vt_over_limit.v must fail the SLVT limit"
+	@status=0; $(PYTHON) scripts/check_vt.py --limit $(VT_LIMIT_PCT) \
+	  --level vt_case=tests/cases/check_vt_over_limit.v > $(CHECK_OUT)/selftest/vt.log 2>&1 || status=$$?; \
+	 cat $(CHECK_OUT)/selftest/vt.log; \
+	 if [ $$status -eq 0 ] || ! grep -q '^check_vt: FAIL SLVT' $(CHECK_OUT)/selftest/vt.log; then \
+	   echo "selftest: check_vt did not fail the SLVT share"; exit 1; \
+	 fi; echo "selftest: check_vt failed the SLVT share"
+
+# Clock insertion and skew, flat over every level
+CLOCK_DEF_tcc_slice ?= $(BUILD)/tcc_slice/5_route.def
+CLOCK_DEF_tcc_top ?= $(BUILD)/tcc_top/5_route.def
+CLOCK_LATENCY_PS ?= clk 595 csr_clk 714
+CLOCK_SKEW_PS ?= 100
+STA ?= sta
+
+# Flat timing session: $(call check_clock,TOP,NETLISTS,SPEF,SDC,BLOCKS,LOG)
+check_clock = CHECK_TOP=$(1) CHECK_NETLISTS="$(strip $(2))" CHECK_SPEF=$(strip $(3)) CHECK_SDC=$(strip $(4)) \
+  CHECK_BLOCKS="$(strip $(5))" CHECK_LIBERTY="$(CHECK_LIBERTY)" CHECK_LATENCY_PS="$(CLOCK_LATENCY_PS)" \
+  CHECK_SKEW_PS=$(CLOCK_SKEW_PS) $(CHECK_TIMEOUT) $(STA) -no_splash -exit -no_init scripts/check_clock.tcl 2>&1 | tee $(strip $(6)) \
+  | grep -v '^Warning'
+
+check-clock: check-clock-slice check-clock-top
+
+check-clock-slice:
+	@$(call check_netlist,$(CLOCK_DEF_tcc_slice),$(CHECK_OUT)/clock/tcc_slice/routed,$(CHECK_SRAM_LEFS),1)
+	@$(call check_clock,tcc_slice,$(CHECK_OUT)/clock/tcc_slice/routed.v,$(CHECK_OUT)/clock/tcc_slice/routed.spef,\
+	  constraints/tcc_slice.sdc,,$(CHECK_OUT)/clock/tcc_slice/timing.log)
+
+check-clock-top:
+	@$(call check_netlist,$(CLOCK_DEF_tcc_top),$(CHECK_OUT)/clock/tcc_top/routed,\
+	  $(CHECK_SRAM_LEFS) $(SLICE_ABSTRACT_LEF),1)
+	@$(call check_netlist,$(CLOCK_DEF_tcc_slice),$(CHECK_OUT)/clock/tcc_top/slice,$(CHECK_SRAM_LEFS),1)
+	@$(call check_clock,tcc_top,$(CHECK_OUT)/clock/tcc_top/routed.v $(CHECK_OUT)/clock/tcc_top/slice.v,\
+	  $(CHECK_OUT)/clock/tcc_top/routed.spef,constraints/tcc_top.sdc,tcc_slice $(CHECK_OUT)/clock/tcc_top/slice.spef,\
+	  $(CHECK_OUT)/clock/tcc_top/timing.log)
+
+# A branch of six buffers must fail the skew limit
+check-clock-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	@echo "selftest: tests/cases/check_clock_skewed.v must fail the skew limit"
+	@status=0; $(call check_clock,clock_case,tests/cases/check_clock_skewed.v,tests/cases/check_clock_skewed.spef,\
+	  tests/cases/check_clock_skewed.sdc,,$(CHECK_OUT)/selftest/clock.log) || status=$$?; \
+	 if [ $$status -eq 0 ] || ! grep -Eq '^clk .* FAIL skew' $(CHECK_OUT)/selftest/clock.log; then \
+	   echo "selftest: check_clock did not fail the skew"; exit 1; \
+	 fi; echo "selftest: check_clock failed the skew"
