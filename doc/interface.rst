@@ -649,10 +649,15 @@ which are free.
        is held behind it, even if the context is cached by then.
    * - One destination, refused requests
      - After a RETRY, every later request to the destination gets RETRY until
-       a request with resend set is issued. The host must set resend only on
-       the oldest refused request of the destination and send the ones
-       behind it in order with resend clear. With that rule the refused
-       requests are issued in their original order.
+       a request with resend set is issued. A request counts as refused from
+       its RETRY until it completes with another status. While a destination
+       has a refused request, the host must send no new request to it, must
+       send the refused requests again in their original order, and must set
+       resend only on the oldest refused request. A transmit word on
+       ``fab_tx_`` does not end the refusal, because ``fab_tx_`` is not
+       ordered with ``host_cpl_`` and a RETRY of a younger request can still
+       be on its way. With these rules the refused requests and the new
+       requests behind them are issued in their original order.
    * - One destination, a request and a response
      - The order in which a slice takes a request and a response is free. The
        completions of one slice leave ``host_cpl_`` in processing order, so

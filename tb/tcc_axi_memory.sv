@@ -56,6 +56,7 @@ module tcc_axi_memory
   int          write_latency_max = 6;
   int          ready_percent     = 100;
   bit          reorder           = 1'b0;
+  bit          hold_writes       = 1'b0;
   logic [39:0] base              = '0;
   logic [1:0]  read_error[logic [19:0]];
   logic [1:0]  write_error[logic [19:0]];
@@ -69,6 +70,12 @@ module tcc_axi_memory
   int       writes_pending[logic [19:0]];
   int       fetch_count;
   int       writeback_count;
+  int       fetches_of[logic [19:0]];
+  bit       read_id_busy[16];
+  bit       write_id_busy[16];
+  int       writes_open;
+  int       writes_open_most;
+  longint unsigned last_read_cycle;
   bit       read_busy;
   bit       write_busy;
 
@@ -97,6 +104,9 @@ module tcc_axi_memory
     bresp   = '0;
     fetch_count = 0;
     writeback_count = 0;
+    writes_open = 0;
+    writes_open_most = 0;
+    last_read_cycle = 0;
     read_busy = 1'b0;
     write_busy = 1'b0;
     last_arvalid = 1'b0;
@@ -189,6 +199,9 @@ module tcc_axi_memory
     write_addresses.delete();
     write_beats.delete();
     writes_pending.delete();
+    read_id_busy  = '{default: 1'b0};
+    write_id_busy = '{default: 1'b0};
+    writes_open = 0;
     read_busy  = 1'b0;
     write_busy = 1'b0;
     arready <= 1'b0;
@@ -232,6 +245,9 @@ module tcc_axi_memory
         logic [19:0] dest;
         context_t    value;
         dest = dest_of_address(araddr, "AR");
+        if (read_id_busy[arid]) fail($sformatf("AR for dest %05h reuses read ID %0d before its R", dest, arid));
+        read_id_busy[arid] = 1'b1;
+        fetches_of[dest] = fetches_of.exists(dest) ? fetches_of[dest] + 1 : 1;
         if (writes_pending.exists(dest) && writes_pending[dest] > 0) begin
           fail($sformatf("fetch of dest %05h issued while its write-back has no B response", dest));
         end
@@ -255,6 +271,10 @@ module tcc_axi_memory
         address.id = awid;
         address.addr = awaddr;
         dest = awaddr[22:3];
+        if (write_id_busy[awid]) fail($sformatf("AW for dest %05h reuses write ID %0d before its B", dest, awid));
+        write_id_busy[awid] = 1'b1;
+        writes_open++;
+        if (writes_open > writes_open_most) writes_open_most = writes_open;
         writes_pending[dest] = writes_pending.exists(dest) ? writes_pending[dest] + 1 : 1;
         write_addresses.push_back(address);
       end
@@ -267,9 +287,15 @@ module tcc_axi_memory
       while (write_addresses.size() > 0 && write_beats.size() > 0) take_write();
 
       // Retire read data and write responses
-      if (rvalid && rready) read_busy = 1'b0;
+      if (rvalid && rready) begin
+        read_busy = 1'b0;
+        read_id_busy[rid] = 1'b0;
+        last_read_cycle = cycle;
+      end
       if (bvalid && bready) begin
         write_busy = 1'b0;
+        write_id_busy[bid] = 1'b0;
+        writes_open--;
         if (writes_pending.exists(writes[0].dest)) writes_pending[writes[0].dest]--;
         if (writes[0].resp != 2'b00) model.observe_write_error(writes[0].dest);
         void'(writes.pop_front());
@@ -290,7 +316,7 @@ module tcc_axi_memory
       rvalid <= read_busy;
 
       // Offer the next write response, moved to the head of the list while it is offered
-      if (!write_busy) begin
+      if (!write_busy && !hold_writes) begin
         int chosen;
         chosen = next_reply(writes);
         if (chosen >= 0) begin

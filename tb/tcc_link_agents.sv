@@ -18,15 +18,24 @@ module tcc_host_agent
   typedef struct {
     request_t        desc;
     longint unsigned due;
+    bit              again;
   } pending_t;
 
   // Settings
   int cpl_ready_percent = 100;
+  bit auto_resend       = 1'b1;
+  int resend_delay      = 4;
   bit trace = 1'b0;
 
   // Activity
   pending_t        queue[$];
+  pending_t        presented;
   logic [15:0]     next_tag;
+  int              next_order;
+  int              order_of[logic [15:0]];
+  logic [15:0]     refused_of[logic [19:0]][$];
+  request_t        sent_of[logic [15:0]];
+  int              resend_count;
   longint unsigned accept_cycle_of[logic [15:0]];
   completion_t     completion_of[logic [15:0]];
   longint unsigned completion_cycle_of[logic [15:0]];
@@ -44,6 +53,8 @@ module tcc_host_agent
     host_req_data  = '0;
     host_cpl_ready = 1'b0;
     next_tag = 16'd1;
+    next_order = 0;
+    resend_count = 0;
     accepted_count = 0;
     completed_count = 0;
     lost_count = 0;
@@ -53,23 +64,74 @@ module tcc_host_agent
     last_cpl_data = '0;
   end
 
-  // Queue a request and return its host_tag
-  function automatic logic [15:0] send(logic [19:0] dest, logic [3:0] opcode = 4'h1, logic resend = 1'b0,
-                                       longint unsigned due = 0, logic [15:0] tag = 16'd0);
+  // Queue a request and return its host_tag. A given tag is a resend of that refused request, and the resend bit
+  // is chosen when it is presented.
+  function automatic logic [15:0] send(logic [19:0] dest, logic [3:0] opcode = 4'h1, longint unsigned due = 0,
+                                       logic [15:0] tag = 16'd0);
     pending_t entry;
-    if (tag == 16'd0) begin
+    entry.again = (tag != 16'd0);
+    if (!entry.again) begin
       tag = next_tag;
       next_tag = (next_tag == 16'hFFFF) ? 16'd1 : next_tag + 16'd1;
+      order_of[tag] = next_order++;
+    end else if (sent_of.exists(tag)) begin
+      opcode = sent_of[tag].opcode;
     end
     entry.desc.dest     = dest;
     entry.desc.opcode   = opcode;
     entry.desc.host_tag = tag;
     entry.desc.msg_info = {tag[4:0], dest, 12'(tag * 16'd37)};
-    entry.desc.resend   = resend;
+    entry.desc.resend   = 1'b0;
     entry.desc.reserved = 18'(tag * 16'd11);
     entry.due = due;
+    sent_of[tag] = entry.desc;
     queue.push_back(entry);
     return tag;
+  endfunction
+
+  // A destination is refused while it has a live request that has had a RETRY
+  function automatic bit refused(logic [19:0] dest);
+    return refused_of.exists(dest) && refused_of[dest].size() > 0;
+  endfunction
+
+  function automatic bit oldest_refused(logic [19:0] dest, logic [15:0] tag);
+    return refused(dest) && refused_of[dest][0] == tag;
+  endfunction
+
+  function automatic void note_retry(logic [19:0] dest, logic [15:0] tag);
+    int place;
+    if (!refused_of.exists(dest)) refused_of[dest] = {};
+    foreach (refused_of[dest][index]) if (refused_of[dest][index] == tag) return;
+    place = refused_of[dest].size();
+    while (place > 0 && order_of[refused_of[dest][place - 1]] > order_of[tag]) place--;
+    refused_of[dest].insert(place, tag);
+  endfunction
+
+  function automatic void note_final(logic [19:0] dest, logic [15:0] tag);
+    if (!refused_of.exists(dest)) return;
+    foreach (refused_of[dest][index]) begin
+      if (refused_of[dest][index] == tag) begin
+        refused_of[dest].delete(index);
+        break;
+      end
+    end
+    if (refused_of[dest].size() == 0) refused_of.delete(dest);
+  endfunction
+
+  // Take the next request that may go: resends pass the new requests held behind a refusal, and a request that
+  // is not due yet stops the queue
+  function automatic int next_presentable();
+    foreach (queue[index]) begin
+      if (queue[index].due > cycle) return -1;
+      if (queue[index].again || !refused(queue[index].desc.dest)) return index;
+    end
+    return -1;
+  endfunction
+
+  // Forget refusals and pending resends, as after a core reset
+  function automatic void forget();
+    for (int index = queue.size() - 1; index >= 0; index--) if (queue[index].again) queue.delete(index);
+    refused_of.delete();
   endfunction
 
   function automatic bit idle();
@@ -77,6 +139,7 @@ module tcc_host_agent
   endfunction
 
   function automatic bit queued(logic [15:0] tag);
+    if (host_req_valid && presented.desc.host_tag == tag) return 1'b1;
     foreach (queue[index]) if (queue[index].desc.host_tag == tag) return 1'b1;
     return 1'b0;
   endfunction
@@ -87,24 +150,21 @@ module tcc_host_agent
 
   // Drop what has not been presented yet
   function automatic void clear();
-    if (host_req_valid) begin
-      while (queue.size() > 1) void'(queue.pop_back());
-    end else begin
-      queue.delete();
-    end
+    queue.delete();
   endfunction
 
   always @(posedge clk) begin
     // Request handshake; one taken during a reset is lost with the rest of the state
     if (host_req_valid && host_req_ready) begin
       pending_t taken;
-      taken = queue.pop_front();
+      taken = presented;
       if (active) begin
         if (trace) begin
           $display("cycle %0d: request tag %04h dest %05h resend %0d", cycle, taken.desc.host_tag, taken.desc.dest,
                    taken.desc.resend);
         end
-        model.accept_request(taken.desc);
+        if (taken.again) resend_count++;
+        model.accept_request(taken.desc, order_of[taken.desc.host_tag]);
         accept_cycle_of[taken.desc.host_tag] = cycle;
         last_accept_cycle = cycle;
         accepted_count++;
@@ -113,11 +173,16 @@ module tcc_host_agent
       end
     end
 
-    // Present the next request, holding one that waits for ready
+    // Present the next request, holding one that waits for ready; resend goes only on the oldest refused request
     if (!(host_req_valid && !host_req_ready)) begin
-      if (queue.size() > 0 && queue[0].due <= cycle) begin
+      int chosen;
+      chosen = next_presentable();
+      if (chosen >= 0) begin
+        presented = queue[chosen];
+        queue.delete(chosen);
+        presented.desc.resend = presented.again && oldest_refused(presented.desc.dest, presented.desc.host_tag);
         host_req_valid <= 1'b1;
-        host_req_data  <= queue[0].desc;
+        host_req_data  <= presented.desc;
       end else begin
         host_req_valid <= 1'b0;
       end
@@ -137,6 +202,12 @@ module tcc_host_agent
                    word.seq, word.status);
         end
         model.observe_completion(word);
+        if (word.status == STATUS_RETRY) begin
+          note_retry(word.dest, word.host_tag);
+          if (auto_resend) void'(send(word.dest, 4'h0, cycle + longint'(resend_delay), word.host_tag));
+        end else begin
+          note_final(word.dest, word.host_tag);
+        end
         completion_of[word.host_tag] = word;
         completion_cycle_of[word.host_tag] = cycle;
         completion_count_of[word.host_tag] = completions(word.host_tag) + 1;

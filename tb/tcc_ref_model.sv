@@ -181,6 +181,7 @@ package tcc_tb_pkg;
   class tcc_request;
     request_t        desc;
     int              position;
+    int              original;
     longint unsigned accept_cycle;
     int              outcome;
     bit              completed;
@@ -209,6 +210,7 @@ package tcc_tb_pkg;
     int          returns;
     int          positions;
     int          last_issued_position;
+    int          last_issued_original;
     bit          refused;
     int          decided_issues;
     tcc_request  requests[$];
@@ -224,6 +226,7 @@ package tcc_tb_pkg;
       returns              = 0;
       positions            = 0;
       last_issued_position = -1;
+      last_issued_original = -1;
       refused              = start.flags[0];
       decided_issues       = 0;
       fetch_errors         = 0;
@@ -325,8 +328,8 @@ package tcc_tb_pkg;
       return destinations[dest];
     endfunction
 
-    // Host request handshake
-    function void accept_request(request_t desc);
+    // Host request handshake; original is the host's order of the request's first sending
+    function void accept_request(request_t desc, int original = -1);
       tcc_destination state;
       tcc_request     request;
       if (live.exists(desc.host_tag)) begin
@@ -336,6 +339,7 @@ package tcc_tb_pkg;
       request = new();
       request.desc             = desc;
       request.position         = state.positions++;
+      request.original         = original;
       request.accept_cycle     = cycle;
       request.outcome          = OUTCOME_NONE;
       request.completed        = 1'b0;
@@ -384,6 +388,13 @@ package tcc_tb_pkg;
           fail($sformatf("host_tag %04h to dest %05h issued after a request accepted later", word.host_tag, word.dest));
         end
         state.last_issued_position = request.position;
+        if (request.original >= 0) begin
+          if (request.original < state.last_issued_original) begin
+            fail($sformatf("host_tag %04h to dest %05h issued after a request that the host sent later", word.host_tag,
+                           word.dest));
+          end
+          state.last_issued_original = request.original;
+        end
         request.outcome          = OUTCOME_ISSUED;
         request.slot_id          = word.slot_id;
         request.seq              = word.seq;

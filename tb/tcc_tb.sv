@@ -26,8 +26,8 @@ module tcc_tb;
   logic        csr_checks = 1'b0;
   logic        scan_en   = 1'b0;
   logic        scan_mode = 1'b0;
-  logic [23:0] scan_in   = '0;
-  logic [23:0] scan_out;
+  logic [39:0] scan_in   = '0;
+  logic [39:0] scan_out;
 
   // Links
   logic         host_req_valid;
@@ -316,6 +316,7 @@ module tcc_tb;
   task automatic drop_core();
     active = 1'b0;
     model.core_reset();
+    host.forget();
     fabric.flush();
     memory_store.refresh();
     rst_n = 1'b0;
@@ -677,15 +678,15 @@ module tcc_tb;
       await_issue(first, 1, word);
       start = cycle + 4;
       fabric.respond(fabric.answer(word), start);
-      second = host.send(dest, 4'h2, 1'b0, start + longint'(spacing) - 1);
+      second = host.send(dest, 4'h2, start + longint'(spacing) - 1);
       await_issue(second, 1, word2);
       fabric.respond(fabric.answer(word2), cycle + 2);
       await_completion(second, 1, done);
 
       // Two requests, then two responses
       start = cycle + 4;
-      first = host.send(dest, 4'h3, 1'b0, start);
-      second = host.send(dest, 4'h4, 1'b0, start + longint'(spacing));
+      first = host.send(dest, 4'h3, start);
+      second = host.send(dest, 4'h4, start + longint'(spacing));
       await_issue(second, 1, word2);
       word = fabric.tx_of[first];
       start = cycle + 4;
@@ -695,8 +696,8 @@ module tcc_tb;
 
       // A hit and a miss on one set
       start = cycle + 4;
-      first = host.send(dest, 4'h5, 1'b0, start);
-      second = host.send(other, 4'h6, 1'b0, start + longint'(spacing));
+      first = host.send(dest, 4'h5, start);
+      second = host.send(other, 4'h6, start + longint'(spacing));
       serve(first);
       serve(second);
       drain(1000, $sformatf("spacing %0d", spacing));
@@ -716,8 +717,8 @@ module tcc_tb;
         newcomer = dest_of(2, set, 40);
         fill_set(ways, victim);
         start = cycle + 4;
-        void'(host.send(newcomer, 4'h7, 1'b0, start));
-        void'(host.send(ways[victim], 4'h8, 1'b0, start + longint'(spacing)));
+        void'(host.send(newcomer, 4'h7, start));
+        void'(host.send(ways[victim], 4'h8, start + longint'(spacing)));
         drain(2000, $sformatf("eviction race, way %0d, spacing %0d", victim, spacing));
         for (int way = 0; way < 4; way++) void'(host.send(ways[way]));
         void'(host.send(newcomer));
@@ -758,7 +759,7 @@ module tcc_tb;
       expect_status(lost, STATUS_TIMEOUT, "lost request");
       late = fabric.tx_of[lost];
       start = cycle + 6;
-      next = host.send(dest, 4'h9, 1'b0, start);
+      next = host.send(dest, 4'h9, start);
       fabric.respond(fabric.answer(late), start + longint'(spacing));
       fabric.respond(fabric.answer(word), start + longint'(spacing) + 2);
       await_issue(next, 1, word);
@@ -768,6 +769,133 @@ module tcc_tb;
     fabric.auto_respond = 1'b1;
     drain(1000, "timeout and reallocation");
     check_counters("ordering");
+  endtask
+
+  // Answer the transmit words of a list of requests until every one has completed
+  task automatic serve_all(logic [15:0] tags[$], int limit = 6000);
+    int waited;
+    int open;
+    waited = 0;
+    do begin
+      open = 0;
+      foreach (tags[index]) begin
+        if (host.queued(tags[index]) || model.live.exists(tags[index])) open++;
+        if (fabric.issues(tags[index]) > (answered_of.exists(tags[index]) ? answered_of[tags[index]] : 0)) begin
+          reply(tags[index], 3);
+        end
+      end
+      @(posedge clk);
+      waited++;
+    end while (open > 0 && waited < limit);
+    if (open > 0) fail($sformatf("%0d requests still open after %0d cycles", open, limit));
+  endtask
+
+  task automatic park_stress();
+    logic [19:0] victims[32];
+    logic [15:0] firsts[32];
+    logic [15:0] tags[$];
+    int          fetches_before[32];
+    int          written;
+    int          base;
+    int          last_fill;
+    csr_write(CSR_AGE_TICK, 32'd0);
+    memory.read_latency_min = 30;
+    memory.read_latency_max = 30;
+    fabric.auto_respond = 1'b0;
+
+    // Issue one request to each victim, then evict its context with five more tags in its set
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int set = 0; set < 8; set++) begin
+        victims[8 * slice + set] = dest_of(slice, 160 + set, 1);
+        firsts[8 * slice + set] = host.send(victims[8 * slice + set]);
+      end
+    end
+    foreach (firsts[index]) begin
+      transmit_t word;
+      await_issue(firsts[index], 1, word);
+    end
+    // Send one evictor per set at a time, so that no response of an evictor misses and is dropped
+    for (int other = 2; other <= 6; other++) begin
+      tags.delete();
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int set = 0; set < 8; set++) tags.push_back(host.send(dest_of(slice, 160 + set, other)));
+      end
+      serve_all(tags);
+    end
+    written = 0;
+    foreach (victims[index]) begin
+      if (memory_store.written_last.exists(victims[index])) written++;
+      fetches_before[index] = memory.fetches_of[victims[index]];
+    end
+    $display("cycle %0d: park stress: %0d of 32 victims evicted with requests outstanding", cycle, written);
+    if (written != 32) fail($sformatf("park stress set-up evicted %0d of the 32 victims", written));
+
+    // Miss on seven victims per slice, with the held response parked before or after the request that misses
+    memory.read_latency_min = 500;
+    memory.read_latency_max = 900;
+    fabric.auto_respond = 1'b1;
+    for (int set = 0; set < 7; set++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        int index;
+        index = 8 * slice + set;
+        if (set % 2 == 0) begin
+          void'(host.send(victims[index]));
+          fabric.respond(fabric.answer(fabric.tx_of[firsts[index]]), cycle + 6);
+        end else begin
+          fabric.respond(fabric.answer(fabric.tx_of[firsts[index]]), cycle);
+          void'(host.send(victims[index], 4'h2, cycle + 3));
+        end
+        answered_of[firsts[index]] = 1;
+        wait_cycles(2);
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 32; index++) if (index % 8 != 7) void'(host.send(victims[index], 4'(4 + round)));
+    end
+
+    // The last victim of each slice takes its slice's eighth MSHR with its response
+    wait_cycles(100);
+    for (int slice = 0; slice < 4; slice++) begin
+      fabric.respond(fabric.answer(fabric.tx_of[firsts[8 * slice + 7]]), cycle + longint'(slice));
+      answered_of[firsts[8 * slice + 7]] = 1;
+    end
+    wait_cycles(20);
+
+    // Keep appending to the lists while they replay
+    base = host.accepted_count;
+    for (int step = 0; step < 700; step++) begin
+      if (host.queue.size() < 4) void'(host.send(victims[$urandom_range(31, 0)], 4'(step)));
+      wait_cycles($urandom_range(3, 1));
+    end
+    drain(6000, "park stress");
+    foreach (firsts[index]) expect_status(firsts[index], STATUS_OK, "parked response");
+    foreach (victims[index]) begin
+      if (memory.fetches_of[victims[index]] != fetches_before[index] + 1) begin
+        fail($sformatf("park stress: dest %05h fetched %0d times", victims[index],
+                       memory.fetches_of[victims[index]] - fetches_before[index]));
+      end
+    end
+    $display("cycle %0d: park stress: %0d requests appended during the replays", cycle, host.accepted_count - base);
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
+
+    // The park reservations are all back: 192 requests parked behind 16 slow fetches are taken without a stall
+    $display("cycle %0d: park space after the stress", cycle);
+    memory.read_latency_min = 800;
+    memory.read_latency_max = 800;
+    base = host.accepted_count;
+    last_fill = int'(memory.last_read_cycle);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int round = 0; round < 12; round++) void'(host.send(dest_of(slice, 230 + set, 11), 4'(round)));
+      end
+    end
+    while (host.accepted_count - base < 192 && int'(memory.last_read_cycle) == last_fill) @(posedge clk);
+    if (host.accepted_count - base < 192) begin
+      fail($sformatf("only %0d of 192 parked requests were taken before the first fill", host.accepted_count - base));
+    end
+    drain(4000, "park space");
+    memory.read_latency_min = 40;
+    memory.read_latency_max = 40;
   endtask
 
   task automatic test_miss();
@@ -831,7 +959,7 @@ module tcc_tb;
     fabric.delay_min = 20;
     fabric.delay_max = 20;
     tags.delete();
-    for (int index = 0; index < 64; index++) tags.push_back(host.send(dest, 4'h1, 1'b0, cycle + 8 * index));
+    for (int index = 0; index < 64; index++) tags.push_back(host.send(dest, 4'h1, cycle + 8 * index));
     drain(3000, "stream");
     begin
       longint unsigned latency;
@@ -879,6 +1007,49 @@ module tcc_tb;
       for (int round = 0; round < 4; round++) void'(host.send(dest, 4'(round)));
       drain(3000, "response held behind a fetch");
     end
+
+    // MC-2: two requests to one uncached destination, started two cycles apart on one slice
+    $display("cycle %0d: two misses to one destination (MC-2)", cycle);
+    memory.read_latency_min = 40;
+    memory.read_latency_max = 40;
+    for (int round = 0; round < 12; round++) begin
+      logic [15:0]     first;
+      logic [15:0]     second;
+      longint unsigned start;
+      int              spacing;
+      spacing = round / 4;
+      dest = dest_of(round % 4, 60 + round, 7);
+      start = cycle + 4;
+      first = host.send(dest, 4'h1, start);
+      second = host.send(dest, 4'h2, start + longint'(spacing));
+      drain(2000, $sformatf("MC-2 spacing %0d", spacing));
+      if (!memory.fetches_of.exists(dest) || memory.fetches_of[dest] != 1) begin
+        fail($sformatf("MC-2: dest %05h fetched %0d times for two requests %0d cycles apart", dest,
+                       memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0, spacing));
+      end
+      if (fabric.issues(first) == 0 || fabric.issues(second) == 0
+          || fabric.tx_of[second].seq !== fabric.tx_of[first].seq + 24'd1) begin
+        fail($sformatf("MC-2: the two requests to dest %05h did not issue in order", dest));
+      end
+    end
+
+    // MC-3: a request that arrives just after the replay that frees its MSHR
+    $display("cycle %0d: request behind the freeing replay (MC-3)", cycle);
+    for (int offset = 0; offset < 32; offset++) begin
+      logic [15:0] late;
+      int          outcome;
+      dest = dest_of(offset % 4, 200 + offset, 9);
+      void'(host.send(dest));
+      if (offset >= 16) void'(host.send(dest));
+      do @(posedge clk); while (!(m_axi_rvalid && m_axi_rready));
+      late = host.send(dest, 4'h3, cycle + longint'(offset % 16));
+      await_outcome(late, 0, 0, outcome, 1000);
+      drain(1000, $sformatf("MC-3 offset %0d", offset));
+    end
+
+    // Park stress: slow fetches on every MSHR of the four slices, requests and responses parked together
+    $display("cycle %0d: park stress", cycle);
+    park_stress();
     check_counters("miss");
   endtask
 
@@ -926,7 +1097,6 @@ module tcc_tb;
     fabric.auto_respond = 1'b1;
     serve(tags[0]);
     serve(tags[1]);
-    void'(host.send(dest, 4'h1, 1'b1, 0, tags[2]));
     drain(1000, "timeout");
 
     // Reissue and timeout of a slot whose context was evicted
@@ -986,64 +1156,68 @@ module tcc_tb;
     check_counters("reissue");
   endtask
 
+  // Resend every request in a list in order and return the one that issued, or 0
+  task automatic resend_round(logic [19:0] dest, logic [15:0] round_tags[$], output logic [15:0] issued_tag);
+    int issues_before[$];
+    int completions_before[$];
+    int outcome;
+    issued_tag = 16'd0;
+    foreach (round_tags[index]) begin
+      issues_before.push_back(fabric.issues(round_tags[index]));
+      completions_before.push_back(host.completions(round_tags[index]));
+      void'(host.send(dest, 4'h1, 0, round_tags[index]));
+    end
+    foreach (round_tags[index]) begin
+      await_outcome(round_tags[index], issues_before[index], completions_before[index], outcome);
+      if (outcome == OUTCOME_ISSUED) begin
+        if (issued_tag != 16'd0) fail("two refused requests issued with one credit");
+        if (index != 0) fail($sformatf("resend round issued position %0d, not the oldest", index));
+        issued_tag = round_tags[index];
+      end
+    end
+  endtask
+
   task automatic test_retry();
     logic [19:0] dest;
     logic [15:0] tags[$];
     logic [15:0] held;
     transmit_t   word;
     completion_t done;
-    int          outcome;
     watchdog = 30000;
     configure(RESET_AGE_TICK, 8, 2, TABLE_BASE);
     fabric.auto_respond = 1'b0;
+    host.auto_resend = 1'b0;
 
-    // No credit: RETRY, the refused flag, and the oldest resent with resend set
+    // No credit: RETRY, then a credit returns between two refusals so that the second finds only the flag
     $display("cycle %0d: refusal and resend", cycle);
     dest = dest_of(1, 12, 3);
     memory_store.provide(dest, 1, 24'h000010);
     held = host.send(dest);
     await_issue(held, 1, word);
-    for (int index = 0; index < 3; index++) tags.push_back(host.send(dest));
+    begin
+      longint unsigned start;
+      start = cycle + 4;
+      tags.push_back(host.send(dest, 4'h1, start));
+      tags.push_back(host.send(dest, 4'h1, start + 1));
+      fabric.respond(fabric.answer(word), start + 2);
+      answered_of[held] = 1;
+      tags.push_back(host.send(dest, 4'h1, start + 4));
+    end
     foreach (tags[index]) await_completion(tags[index], 1, done);
-    foreach (tags[index]) expect_status(tags[index], STATUS_RETRY, "request without credit");
-    serve(held);
-    held = host.send(dest);
+    foreach (tags[index]) expect_status(tags[index], STATUS_RETRY, "request behind a refusal");
     await_completion(held, 1, done);
-    expect_status(held, STATUS_RETRY, "request to a refused destination");
-    tags.push_back(held);
 
     // Resend in order, oldest with resend set, and return one credit per round
     while (tags.size() > 0) begin
-      logic [15:0] round_tags[$];
-      int          issues_before[$];
-      int          completions_before[$];
-      int          issued;
-      round_tags = tags;
-      foreach (round_tags[index]) begin
-        issues_before.push_back(fabric.issues(round_tags[index]));
-        completions_before.push_back(host.completions(round_tags[index]));
-        void'(host.send(dest, 4'h1, index == 0, 0, round_tags[index]));
-      end
-      foreach (round_tags[index]) begin
-        await_outcome(round_tags[index], issues_before[index], completions_before[index], outcome);
-      end
-      tags.delete();
-      issued = -1;
-      foreach (round_tags[index]) begin
-        if (fabric.issues(round_tags[index]) > issues_before[index]) begin
-          if (issued >= 0) fail("two refused requests issued with one credit");
-          issued = index;
-        end else begin
-          tags.push_back(round_tags[index]);
-        end
-      end
-      if (issued != 0) fail($sformatf("resend round issued position %0d, not the oldest", issued));
-      if (issued < 0) break;
-      serve(round_tags[issued]);
+      logic [15:0] issued_tag;
+      resend_round(dest, tags, issued_tag);
+      if (issued_tag == 16'd0) break;
+      void'(tags.pop_front());
+      serve(issued_tag);
     end
     drain(1000, "refusal and resend");
 
-    // A refused, response, B refused, then A and B resent without waiting
+    // A and B refused, then resent together without waiting for outcomes
     $display("cycle %0d: resends without waiting", cycle);
     dest = dest_of(2, 13, 4);
     memory_store.provide(dest, 1, 24'hFFFFFF);
@@ -1053,50 +1227,52 @@ module tcc_tb;
       logic [15:0] outstanding;
       transmit_t   word_first;
       int          seen;
-      outstanding = host.send(dest);
-      await_issue(outstanding, 1, word);
-      first = host.send(dest);
-      await_completion(first, 1, done);
-      expect_status(first, STATUS_RETRY, "A without credit");
-      serve(outstanding);
-      second = host.send(dest);
-      await_completion(second, 1, done);
-      expect_status(second, STATUS_RETRY, "B behind refused A");
 
       // One credit: A is issued and B refused again
-      void'(host.send(dest, 4'h1, 1'b1, 0, first));
-      void'(host.send(dest, 4'h1, 1'b0, 0, second));
-      await_completion(second, 2, done);
-      expect_status(second, STATUS_RETRY, "resent B with the credit taken by A");
-      word_first = fabric.tx_of[first];
-      if (fabric.issues(first) != 1) fail("resent A was not issued");
-      serve(first);
-      void'(host.send(dest, 4'h1, 1'b1, 0, second));
-      await_issue(second, 1, word);
-      if (word.seq !== word_first.seq + 24'd1) fail("resent B did not follow resent A");
-
-      // No credit: both resends refused, then a credit returns just before the next resends
-      outstanding = second;
+      outstanding = host.send(dest);
+      await_issue(outstanding, 1, word);
       first = host.send(dest);
       second = host.send(dest);
       await_completion(second, 1, done);
       expect_status(first, STATUS_RETRY, "A without credit");
       expect_status(second, STATUS_RETRY, "B without credit");
-      void'(host.send(dest, 4'h1, 1'b1, 0, first));
-      void'(host.send(dest, 4'h1, 1'b0, 0, second));
+      serve(outstanding);
+      void'(host.send(dest, 4'h1, 0, first));
+      void'(host.send(dest, 4'h1, 0, second));
+      await_completion(second, 2, done);
+      expect_status(second, STATUS_RETRY, "resent B with the credit taken by A");
+      if (fabric.issues(first) != 1) fail("resent A was not issued");
+      word_first = fabric.tx_of[first];
+      serve(first);
+      void'(host.send(dest, 4'h1, 0, second));
+      await_issue(second, 1, word);
+      if (word.seq !== word_first.seq + 24'd1) fail("resent B did not follow resent A");
+      serve(second);
+
+      // No credit: both resends refused, then a credit returns just before the next resends
+      outstanding = host.send(dest);
+      await_issue(outstanding, 1, word);
+      first = host.send(dest);
+      second = host.send(dest);
+      await_completion(second, 1, done);
+      expect_status(first, STATUS_RETRY, "A without credit");
+      expect_status(second, STATUS_RETRY, "B without credit");
+      void'(host.send(dest, 4'h1, 0, first));
+      void'(host.send(dest, 4'h1, 0, second));
       await_completion(second, 2, done);
       expect_status(first, STATUS_RETRY, "resent A without credit");
       expect_status(second, STATUS_RETRY, "resent B behind A");
       seen = host.completions(outstanding);
       fabric.respond(fabric.answer(word), cycle);
+      answered_of[outstanding] = 1;
       await_completion(outstanding, seen + 1, done);
-      void'(host.send(dest, 4'h1, 1'b1, cycle + 2, first));
-      void'(host.send(dest, 4'h1, 1'b0, cycle + 2, second));
+      void'(host.send(dest, 4'h1, cycle + 2, first));
+      void'(host.send(dest, 4'h1, cycle + 2, second));
       await_completion(second, 3, done);
       expect_status(second, STATUS_RETRY, "resent B with the credit taken by A");
       await_issue(first, 1, word_first);
       serve(first);
-      void'(host.send(dest, 4'h1, 1'b1, 0, second));
+      void'(host.send(dest, 4'h1, 0, second));
       await_issue(second, 1, word);
       if (word.seq !== word_first.seq + 24'd1) fail("resent B did not follow resent A");
       serve(second);
@@ -1119,16 +1295,69 @@ module tcc_tb;
       expect_status(second, STATUS_RETRY, "B without credit");
       serve(holders[0]);
       serve(holders[1]);
-      void'(host.send(dest, 4'h1, 1'b1, 0, first));
-      void'(host.send(dest, 4'h1, 1'b0, 0, second));
+      void'(host.send(dest, 4'h1, 0, first));
+      void'(host.send(dest, 4'h1, 0, second));
       await_issue(second, 1, word);
       word_first = fabric.tx_of[first];
       if (word.seq !== word_first.seq + 24'd1) fail("resent A and B left out of order");
       serve(first);
       serve(second);
     end
-    fabric.auto_respond = 1'b1;
     drain(1000, "resends without waiting");
+
+    // MC-1: a new request must not overtake a refused one; the host agent resends by itself from here
+    $display("cycle %0d: new request behind a refused one (MC-1)", cycle);
+    host.auto_resend = 1'b1;
+    host.resend_delay = 0;
+    for (int round = 0; round < 3; round++) begin
+      logic [15:0]     a;
+      logic [15:0]     b;
+      logic [15:0]     c;
+      logic [15:0]     e;
+      transmit_t       words[4];
+      longint unsigned b_resent;
+      dest = dest_of(round, 15 + round, 6);
+      memory_store.provide(dest, 1, 24'h00FFFE + 24'(round));
+
+      // A misses and takes the credit after the fill, B and C are refused
+      a = host.send(dest);
+      b = host.send(dest);
+      c = host.send(dest);
+      await_issue(a, 1, words[0]);
+      fabric.respond(fabric.answer(words[0]), cycle + longint'(round));
+      answered_of[a] = 1;
+      await_completion(b, 1, done);
+      expect_status(b, STATUS_RETRY, "MC-1 B behind A");
+      b_resent = cycle;
+      if (host.completions(c) != 0) fail("MC-1: the completion of C came before B could be resent");
+
+      // B is resent by the agent with resend set, C gets RETRY and waits behind B
+      await_completion(c, 1, done);
+      expect_status(c, STATUS_RETRY, "MC-1 C behind B");
+      await_issue(b, 1, words[1]);
+      $display("cycle %0d: MC-1 round %0d: B resent at cycle %0d, issued at %0d", cycle, round, b_resent,
+               fabric.tx_cycle_of[b]);
+      wait_cycles(10 + 5 * round);
+      reply(b);
+
+      // E is sent once B has completed and must wait for C
+      await_completion(b, host.completions(b) + 1, done);
+      e = host.send(dest);
+      serve(c);
+      serve(e);
+      words[2] = fabric.tx_of[c];
+      words[3] = fabric.tx_of[e];
+      for (int index = 1; index < 4; index++) begin
+        if (words[index].seq !== words[index - 1].seq + 24'd1) begin
+          fail($sformatf("MC-1 round %0d: issue order is not A, B, C, E (seq %06h %06h %06h %06h)", round,
+                         words[0].seq, words[1].seq, words[2].seq, words[3].seq));
+          break;
+        end
+      end
+    end
+    fabric.auto_respond = 1'b1;
+    host.resend_delay = 4;
+    drain(1000, "MC-1");
     check_counters("retry");
   endtask
 
@@ -1188,9 +1417,46 @@ module tcc_tb;
       warm_one(dest, "read-after-write set-up");
       memory.write_latency_of[dest] = 150;
       for (int other = 2; other <= 5; other++) void'(host.send(dest_of(1, 47 + round, other)));
-      void'(host.send(dest, 4'h1, 1'b0, cycle + 6 + longint'(round)));
+      void'(host.send(dest, 4'h1, cycle + 6 + longint'(round)));
       drain(2000, "read after write");
       memory.write_latency_of.delete(dest);
+    end
+    // Write table full: B responses held back with more than 16 write-backs due
+    $display("cycle %0d: write table full", cycle);
+    begin
+      logic [19:0] dests[$];
+      logic [19:0] bystanders[$];
+      logic [15:0] probes[$];
+      int          writebacks_before;
+      for (int set = 0; set < 20; set++) begin
+        for (int tag = 1; tag <= 4; tag++) dests.push_back(dest_of(set % 3, 180 + set, tag));
+      end
+      for (int set = 0; set < 8; set++) bystanders.push_back(dest_of(3, 180 + set, 1));
+      warm(dests, "write table set-up");
+      warm(bystanders, "write table set-up");
+      writebacks_before = memory.writeback_count;
+      memory.writes_open_most = 0;
+      memory.hold_writes = 1'b1;
+      for (int set = 0; set < 20; set++) void'(host.send(dest_of(set % 3, 180 + set, 5)));
+      wait_cycles(300);
+      $display("cycle %0d: %0d write-backs open with B held", cycle, memory.writes_open);
+      if (memory.writes_open != 16) begin
+        fail($sformatf("%0d write-backs open with B held and 20 due, the write table holds 16", memory.writes_open));
+      end
+
+      // Another slice runs on meanwhile
+      foreach (bystanders[index]) probes.push_back(host.send(bystanders[index]));
+      foreach (probes[index]) begin
+        completion_t done;
+        await_completion(probes[index], 1, done, 300);
+      end
+      memory.hold_writes = 1'b0;
+      drain(3000, "write table full");
+      if (memory.writeback_count - writebacks_before != 20) begin
+        fail($sformatf("%0d write-backs for 20 evictions of dirty contexts", memory.writeback_count - writebacks_before));
+      end
+      if (memory.writes_open_most > 16) fail($sformatf("%0d write-backs open at once", memory.writes_open_most));
+      warm(dests, "refetch after the full write table");
     end
     check_counters("axi_errors");
   endtask
@@ -1405,7 +1671,7 @@ module tcc_tb;
       for (int set = 0; set < 3; set++) dests.push_back(dest_of(slice, 150 + set, slice + set));
     end
     foreach (dests[index]) begin
-      void'(host.send(dests[index], 4'h1, 1'b0, cycle + 1 + longint'(index % 2)));
+      void'(host.send(dests[index], 4'h1, cycle + 1 + longint'(index % 2)));
       wait_cycles(9 + index % 2);
     end
     for (int round = 0; round < 40; round++) begin
