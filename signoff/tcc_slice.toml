@@ -31,6 +31,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# unused test mode
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice keeps scan_mode to match the top's scan ports, and its clock gates take their test enable from scan_en"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

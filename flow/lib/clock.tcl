@@ -50,7 +50,9 @@ proc clock_leaves {root} {
 }
 
 # Hang each SRAM on the nearest leaf net of its own clock's tree
-proc clock_attach_macros {detached} {
+# An SRAM clock pin loads a leaf as much as dozens of registers, so with leaf_master given, the chosen leaf's driver
+# is swapped to that stronger buffer to keep the registers' clock slew in bounds.
+proc clock_attach_macros {detached {leaf_master ""}} {
   foreach entry $detached {
     lassign $entry iterm root
     set leaves [clock_leaves $root]
@@ -76,5 +78,17 @@ proc clock_attach_macros {detached} {
     }
     $iterm connect $best
     flow_note "clock: [[$iterm getInst] getName] on [$best getName]"
+
+    # Strengthen the leaf driver
+    if {$leaf_master eq ""} {
+      continue
+    }
+    foreach driver [$best getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+        flow_note "clock: [$inst getName] from [[$inst getMaster] getName] to $leaf_master"
+        $inst swapMaster [[ord::get_db] findMaster $leaf_master]
+      }
+    }
   }
 }

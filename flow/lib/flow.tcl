@@ -304,6 +304,89 @@ proc flow_supply_rails {grid} {
   add_pdn_connect -grid $grid -layers {M5 M6}
 }
 
+proc flow_is_buffer {inst} {
+  return [string match {[BI][UN][FV]*} [[$inst getMaster] getName]]
+}
+
+# Put each buffer that the flow inserted into the region of its loads, where they all lie in one region, so that
+# legalization keeps it beside them. Buffers that drive other buffers stay free, so a chain along a long wire keeps
+# its spacing.
+proc flow_adopt_into_regions {} {
+  set block [ord::get_db_block]
+  if {[llength [$block getRegions]] == 0} {
+    return
+  }
+  set adopted {}
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![flow_is_buffer $inst]} {
+      continue
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set regions {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set region [[$load getInst] getRegion]
+      set name [expr {$region eq "NULL" ? "none" : [$region getName]}]
+      if {$name ni $regions} {
+        lappend regions $name
+      }
+    }
+    if {[llength $regions] == 1 && $regions ne "none"} {
+      lappend adopted $inst [lindex $regions 0]
+    }
+  }
+  foreach {inst region} $adopted {
+    [$block findRegion $region] addInst $inst
+  }
+  flow_note "regions: [expr {[llength $adopted] / 2}] inserted buffers joined the region of their loads"
+}
+
+# Put a buffer at every port that switches, the clock aside
+# buffer_ports passes over ports that it takes as constant, the scan enable among them, so those get one by hand.
+# Those buffers are set dont_touch, or later repairs may take them out again.
+proc flow_buffer_ports {cell} {
+  buffer_ports -inputs -outputs -buffer_cell $cell
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [string match "BUF*" [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net
+      set buffer [[lindex [$net getITerms] 0] getInst]
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins [get_ports $name] \
+        -buffer_name port_buffer -net_name port_net
+      set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    incr added
+  }
+  flow_note "ports: $added buffers added by hand where buffer_ports left a port bare"
+}
+
 # Global placement for timing, scan stitching by location, and legal places after repair
 proc flow_place {name} {
   global place route flow_out
@@ -313,6 +396,10 @@ proc flow_place {name} {
   global_placement -timing_driven -virtual_cts -density $place(density)
   scan_stitch
   scan_enable_tree
+  if {[info exists place(port_buffer)]} {
+    flow_buffer_ports $place(port_buffer)
+  }
+  flow_adopt_into_regions
 
   # Remove the placement blockages, which guided global placement only, so repair buffers can use the channels
   foreach blockage [[ord::get_db_block] getBlockages] {
@@ -325,6 +412,7 @@ proc flow_place {name} {
     flow_note "setup repair"
     repair_timing -setup -skip_buffer_removal
   }
+  flow_adopt_into_regions
   detailed_placement
   improve_placement
   check_placement -verbose

@@ -367,9 +367,10 @@ proc scan_enable_tree {} {
     set next {}
     set index 0
     foreach group [scan_cluster $loads $scan(enable_fanout)] {
+      # Keep instance and net names apart, since a Verilog reader refuses a cell named like a wire
       set name scan_enable_${level}_$index
       set net [odb::dbNet_create $block $name]
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       [$buffer findITerm Y] connect $net
       set sum_x 0
       set sum_y 0

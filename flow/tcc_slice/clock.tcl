@@ -18,7 +18,7 @@ set_wire_rc -clock -layer M5
 # Build the register tree with the SRAMs off it, then hang them on its leaves
 set detached [clock_detach_macros $libs(macros)]
 clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) -max_skew $clock(max_skew)
-clock_attach_macros $detached
+clock_attach_macros $detached $clock(macro_leaf_buffer)
 
 # Read the constraints again so the port budgets follow the built tree
 set ::clock_tree_built 1

@@ -48,11 +48,13 @@ set pdn(strap_pitch_um) 5.4
 
 # Placement
 set place(density) 0.60
+set place(port_buffer) BUFx2_ASAP7_75t_L
 
 # Clock tree
 set clock(root_buffer) BUFx12_ASAP7_75t_L
 set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock(max_skew) 40
+set clock(macro_leaf_buffer) BUFx16f_ASAP7_75t_L
 set clock(setup_margin) 0
 set clock(hold_margin) 10
 
