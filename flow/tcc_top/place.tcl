@@ -9,4 +9,8 @@ flow_read_stage 2_pdn
 flow_read_constraints
 flow_hook place
 
+# Hold the scan enable at its func level while placing and repairing for func setup. The enable comes from the east
+# edge and reaches the west column in a shift cycle of 10 ns; the clock and route stages free it again for hold repair.
+set_case_analysis 0 [get_ports $constraints(free_ports)]
+
 flow_place 3_place

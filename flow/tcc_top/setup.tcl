@@ -14,12 +14,11 @@ set constraints(free_ports) {scan_en}
 # Floorplan
 set floorplan(site) asap7sc7p5t
 set floorplan(margin_um) 1.08
-set floorplan(north_band_um) 20.52
+set floorplan(north_band_um) 22.14
 set floorplan(south_band_um) 16.2
 set floorplan(slice_pitch_um) 108.864
-set floorplan(west_density) 0.60
+set floorplan(west_density) 0.55
 set floorplan(west_column_um) {}
-set floorplan(west_units) {u_miss_handler.* u_csr.* u_event_counters.* u_age_tick.*}
 set floorplan(grid_x_um) 1.728
 set floorplan(grid_y_um) 8.64
 
@@ -29,6 +28,30 @@ set macros(west) {u_miss_handler.u_park_req.* u_miss_handler.u_park_rsp.*}
 set macros(west_orient) MY
 set macros(halo_um) 2.16
 set macros(gap_um) 0.48
+
+# Regions, as regular expressions on instance names
+# The placer keeps other cells out of a region, so each region is drawn only as large as its units need. The west
+# column holds the miss handler, CSR and counters. Its top holds the AXI4 port registers under their pins, and its
+# north-east corner the registers that land the slices' transfers where those wires enter. A strip of the north band
+# over each slice's pins holds that slice's edge registers (%d stands for the slice number).
+set regions(west) {
+  {^u_miss_handler\.} {^u_csr\.} {^u_event_counters\.} {^u_age_tick\.}
+  {^u_clock_reset\.(u_csr|u_divider|u_aclk|release_q)} {^miss_rst_n} {^counter_rst_n} {^age_rst_n} {^core_limits}
+}
+set regions(axi) {
+  {^u_miss_handler\.u_fetch_engine\.u_ar_skid\.} {^u_miss_handler\.u_fetch_engine\.u_r_skid\.}
+  {^u_miss_handler\.u_writeback_engine\.u_skid\.}
+}
+set regions(axi_depth_um) 10.8
+set regions(landing) {
+  {^u_miss_handler\.g_fifo\[[0-9]\]\.(landing_q|u_landing_gate)} {^u_miss_handler\.mshr_free}
+  {^u_miss_handler\.u_replay_engine\.in_flight_q} {^u_miss_handler\.u_fetch_engine\.fill_busy_q} {^u_event_counters\.event_q}
+}
+set regions(landing_box_um) {16.2 32.4}
+set regions(edge) {{^g_edge\[%d\]\.}}
+set regions(edge_pins) {miss_* fill_* replay_* mshr_free* done_* ev_* age_tick cfg_* rst_n}
+set regions(edge_depth_um) 6.48
+set regions(spread_passes_max) 40
 
 # Taps
 set taps(master) TAPCELL_ASAP7_75t_R
@@ -51,6 +74,7 @@ set pdn(mesh_pitch_um) 21.6
 
 # Placement
 set place(density) 0.60
+set place(repair_setup) 1
 
 # Routing
 set route(min_layer) M2

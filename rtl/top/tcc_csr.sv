@@ -40,6 +40,9 @@ module tcc_csr (
 
   logic        port_open_q;
   logic        port_enable;
+  logic        aw_ready;
+  logic        w_ready;
+  logic        ar_ready;
   logic        aw_fire;
   logic        w_fire;
   logic        ar_fire;
@@ -88,18 +91,24 @@ module tcc_csr (
 
   assign port_enable = port_open_q & port_gate_n;
 
-  assign s_axil_awready = port_enable & ~aw_held_q & ~write_done_q & ~b_valid_q;
-  assign s_axil_wready  = port_enable & ~w_held_q & ~write_done_q & ~b_valid_q;
+  // The handshakes take port_open_q alone: it equals port_enable on every csr_clk edge where the domain is out of
+  // reset, and this keeps the clk-domain gate off the slave's own registers.
+  assign aw_ready = port_open_q & ~aw_held_q & ~write_done_q & ~b_valid_q;
+  assign w_ready  = port_open_q & ~w_held_q & ~write_done_q & ~b_valid_q;
+  assign ar_ready = port_open_q & ~read_taken_q & ~r_valid_q;
+
+  assign s_axil_awready = port_gate_n & aw_ready;
+  assign s_axil_wready  = port_gate_n & w_ready;
   assign s_axil_bvalid  = port_enable & b_valid_q;
   assign s_axil_bresp   = {write_error_q, 1'b0};
-  assign s_axil_arready = port_enable & ~read_taken_q & ~r_valid_q;
+  assign s_axil_arready = port_gate_n & ar_ready;
   assign s_axil_rvalid  = port_enable & r_valid_q;
   assign s_axil_rdata   = r_data_q;
   assign s_axil_rresp   = {r_error_q, 1'b0};
 
-  assign aw_fire = s_axil_awvalid & s_axil_awready;
-  assign w_fire  = s_axil_wvalid & s_axil_wready;
-  assign ar_fire = s_axil_arvalid & s_axil_arready;
+  assign aw_fire = s_axil_awvalid & aw_ready;
+  assign w_fire  = s_axil_wvalid & w_ready;
+  assign ar_fire = s_axil_arvalid & ar_ready;
 
   // Hold an address or data that arrives alone
   tcc_clock_gate u_aw_gate (
@@ -275,5 +284,8 @@ module tcc_csr (
   r_held : assert property (@(posedge csr_clk) disable iff (port_enable !== 1'b1)
     s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp))
     else $error("tcc_csr: R data dropped or changed before rready");
+  handshakes_match_port : assert property (@(posedge csr_clk) disable iff (domain_rst_n !== 1'b1)
+    port_open_q |-> port_gate_n)
+    else $error("tcc_csr: port register open while the port gate is closed");
 
 endmodule

@@ -3,6 +3,7 @@
 module tcc_fetch_engine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic [16:0]      ctx_base,
   input  logic             request_valid,
@@ -11,6 +12,7 @@ module tcc_fetch_engine (
   input  logic [2:0]       request_mshr,
   input  logic [19:0]      request_dest,
   input  logic [15:0]      writeback_pending,
+  input  logic             writeback_taken,
   input  logic [15:0][19:0] writeback_dest,
   output logic             m_axi_arvalid,
   input  logic             m_axi_arready,
@@ -21,11 +23,12 @@ module tcc_fetch_engine (
   input  logic [127:0]     m_axi_rdata,
   input  logic [3:0]       m_axi_rid,
   input  logic [1:0]       m_axi_rresp,
-  output logic [3:0]       fill_valid,
-  input  logic [3:0]       fill_ready,
+  output logic             fill_send,
+  output logic [1:0]       fill_slice,
+  output logic [67:0]      fill_bus,
+  input  logic [3:0]       fill_taken,
+  output logic [3:0]       fill_done,
   output logic [3:0][2:0]  fill_mshr,
-  output logic [3:0][63:0] fill_context,
-  output logic [3:0]       fill_error,
   output logic             fill_error_event
 );
 
@@ -41,6 +44,10 @@ module tcc_fetch_engine (
   logic [3:0]       free_id;
   logic             ar_ready;
   logic             issue;
+  logic             issue_room_q;
+  logic             issue_q;
+  logic             hold_q;
+  logic             head_valid_q;
   logic [40:0]      ar_word;
   logic             r_valid;
   logic             r_take;
@@ -50,8 +57,8 @@ module tcc_fetch_engine (
   logic [1:0]       r_resp;
   logic [5:0]       r_owner;
   logic [1:0]       r_slice;
-  logic [3:0]       fill_valid_q;
-  logic [3:0]       fill_open;
+  logic [3:0]       fill_busy_q;
+  logic             send_clk;
 
   // Queue the fetches of accepted miss records
   tcc_fifo #(
@@ -91,20 +98,39 @@ module tcc_fetch_engine (
     .busy         (id_busy)
   );
 
-  assign issue = queue_valid & ~hold & id_available & ar_ready;
+  // Take the hold and the room for an issue from registers. A head that stays, with no new write-back, can only lose
+  // matches, and without an issue read IDs and AR skid space only come free, so the registered values still hold one
+  // cycle later. After an issue, a new head or a new write-back the engine waits a cycle for its new state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_room_q <= 1'b0;
+      issue_q      <= 1'b0;
+      hold_q       <= 1'b0;
+      head_valid_q <= 1'b0;
+    end else begin
+      issue_room_q <= id_available & ar_ready;
+      issue_q      <= issue;
+      hold_q       <= hold;
+      head_valid_q <= queue_valid;
+    end
+  end
+
+  assign issue = queue_valid & head_valid_q & ~hold_q & ~writeback_taken & issue_room_q & ~issue_q;
 
   tcc_skid_buffer #(
     .WIDTH (41)
   ) u_ar_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (issue),
-    .in_ready  (ar_ready),
-    .in_data   ({ctx_base, head_dest, free_id}),
-    .out_valid (m_axi_arvalid),
-    .out_ready (m_axi_arready),
-    .out_data  (ar_word)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_gate_n  (1'b1),
+    .out_gate_n (port_rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (issue),
+    .in_ready   (ar_ready),
+    .in_data    ({ctx_base, head_dest, free_id}),
+    .out_valid  (m_axi_arvalid),
+    .out_ready  (m_axi_arready),
+    .out_data   (ar_word)
   );
 
   assign m_axi_araddr = {ar_word[40:4], 3'b000};
@@ -121,65 +147,75 @@ module tcc_fetch_engine (
   tcc_skid_buffer #(
     .WIDTH (134)
   ) u_r_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (m_axi_rvalid),
-    .in_ready  (m_axi_rready),
-    .in_data   ({m_axi_rdata, m_axi_rid, m_axi_rresp}),
-    .out_valid (r_valid),
-    .out_ready (r_take),
-    .out_data  (r_word)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_gate_n  (port_rst_n),
+    .out_gate_n (1'b1),
+    .scan_en    (scan_en),
+    .in_valid   (m_axi_rvalid),
+    .in_ready   (m_axi_rready),
+    .in_data    ({m_axi_rdata, m_axi_rid, m_axi_rresp}),
+    .out_valid  (r_valid),
+    .out_ready  (r_take),
+    .out_data   (r_word)
   );
 
   assign {r_data, r_id, r_resp} = r_word;
   assign r_owner                = id_owner_q[r_id];
   assign r_slice                = r_owner[5:4];
 
-  // Pass the context to its slice when that slice's fill register is free
-  assign fill_open        = ~fill_valid_q | fill_ready;
-  assign r_take           = r_valid & fill_open[r_slice];
+  // Send the context to its slice's edge, one fill in flight per slice
+  assign r_take           = r_valid & ~fill_busy_q[r_slice];
   assign fill_error_event = r_take & (r_resp != 2'b00);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid_q <= '0;
+      fill_busy_q <= '0;
+      fill_send   <= 1'b0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
         if (r_take && r_slice == 2'(slice)) begin
-          fill_valid_q[slice] <= 1'b1;
-        end else if (fill_ready[slice]) begin
-          fill_valid_q[slice] <= 1'b0;
+          fill_busy_q[slice] <= 1'b1;
+        end else if (fill_taken[slice]) begin
+          fill_busy_q[slice] <= 1'b0;
         end
       end
+      fill_send <= r_take;
     end
   end
 
+  tcc_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (r_take),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    fill_slice <= r_slice;
+    fill_bus   <= {r_owner[3:1], r_resp != 2'b00, r_owner[0] ? r_data[127:64] : r_data[63:0]};
+  end
+
+  // Keep the MSHR of each fill in flight for the park lists
   for (genvar slice = 0; slice < 4; slice++) begin : g_fill
-    logic        fill_clk;
-    logic [2:0]  mshr_q;
-    logic [63:0] context_q;
-    logic        error_q;
+    logic       mshr_clk;
+    logic [2:0] mshr_q;
 
     tcc_clock_gate u_gate (
       .clk         (clk),
       .enable      (r_take && r_slice == 2'(slice)),
       .test_enable (scan_en),
-      .gated_clk   (fill_clk)
+      .gated_clk   (mshr_clk)
     );
 
-    always_ff @(posedge fill_clk) begin
-      mshr_q    <= r_owner[3:1];
-      context_q <= r_owner[0] ? r_data[127:64] : r_data[63:0];
-      error_q   <= (r_resp != 2'b00);
+    always_ff @(posedge mshr_clk) begin
+      mshr_q <= r_owner[3:1];
     end
 
-    assign fill_mshr[slice]    = mshr_q;
-    assign fill_context[slice] = context_q;
-    assign fill_error[slice]   = error_q;
+    assign fill_mshr[slice] = mshr_q;
   end
 
-  assign fill_valid = fill_valid_q;
+  assign fill_done = fill_taken;
 
   // Read IDs are never reused before their data returns
   r_known_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) r_valid |-> id_busy[r_id])

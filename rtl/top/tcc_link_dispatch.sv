@@ -8,6 +8,7 @@ module tcc_link_dispatch #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
   input  logic                        scan_en,
   input  logic [3:0]                  init_done,
   input  logic                        link_valid,
@@ -28,6 +29,7 @@ module tcc_link_dispatch #(
   logic [1:0]            head_slice;
   logic [3:0]            queue_full;
   logic [8:0]            reserved_q;
+  logic [3:0]            done_q;
   logic [2:0]            released;
   logic [8:0]            reserved_kept;
   logic [8:0]            reserved_taken;
@@ -47,15 +49,17 @@ module tcc_link_dispatch #(
   tcc_skid_buffer #(
     .WIDTH (LINK_WIDTH)
   ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (link_valid & open_q),
-    .in_ready  (skid_ready),
-    .in_data   (link_data),
-    .out_valid (head_valid),
-    .out_ready (head_ready),
-    .out_data  (head_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_gate_n  (port_rst_n),
+    .out_gate_n (1'b1),
+    .scan_en    (scan_en),
+    .in_valid   (link_valid & open_q),
+    .in_ready   (skid_ready),
+    .in_data    (link_data),
+    .out_valid  (head_valid),
+    .out_ready  (head_ready),
+    .out_data   (head_data)
   );
 
   // Route by the destination hash or by the slice field above the queue word
@@ -69,11 +73,19 @@ module tcc_link_dispatch #(
   assign dispatch   = head_valid & ~queue_full[head_slice] & (reserved_q < 9'(PARK_ENTRIES));
   assign head_ready = dispatch;
 
-  // Count reservations
+  // Count reservations, taking the slices' releases into a register where they arrive
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= '0;
+    end else begin
+      done_q <= done;
+    end
+  end
+
   always_comb begin
     released = 3'(replay_release);
     for (int slice = 0; slice < 4; slice++) begin
-      released = released + 3'(done[slice]);
+      released = released + 3'(done_q[slice]);
     end
   end
 

@@ -7,6 +7,7 @@ module tcc_link_merge #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic [3:0]            slice_valid,
   input  logic [3:0][WIDTH-1:0] slice_data,
@@ -69,15 +70,17 @@ module tcc_link_merge #(
   tcc_skid_buffer #(
     .WIDTH (LINK_WIDTH)
   ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (move),
-    .in_ready  (skid_ready),
-    .in_data   (link_word),
-    .out_valid (link_valid),
-    .out_ready (link_ready),
-    .out_data  (link_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_gate_n  (1'b1),
+    .out_gate_n (port_rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (move),
+    .in_ready   (skid_ready),
+    .in_data    (link_word),
+    .out_valid  (link_valid),
+    .out_ready  (link_ready),
+    .out_data   (link_data)
   );
 
   // Return a credit per drained entry

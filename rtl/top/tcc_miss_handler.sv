@@ -3,31 +3,27 @@
 module tcc_miss_handler (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              lists_rst_n,
+  input  logic              replay_rst_n,
+  input  logic              fetch_rst_n,
+  input  logic              writeback_rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic [16:0]       ctx_base,
-  input  logic [3:0]        miss_valid,
-  input  logic [3:0]        miss_park,
-  input  logic [3:0]        miss_park_kind,
-  input  logic [3:0][77:0]  miss_park_data,
-  input  logic [3:0][2:0]   miss_mshr,
-  input  logic [3:0]        miss_fetch,
-  input  logic [3:0][19:0]  miss_fetch_dest,
-  input  logic [3:0]        miss_writeback,
-  input  logic [3:0][19:0]  miss_wb_dest,
-  input  logic [3:0][63:0]  miss_wb_context,
+  input  logic [3:0]        beat_first,
+  input  logic [3:0]        beat_second,
+  input  logic [3:0][94:0]  beat_data,
   output logic [3:0]        miss_credit,
   input  logic [3:0]        mshr_free,
   input  logic [3:0][2:0]   mshr_free_id,
-  output logic [3:0]        fill_valid,
-  input  logic [3:0]        fill_ready,
-  output logic [3:0][2:0]   fill_mshr,
-  output logic [3:0][63:0]  fill_context,
-  output logic [3:0]        fill_error,
-  output logic [3:0]        replay_valid,
-  input  logic [3:0]        replay_ready,
-  output logic [3:0][2:0]   replay_mshr,
-  output logic [3:0]        replay_kind,
-  output logic [3:0][77:0]  replay_data,
+  output logic              fill_send,
+  output logic [1:0]        fill_slice,
+  output logic [67:0]       fill_bus,
+  input  logic [3:0]        fill_taken,
+  output logic              replay_send,
+  output logic [1:0]        replay_slice,
+  output logic [81:0]       replay_bus,
+  input  logic [3:0]        replay_taken,
   output logic              release_request,
   output logic              release_response,
   output logic              m_axi_arvalid,
@@ -79,6 +75,7 @@ module tcc_miss_handler (
   logic               record_clk;
   logic               fetch_ready;
   logic               writeback_ready;
+  logic               writeback_taken;
   logic               fetch_clear;
   logic               writeback_clear;
   logic               park_clear;
@@ -95,6 +92,9 @@ module tcc_miss_handler (
   logic [8:0]         replay_entry;
   logic [31:0]        list_ready;
   logic [3:0]         fill_done;
+  logic [3:0][2:0]    fill_mshr;
+  logic [3:0]         mshr_free_q;
+  logic [3:0][2:0]    mshr_free_id_q;
   logic [7:0]         park_address;
   logic [127:0]       park_wdata;
   logic [127:0]       request_rdata;
@@ -102,8 +102,35 @@ module tcc_miss_handler (
   logic [15:0]        writeback_pending;
   logic [15:0][19:0]  writeback_dest;
 
-  // Miss FIFOs, credited so they never overflow
+  // Land the slices' MSHR releases before the list logic decodes them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mshr_free_q <= '0;
+    end else begin
+      mshr_free_q <= mshr_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mshr_free_id_q <= mshr_free_id;
+  end
+
+  // Miss FIFOs, credited so they never overflow, written when the second beat of a record lands
   for (genvar slice = 0; slice < 4; slice++) begin : g_fifo
+    logic        landing_clk;
+    logic [94:0] landing_q;
+
+    tcc_clock_gate u_landing_gate (
+      .clk         (clk),
+      .enable      (beat_first[slice]),
+      .test_enable (scan_en),
+      .gated_clk   (landing_clk)
+    );
+
+    always_ff @(posedge landing_clk) begin
+      landing_q <= beat_data[slice];
+    end
+
     tcc_fifo #(
       .WIDTH ($bits(miss_record_t)),
       .DEPTH (4)
@@ -111,10 +138,8 @@ module tcc_miss_handler (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .write      (miss_valid[slice]),
-      .write_data ({miss_park[slice], miss_park_kind[slice], miss_park_data[slice], miss_mshr[slice],
-                    miss_fetch[slice], miss_fetch_dest[slice], miss_writeback[slice], miss_wb_dest[slice],
-                    miss_wb_context[slice]}),
+      .write      (beat_second[slice]),
+      .write_data ({landing_q, beat_data[slice][93:0]}),
       .full       (fifo_full[slice]),
       .read       (take && grant == 2'(slice)),
       .valid      (fifo_valid[slice]),
@@ -194,11 +219,9 @@ module tcc_miss_handler (
   end
 
   // Lists
-  assign fill_done = fill_valid & fill_ready;
-
   tcc_park_lists u_park_lists (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (lists_rst_n),
     .scan_en        (scan_en),
     .append         (append_grant),
     .append_list    ({record_slice, record.mshr}),
@@ -213,8 +236,8 @@ module tcc_miss_handler (
     .response_links (response_rdata[93:78]),
     .fill_done      (fill_done),
     .fill_mshr      (fill_mshr),
-    .mshr_free      (mshr_free),
-    .mshr_free_id   (mshr_free_id),
+    .mshr_free      (mshr_free_q),
+    .mshr_free_id   (mshr_free_id_q),
     .list_ready     (list_ready)
   );
 
@@ -243,7 +266,7 @@ module tcc_miss_handler (
   // Replays
   tcc_replay_engine u_replay_engine (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (replay_rst_n),
     .scan_en        (scan_en),
     .list_ready     (list_ready),
     .request        (replay_request),
@@ -252,17 +275,17 @@ module tcc_miss_handler (
     .grant_kind     (replay_entry[8]),
     .request_rdata  (request_rdata[77:0]),
     .response_rdata (response_rdata[77:0]),
-    .replay_valid   (replay_valid),
-    .replay_ready   (replay_ready),
-    .replay_mshr    (replay_mshr),
-    .replay_kind    (replay_kind),
-    .replay_data    (replay_data)
+    .replay_send    (replay_send),
+    .replay_slice   (replay_slice),
+    .replay_bus     (replay_bus),
+    .replay_taken   (replay_taken)
   );
 
   // Fetches and fills
   tcc_fetch_engine u_fetch_engine (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (fetch_rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .ctx_base          (ctx_base),
     .request_valid     (record_fire & record.fetch),
@@ -271,6 +294,7 @@ module tcc_miss_handler (
     .request_mshr      (record.mshr),
     .request_dest      (record.fetch_dest),
     .writeback_pending (writeback_pending),
+    .writeback_taken   (writeback_taken),
     .writeback_dest    (writeback_dest),
     .m_axi_arvalid     (m_axi_arvalid),
     .m_axi_arready     (m_axi_arready),
@@ -281,22 +305,25 @@ module tcc_miss_handler (
     .m_axi_rdata       (m_axi_rdata),
     .m_axi_rid         (m_axi_rid),
     .m_axi_rresp       (m_axi_rresp),
-    .fill_valid        (fill_valid),
-    .fill_ready        (fill_ready),
+    .fill_send         (fill_send),
+    .fill_slice        (fill_slice),
+    .fill_bus          (fill_bus),
+    .fill_taken        (fill_taken),
+    .fill_done         (fill_done),
     .fill_mshr         (fill_mshr),
-    .fill_context      (fill_context),
-    .fill_error        (fill_error),
     .fill_error_event  (fill_error_event)
   );
 
   // Write-backs
   tcc_writeback_engine u_writeback_engine (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (writeback_rst_n),
+    .port_rst_n            (port_rst_n),
     .scan_en               (scan_en),
     .ctx_base              (ctx_base),
     .request_valid         (record_fire & record.writeback),
     .request_ready         (writeback_ready),
+    .request_taken         (writeback_taken),
     .request_dest          (record.wb_dest),
     .request_context       (record.wb_context),
     .pending               (writeback_pending),
@@ -317,7 +344,7 @@ module tcc_miss_handler (
   );
 
   // Credit discipline
-  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (miss_valid & fifo_full) == '0)
+  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (beat_second & fifo_full) == '0)
     else $error("tcc_miss_handler: slice wrote a miss record beyond its credits");
 
 endmodule

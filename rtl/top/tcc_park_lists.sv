@@ -31,7 +31,8 @@ module tcc_park_lists #(
   logic            kind_write_q;
   logic [8:0]      kind_entry_q;
   logic            kind_value_q;
-  logic            replay_next_kind;
+  logic            advance_kind;
+  logic [8:0]      advance_from_q;
   logic [31:0]     occupied_q;
   logic [31:0]     filled_q;
   logic [1:0]      candidate_valid;
@@ -41,7 +42,6 @@ module tcc_park_lists #(
   logic            replay_last;
   logic            advance_q;
   logic [4:0]      advance_list_q;
-  logic            advance_kind_q;
   logic            read_kind_q;
   logic [15:0]     read_links;
   logic [8:0]      advance_entry;
@@ -71,13 +71,14 @@ module tcc_park_lists #(
   always_ff @(posedge clk) begin
     if (replay) begin
       advance_list_q <= replay_list;
-      advance_kind_q <= replay_next_kind;
+      advance_from_q <= replay_entry;
       read_kind_q    <= replay_entry[8];
     end
   end
 
+  // Look up the successor's kind with the SRAM read, a cycle after the head was chosen
   assign read_links    = read_kind_q ? response_links : request_links;
-  assign advance_entry = {advance_kind_q, advance_kind_q ? read_links[15:8] : read_links[7:0]};
+  assign advance_entry = {advance_kind, advance_kind ? read_links[15:8] : read_links[7:0]};
 
   // Heads, last entries and spare slots
   for (genvar list = 0; list < LISTS; list++) begin : g_list
@@ -136,7 +137,8 @@ module tcc_park_lists #(
     end
   end
 
-  // Record the kind of each entry's successor a cycle late, and bypass a replay that reads it then
+  // Record the kind of each entry's successor a cycle late.
+  // An advance reads it two cycles after the successor's append at the earliest, since appends and replays take turns.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kind_write_q <= 1'b0;
@@ -156,7 +158,7 @@ module tcc_park_lists #(
     end
   end
 
-  assign replay_next_kind = (kind_write_q && kind_entry_q == replay_entry) ? kind_value_q : next_kind_q[replay_entry];
+  assign advance_kind = next_kind_q[advance_from_q];
 
   // List state
   always_ff @(posedge clk) begin

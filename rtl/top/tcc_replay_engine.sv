@@ -11,11 +11,10 @@ module tcc_replay_engine (
   input  logic             grant_kind,
   input  logic [77:0]      request_rdata,
   input  logic [77:0]      response_rdata,
-  output logic [3:0]       replay_valid,
-  input  logic [3:0]       replay_ready,
-  output logic [3:0][2:0]  replay_mshr,
-  output logic [3:0]       replay_kind,
-  output logic [3:0][77:0] replay_data
+  output logic             replay_send,
+  output logic [1:0]       replay_slice,
+  output logic [81:0]      replay_bus,
+  input  logic [3:0]       replay_taken
 );
 
   logic        pick_valid_q;
@@ -23,7 +22,8 @@ module tcc_replay_engine (
   logic        read_valid_q;
   logic [4:0]  read_list_q;
   logic        read_kind_q;
-  logic [3:0]  output_valid_q;
+  logic [3:0]  in_flight_q;
+  logic        send_clk;
   logic [3:0]  busy;
   logic [31:0] eligible;
   logic        pick_open;
@@ -31,12 +31,12 @@ module tcc_replay_engine (
   logic [4:0]  choice;
   logic [77:0] read_data;
 
-  // Keep one replay per slice between the pick and the slice port
+  // Keep one replay per slice between the pick and its slice port
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       busy[slice] = (pick_valid_q && pick_list_q[4:3] == 2'(slice))
                     || (read_valid_q && read_list_q[4:3] == 2'(slice))
-                    || output_valid_q[slice];
+                    || in_flight_q[slice];
     end
     for (int list = 0; list < 32; list++) begin
       eligible[list] = list_ready[list] && !busy[list / 8];
@@ -82,47 +82,35 @@ module tcc_replay_engine (
   assign request      = pick_valid_q;
   assign request_list = pick_list_q;
 
-  // Load the slice port from the SRAM read
+  // Send the SRAM read to the slice's edge, which reports when the slice has taken it
   assign read_data = read_kind_q ? response_rdata : request_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid_q <= '0;
+      in_flight_q <= '0;
+      replay_send <= 1'b0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
         if (read_valid_q && read_list_q[4:3] == 2'(slice)) begin
-          output_valid_q[slice] <= 1'b1;
-        end else if (replay_ready[slice]) begin
-          output_valid_q[slice] <= 1'b0;
+          in_flight_q[slice] <= 1'b1;
+        end else if (replay_taken[slice]) begin
+          in_flight_q[slice] <= 1'b0;
         end
       end
+      replay_send <= read_valid_q;
     end
   end
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_port
-    logic        port_clk;
-    logic [2:0]  mshr_q;
-    logic        kind_q;
-    logic [77:0] data_q;
+  tcc_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (read_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
 
-    tcc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (read_valid_q && read_list_q[4:3] == 2'(slice)),
-      .test_enable (scan_en),
-      .gated_clk   (port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
-      mshr_q <= read_list_q[2:0];
-      kind_q <= read_kind_q;
-      data_q <= read_data;
-    end
-
-    assign replay_mshr[slice] = mshr_q;
-    assign replay_kind[slice] = kind_q;
-    assign replay_data[slice] = data_q;
+  always_ff @(posedge send_clk) begin
+    replay_slice <= read_list_q[4:3];
+    replay_bus   <= {read_list_q[2:0], read_kind_q, read_data};
   end
-
-  assign replay_valid = output_valid_q;
 
 endmodule

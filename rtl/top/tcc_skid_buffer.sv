@@ -5,6 +5,8 @@ module tcc_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             in_gate_n,
+  input  logic             out_gate_n,
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
@@ -26,8 +28,9 @@ module tcc_skid_buffer #(
   logic             spare_clk;
 
   // Ready depends on the spare register alone, so it comes straight from a flop.
-  assign in_ready  = rst_n & ~spare_valid_q;
-  assign out_valid = rst_n & main_valid_q;
+  // The side that faces a port is gated by the port's reset, which falls an edge before rst_n.
+  assign in_ready  = in_gate_n & ~spare_valid_q;
+  assign out_valid = out_gate_n & main_valid_q;
   assign out_data  = main_data_q;
 
   assign in_fire    = in_valid & in_ready;
@@ -73,7 +76,7 @@ module tcc_skid_buffer #(
   end
 
   // Handshake rules
-  hold_until_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  hold_until_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || out_gate_n !== 1'b1)
     out_valid && !out_ready |=> out_valid && $stable(out_data))
     else $error("tcc_skid_buffer: output dropped or changed before ready");
 

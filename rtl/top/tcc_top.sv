@@ -57,9 +57,11 @@ module tcc_top (
   output logic [1:0]   s_axil_rresp,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out
+  input  logic [39:0]  scan_in,
+  output logic [39:0]  scan_out
 );
+
+  localparam int SLICE_CHAINS = 5;
 
   logic                 core_rst_n;
   logic                 csr_domain_rst_n;
@@ -73,16 +75,15 @@ module tcc_top (
   logic [3:0]           south_valid;
   logic [3:0]           south_ready;
   logic [3:0][59:0]     south_data;
+  logic [3:0]           slice_rst_n;
   logic [3:0]           fill_valid;
   logic [3:0]           fill_ready;
-  logic [3:0][2:0]      fill_mshr;
-  logic [3:0][63:0]     fill_context;
-  logic [3:0]           fill_error;
+  logic [3:0][67:0]     fill_word;
   logic [3:0]           replay_valid;
   logic [3:0]           replay_ready;
-  logic [3:0][2:0]      replay_mshr;
-  logic [3:0]           replay_kind;
-  logic [3:0][77:0]     replay_data;
+  logic [3:0][81:0]     replay_word;
+  logic [3:0]           slice_age_tick;
+  logic [3:0][5:0]      slice_limits;
   logic [3:0]           issue_valid;
   logic [3:0][109:0]    issue_data;
   logic [3:0]           cpl_valid;
@@ -104,7 +105,31 @@ module tcc_top (
   logic [3:0]           issue_credit;
   logic [3:0]           cpl_credit;
   logic [3:0]           miss_credit;
+  logic [3:0]           slice_miss_credit;
   logic [3:0][5:0]      slice_event;
+  logic [3:0]           beat_first;
+  logic [3:0]           beat_second;
+  logic [3:0][94:0]     beat_data;
+  logic [3:0]           edge_mshr_free;
+  logic [3:0][2:0]      edge_mshr_free_id;
+  logic [3:0]           edge_done_req;
+  logic [3:0][5:0]      edge_event;
+  logic                 fill_send;
+  logic [1:0]           fill_slice;
+  logic [67:0]          fill_bus;
+  logic [3:0]           fill_taken;
+  logic                 replay_send;
+  logic [1:0]           replay_slice;
+  logic [81:0]          replay_bus;
+  logic [3:0]           replay_taken;
+  logic                 request_rst_n;
+  logic                 response_rst_n;
+  logic                 issue_rst_n;
+  logic                 completion_rst_n;
+  logic [4:0]           miss_rst_n;
+  logic                 counter_rst_n;
+  logic                 age_rst_n;
+  logic [5:0]           core_limits;
   logic                 release_request;
   logic                 release_response;
   logic                 age_tick;
@@ -132,6 +157,19 @@ module tcc_top (
     .s_axil_aclk      (s_axil_aclk)
   );
 
+  // Copy the core reset next to each unit, so no reset net spans the die in one cycle.
+  // The ports' own registers and gates take core_rst_n itself, so they still close on the edge after the reset
+  // is registered, while the units behind them clear one edge later.
+  always_ff @(posedge clk) begin
+    request_rst_n    <= core_rst_n;
+    response_rst_n   <= core_rst_n;
+    issue_rst_n      <= core_rst_n;
+    completion_rst_n <= core_rst_n;
+    miss_rst_n       <= {5{core_rst_n}};
+    counter_rst_n    <= core_rst_n;
+    age_rst_n        <= core_rst_n;
+  end
+
   // Host requests to the north queues
   tcc_link_dispatch #(
     .WIDTH         (78),
@@ -139,7 +177,8 @@ module tcc_top (
     .ROUTE_BY_HASH (1'b1)
   ) u_request_dispatch (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (request_rst_n),
+    .port_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .init_done      (init_done),
     .link_valid     (host_req_valid),
@@ -148,7 +187,7 @@ module tcc_top (
     .queue_valid    (north_valid),
     .queue_ready    (north_ready),
     .queue_data     (north_data),
-    .done           (done_req),
+    .done           (edge_done_req),
     .replay_release (release_request)
   );
 
@@ -159,7 +198,8 @@ module tcc_top (
     .ROUTE_BY_HASH (1'b0)
   ) u_response_dispatch (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (response_rst_n),
+    .port_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .init_done      (init_done),
     .link_valid     (fab_rsp_valid),
@@ -172,14 +212,61 @@ module tcc_top (
     .replay_release (release_response)
   );
 
+  // Slice edges
+  for (genvar slice = 0; slice < 4; slice++) begin : g_edge
+    tcc_slice_edge #(
+      .SLICE (slice)
+    ) u_edge (
+      .clk            (clk),
+      .core_rst_n     (core_rst_n),
+      .scan_en        (scan_en),
+      .slice_rst_n    (slice_rst_n[slice]),
+      .miss_valid     (miss_valid[slice]),
+      .miss_record    ({miss_park[slice], miss_park_kind[slice], miss_park_data[slice], miss_mshr[slice],
+                        miss_fetch[slice], miss_fetch_dest[slice], miss_writeback[slice], miss_wb_dest[slice],
+                        miss_wb_context[slice]}),
+      .mshr_free      (mshr_free[slice]),
+      .mshr_free_id   (mshr_free_id[slice]),
+      .done_req       (done_req[slice]),
+      .slice_event    (slice_event[slice]),
+      .fill_valid     (fill_valid[slice]),
+      .fill_ready     (fill_ready[slice]),
+      .fill_word      (fill_word[slice]),
+      .replay_valid   (replay_valid[slice]),
+      .replay_ready   (replay_ready[slice]),
+      .replay_word    (replay_word[slice]),
+      .miss_credit    (slice_miss_credit[slice]),
+      .age_tick       (slice_age_tick[slice]),
+      .limits         (slice_limits[slice]),
+      .beat_first     (beat_first[slice]),
+      .beat_second    (beat_second[slice]),
+      .beat_data      (beat_data[slice]),
+      .mshr_free_q    (edge_mshr_free[slice]),
+      .mshr_free_id_q (edge_mshr_free_id[slice]),
+      .done_req_q     (edge_done_req[slice]),
+      .slice_event_q  (edge_event[slice]),
+      .fill_send      (fill_send),
+      .fill_slice     (fill_slice),
+      .fill_bus       (fill_bus),
+      .fill_taken     (fill_taken[slice]),
+      .replay_send    (replay_send),
+      .replay_slice   (replay_slice),
+      .replay_bus     (replay_bus),
+      .replay_taken   (replay_taken[slice]),
+      .miss_credit_in (miss_credit[slice]),
+      .age_tick_in    (age_tick),
+      .limits_in      (core_limits)
+    );
+  end
+
   // Slices
 
   tcc_slice u_slice0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[0]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[3:0]),
+    .scan_in         (scan_in[SLICE_CHAINS*0 +: SLICE_CHAINS]),
     .scan_out        (),
     .init_done       (init_done[0]),
     .req_valid       (north_valid[0]),
@@ -190,17 +277,17 @@ module tcc_top (
     .rsp_data        (south_data[0]),
     .fill_valid      (fill_valid[0]),
     .fill_ready      (fill_ready[0]),
-    .fill_mshr       (fill_mshr[0]),
-    .fill_context    (fill_context[0]),
-    .fill_error      (fill_error[0]),
+    .fill_mshr       (fill_word[0][67:65]),
+    .fill_context    (fill_word[0][63:0]),
+    .fill_error      (fill_word[0][64]),
     .replay_valid    (replay_valid[0]),
     .replay_ready    (replay_ready[0]),
-    .replay_mshr     (replay_mshr[0]),
-    .replay_kind     (replay_kind[0]),
-    .replay_data     (replay_data[0]),
-    .age_tick        (age_tick),
-    .cfg_age_limit   (age_limit),
-    .cfg_retry_limit (retry_limit),
+    .replay_mshr     (replay_word[0][81:79]),
+    .replay_kind     (replay_word[0][78]),
+    .replay_data     (replay_word[0][77:0]),
+    .age_tick        (slice_age_tick[0]),
+    .cfg_age_limit   (slice_limits[0][3:0]),
+    .cfg_retry_limit (slice_limits[0][5:4]),
     .issue_valid     (issue_valid[0]),
     .issue_data      (issue_data[0]),
     .cpl_valid       (cpl_valid[0]),
@@ -221,7 +308,7 @@ module tcc_top (
     .mshr_free_id    (mshr_free_id[0]),
     .issue_credit    (issue_credit[0]),
     .cpl_credit      (cpl_credit[0]),
-    .miss_credit     (miss_credit[0]),
+    .miss_credit     (slice_miss_credit[0]),
     .ev_hit          (slice_event[0][0]),
     .ev_miss         (slice_event[0][1]),
     .ev_retry        (slice_event[0][2]),
@@ -232,10 +319,10 @@ module tcc_top (
 
   tcc_slice u_slice1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[1]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[7:4]),
+    .scan_in         (scan_in[SLICE_CHAINS*1 +: SLICE_CHAINS]),
     .scan_out        (),
     .init_done       (init_done[1]),
     .req_valid       (north_valid[1]),
@@ -246,17 +333,17 @@ module tcc_top (
     .rsp_data        (south_data[1]),
     .fill_valid      (fill_valid[1]),
     .fill_ready      (fill_ready[1]),
-    .fill_mshr       (fill_mshr[1]),
-    .fill_context    (fill_context[1]),
-    .fill_error      (fill_error[1]),
+    .fill_mshr       (fill_word[1][67:65]),
+    .fill_context    (fill_word[1][63:0]),
+    .fill_error      (fill_word[1][64]),
     .replay_valid    (replay_valid[1]),
     .replay_ready    (replay_ready[1]),
-    .replay_mshr     (replay_mshr[1]),
-    .replay_kind     (replay_kind[1]),
-    .replay_data     (replay_data[1]),
-    .age_tick        (age_tick),
-    .cfg_age_limit   (age_limit),
-    .cfg_retry_limit (retry_limit),
+    .replay_mshr     (replay_word[1][81:79]),
+    .replay_kind     (replay_word[1][78]),
+    .replay_data     (replay_word[1][77:0]),
+    .age_tick        (slice_age_tick[1]),
+    .cfg_age_limit   (slice_limits[1][3:0]),
+    .cfg_retry_limit (slice_limits[1][5:4]),
     .issue_valid     (issue_valid[1]),
     .issue_data      (issue_data[1]),
     .cpl_valid       (cpl_valid[1]),
@@ -277,7 +364,7 @@ module tcc_top (
     .mshr_free_id    (mshr_free_id[1]),
     .issue_credit    (issue_credit[1]),
     .cpl_credit      (cpl_credit[1]),
-    .miss_credit     (miss_credit[1]),
+    .miss_credit     (slice_miss_credit[1]),
     .ev_hit          (slice_event[1][0]),
     .ev_miss         (slice_event[1][1]),
     .ev_retry        (slice_event[1][2]),
@@ -288,10 +375,10 @@ module tcc_top (
 
   tcc_slice u_slice2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[2]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[11:8]),
+    .scan_in         (scan_in[SLICE_CHAINS*2 +: SLICE_CHAINS]),
     .scan_out        (),
     .init_done       (init_done[2]),
     .req_valid       (north_valid[2]),
@@ -302,17 +389,17 @@ module tcc_top (
     .rsp_data        (south_data[2]),
     .fill_valid      (fill_valid[2]),
     .fill_ready      (fill_ready[2]),
-    .fill_mshr       (fill_mshr[2]),
-    .fill_context    (fill_context[2]),
-    .fill_error      (fill_error[2]),
+    .fill_mshr       (fill_word[2][67:65]),
+    .fill_context    (fill_word[2][63:0]),
+    .fill_error      (fill_word[2][64]),
     .replay_valid    (replay_valid[2]),
     .replay_ready    (replay_ready[2]),
-    .replay_mshr     (replay_mshr[2]),
-    .replay_kind     (replay_kind[2]),
-    .replay_data     (replay_data[2]),
-    .age_tick        (age_tick),
-    .cfg_age_limit   (age_limit),
-    .cfg_retry_limit (retry_limit),
+    .replay_mshr     (replay_word[2][81:79]),
+    .replay_kind     (replay_word[2][78]),
+    .replay_data     (replay_word[2][77:0]),
+    .age_tick        (slice_age_tick[2]),
+    .cfg_age_limit   (slice_limits[2][3:0]),
+    .cfg_retry_limit (slice_limits[2][5:4]),
     .issue_valid     (issue_valid[2]),
     .issue_data      (issue_data[2]),
     .cpl_valid       (cpl_valid[2]),
@@ -333,7 +420,7 @@ module tcc_top (
     .mshr_free_id    (mshr_free_id[2]),
     .issue_credit    (issue_credit[2]),
     .cpl_credit      (cpl_credit[2]),
-    .miss_credit     (miss_credit[2]),
+    .miss_credit     (slice_miss_credit[2]),
     .ev_hit          (slice_event[2][0]),
     .ev_miss         (slice_event[2][1]),
     .ev_retry        (slice_event[2][2]),
@@ -344,10 +431,10 @@ module tcc_top (
 
   tcc_slice u_slice3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[3]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[15:12]),
+    .scan_in         (scan_in[SLICE_CHAINS*3 +: SLICE_CHAINS]),
     .scan_out        (),
     .init_done       (init_done[3]),
     .req_valid       (north_valid[3]),
@@ -358,17 +445,17 @@ module tcc_top (
     .rsp_data        (south_data[3]),
     .fill_valid      (fill_valid[3]),
     .fill_ready      (fill_ready[3]),
-    .fill_mshr       (fill_mshr[3]),
-    .fill_context    (fill_context[3]),
-    .fill_error      (fill_error[3]),
+    .fill_mshr       (fill_word[3][67:65]),
+    .fill_context    (fill_word[3][63:0]),
+    .fill_error      (fill_word[3][64]),
     .replay_valid    (replay_valid[3]),
     .replay_ready    (replay_ready[3]),
-    .replay_mshr     (replay_mshr[3]),
-    .replay_kind     (replay_kind[3]),
-    .replay_data     (replay_data[3]),
-    .age_tick        (age_tick),
-    .cfg_age_limit   (age_limit),
-    .cfg_retry_limit (retry_limit),
+    .replay_mshr     (replay_word[3][81:79]),
+    .replay_kind     (replay_word[3][78]),
+    .replay_data     (replay_word[3][77:0]),
+    .age_tick        (slice_age_tick[3]),
+    .cfg_age_limit   (slice_limits[3][3:0]),
+    .cfg_retry_limit (slice_limits[3][5:4]),
     .issue_valid     (issue_valid[3]),
     .issue_data      (issue_data[3]),
     .cpl_valid       (cpl_valid[3]),
@@ -389,7 +476,7 @@ module tcc_top (
     .mshr_free_id    (mshr_free_id[3]),
     .issue_credit    (issue_credit[3]),
     .cpl_credit      (cpl_credit[3]),
-    .miss_credit     (miss_credit[3]),
+    .miss_credit     (slice_miss_credit[3]),
     .ev_hit          (slice_event[3][0]),
     .ev_miss         (slice_event[3][1]),
     .ev_retry        (slice_event[3][2]),
@@ -407,7 +494,8 @@ module tcc_top (
     .SLICE_LSB  (9)
   ) u_issue_merge (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (issue_rst_n),
+    .port_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .slice_valid (issue_valid),
     .slice_data  (issue_data),
@@ -423,7 +511,8 @@ module tcc_top (
     .LINK_WIDTH (64)
   ) u_completion_merge (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (completion_rst_n),
+    .port_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .slice_valid (cpl_valid),
     .slice_data  (cpl_data),
@@ -436,32 +525,28 @@ module tcc_top (
   // Misses, park lists and the AXI4 fill port
   tcc_miss_handler u_miss_handler (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (miss_rst_n[0]),
+    .lists_rst_n           (miss_rst_n[1]),
+    .replay_rst_n          (miss_rst_n[2]),
+    .fetch_rst_n           (miss_rst_n[3]),
+    .writeback_rst_n       (miss_rst_n[4]),
+    .port_rst_n            (core_rst_n),
     .scan_en               (scan_en),
     .ctx_base              (ctx_base),
-    .miss_valid            (miss_valid),
-    .miss_park             (miss_park),
-    .miss_park_kind        (miss_park_kind),
-    .miss_park_data        (miss_park_data),
-    .miss_mshr             (miss_mshr),
-    .miss_fetch            (miss_fetch),
-    .miss_fetch_dest       (miss_fetch_dest),
-    .miss_writeback        (miss_writeback),
-    .miss_wb_dest          (miss_wb_dest),
-    .miss_wb_context       (miss_wb_context),
+    .beat_first            (beat_first),
+    .beat_second           (beat_second),
+    .beat_data             (beat_data),
     .miss_credit           (miss_credit),
-    .mshr_free             (mshr_free),
-    .mshr_free_id          (mshr_free_id),
-    .fill_valid            (fill_valid),
-    .fill_ready            (fill_ready),
-    .fill_mshr             (fill_mshr),
-    .fill_context          (fill_context),
-    .fill_error            (fill_error),
-    .replay_valid          (replay_valid),
-    .replay_ready          (replay_ready),
-    .replay_mshr           (replay_mshr),
-    .replay_kind           (replay_kind),
-    .replay_data           (replay_data),
+    .mshr_free             (edge_mshr_free),
+    .mshr_free_id          (edge_mshr_free_id),
+    .fill_send             (fill_send),
+    .fill_slice            (fill_slice),
+    .fill_bus              (fill_bus),
+    .fill_taken            (fill_taken),
+    .replay_send           (replay_send),
+    .replay_slice          (replay_slice),
+    .replay_bus            (replay_bus),
+    .replay_taken          (replay_taken),
     .release_request       (release_request),
     .release_response      (release_response),
     .m_axi_arvalid         (m_axi_arvalid),
@@ -525,9 +610,9 @@ module tcc_top (
   // Counters and the age tick on clk
   tcc_event_counters u_event_counters (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (counter_rst_n),
     .scan_en               (scan_en),
-    .slice_event           (slice_event),
+    .slice_event           (edge_event),
     .fill_error            (fill_error_event),
     .writeback_error       (writeback_error_event),
     .event_count           (event_count),
@@ -535,9 +620,14 @@ module tcc_top (
     .writeback_error_count (writeback_error_count)
   );
 
+  // Retime the limits onto clk beside the CSR, so that only clk registers drive the long wires to the slices
+  always_ff @(posedge clk) begin
+    core_limits <= {retry_limit, age_limit};
+  end
+
   tcc_age_tick u_age_tick (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (age_rst_n),
     .interval (age_interval),
     .age_tick (age_tick)
   );

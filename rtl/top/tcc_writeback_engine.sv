@@ -3,10 +3,12 @@
 module tcc_writeback_engine (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic [16:0]       ctx_base,
   input  logic              request_valid,
   output logic              request_ready,
+  output logic              request_taken,
   input  logic [19:0]       request_dest,
   input  logic [63:0]       request_context,
   output logic [15:0]       pending,
@@ -30,6 +32,8 @@ module tcc_writeback_engine (
   logic [3:0]   free_id;
   logic         skid_ready;
   logic         accept;
+  logic         ready_q;
+  logic         accept_q;
   logic         word_valid;
   logic [104:0] word;
   logic         aw_sent_q;
@@ -53,7 +57,20 @@ module tcc_writeback_engine (
     .busy         (pending)
   );
 
-  assign request_ready = id_available & skid_ready;
+  // Offer readiness from a register. Without an accept, IDs and skid space only come free, so the registered value
+  // still holds one cycle later; after an accept the engine waits a cycle for its new state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q  <= 1'b0;
+      accept_q <= 1'b0;
+    end else begin
+      ready_q  <= id_available & skid_ready;
+      accept_q <= accept;
+    end
+  end
+
+  assign request_ready = ready_q & ~accept_q;
+  assign request_taken = accept_q;
   assign accept        = request_valid & request_ready;
 
   for (genvar id = 0; id < 16; id++) begin : g_entry
@@ -79,15 +96,17 @@ module tcc_writeback_engine (
   tcc_skid_buffer #(
     .WIDTH (105)
   ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (accept),
-    .in_ready  (skid_ready),
-    .in_data   ({ctx_base, request_dest, free_id, request_context}),
-    .out_valid (word_valid),
-    .out_ready (retire),
-    .out_data  (word)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_gate_n  (1'b1),
+    .out_gate_n (port_rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (accept),
+    .in_ready   (skid_ready),
+    .in_data    ({ctx_base, request_dest, free_id, request_context}),
+    .out_valid  (word_valid),
+    .out_ready  (retire),
+    .out_data   (word)
   );
 
   assign m_axi_awvalid = word_valid & ~aw_sent_q;
@@ -112,7 +131,7 @@ module tcc_writeback_engine (
   end
 
   // Register the write response
-  assign m_axi_bready = rst_n;
+  assign m_axi_bready = port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,10 +149,10 @@ module tcc_writeback_engine (
   assign writeback_error_event = b_valid_q & b_error_q;
 
   // AXI4 write rules
-  aw_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  aw_held : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || rst_n !== 1'b1)
     m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr) && $stable(m_axi_awid))
     else $error("tcc_writeback_engine: AW dropped or changed before awready");
-  w_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  w_held : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || rst_n !== 1'b1)
     m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata) && $stable(m_axi_wstrb))
     else $error("tcc_writeback_engine: W dropped or changed before wready");
   b_known_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b_valid_q |-> pending[b_id_q])
