@@ -101,3 +101,20 @@ set_port_budget $outside {scan_in scan_out} $shift_budget
 # AXI4-Lite port
 set axil_ports {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}
 set_port_budget [at_mean_arrival s_axil_aclk] $axil_ports [dict get $budgets s_axil]
+
+# AXI4-Lite handshake gate
+# The gate on clk that closes the s_axil_ ready and valid outputs changes only in the clk cycle that ends on a rising
+# edge of csr_clk, so its path to those outputs has two clk periods. Assertions in the clock and reset block check
+# that it opens and closes only there.
+if {$mode eq "func"} {
+    set axil_handshakes [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
+    set_multicycle_path -setup 2 -from [get_clocks clk] -to $axil_handshakes
+    set_multicycle_path -hold 1 -from [get_clocks clk] -to $axil_handshakes
+}
+
+# Scan chains in func
+# With scan_en held at 0 the chain ends carry no data, and the shift mode times them.
+if {$mode eq "func"} {
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+}

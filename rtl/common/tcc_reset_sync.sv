@@ -11,6 +11,7 @@ module tcc_reset_sync (
   logic second_qn;
   logic held_n;
   logic registered_n;
+  logic functional_mode;
 
   // Assert at once and release after two edges; no ASAP7 scan flop has a reset pin.
   DFFASRHQNx1_ASAP7_75t_R u_first (
@@ -38,7 +39,18 @@ module tcc_reset_sync (
     .QN  (registered_n)
   );
 
-  // Take the pin directly in scan mode.
-  assign rst_n = scan_mode ? async_rst_n : registered_n;
+  // Take the pin directly in scan mode, through kit cells so that case analysis on scan_mode cuts the bypass
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (async_rst_n),
+    .B1 (functional_mode),
+    .B2 (registered_n),
+    .Y  (rst_n)
+  );
 
 endmodule

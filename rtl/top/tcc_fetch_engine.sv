@@ -46,8 +46,11 @@ module tcc_fetch_engine (
   logic             issue;
   logic             issue_room_q;
   logic             issue_q;
+  logic             issue_before_q;
   logic             hold_q;
   logic             head_valid_q;
+  logic             head_valid_before_q;
+  logic [19:0]      head_dest_q;
   logic [40:0]      ar_word;
   logic             r_valid;
   logic             r_take;
@@ -79,10 +82,16 @@ module tcc_fetch_engine (
   assign request_ready = ~queue_full;
 
   // Hold a fetch behind an unanswered write-back of the same context
+  // The compare takes the head from a register, because the queue's read select and the sixteen compares do not fit
+  // one cycle together.
+  always_ff @(posedge clk) begin
+    head_dest_q <= head_dest;
+  end
+
   always_comb begin
     hold = 1'b0;
     for (int id = 0; id < 16; id++) begin
-      hold = hold | (writeback_pending[id] && writeback_dest[id] == head_dest);
+      hold = hold | (writeback_pending[id] && writeback_dest[id] == head_dest_q);
     end
   end
 
@@ -99,23 +108,29 @@ module tcc_fetch_engine (
   );
 
   // Take the hold and the room for an issue from registers. A head that stays, with no new write-back, can only lose
-  // matches, and without an issue read IDs and AR skid space only come free, so the registered values still hold one
-  // cycle later. After an issue, a new head or a new write-back the engine waits a cycle for its new state.
+  // matches, and without an issue read IDs and AR skid space only come free, so the registered values still hold
+  // later. The hold sees the head two cycles late, so after an issue or a new head the engine waits two cycles, and
+  // after a new write-back one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_room_q <= 1'b0;
-      issue_q      <= 1'b0;
-      hold_q       <= 1'b0;
-      head_valid_q <= 1'b0;
+      issue_room_q        <= 1'b0;
+      issue_q             <= 1'b0;
+      issue_before_q      <= 1'b0;
+      hold_q              <= 1'b0;
+      head_valid_q        <= 1'b0;
+      head_valid_before_q <= 1'b0;
     end else begin
-      issue_room_q <= id_available & ar_ready;
-      issue_q      <= issue;
-      hold_q       <= hold;
-      head_valid_q <= queue_valid;
+      issue_room_q        <= id_available & ar_ready;
+      issue_q             <= issue;
+      issue_before_q      <= issue_q;
+      hold_q              <= hold;
+      head_valid_q        <= queue_valid;
+      head_valid_before_q <= head_valid_q;
     end
   end
 
-  assign issue = queue_valid & head_valid_q & ~hold_q & ~writeback_taken & issue_room_q & ~issue_q;
+  assign issue = queue_valid & head_valid_q & head_valid_before_q & ~hold_q & ~writeback_taken & issue_room_q
+               & ~issue_q & ~issue_before_q;
 
   tcc_skid_buffer #(
     .WIDTH (41)
