@@ -140,3 +140,11 @@ $(SLICE_OUT)/tcc_slice.lef: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb flow/tcc_slice/ab
 # The early sign-off run judges the placed slice, taps included
 EARLY_INPUT_tcc_slice := $(SLICE_OUT)/3_place.def
 $(SLICE_OUT)/3_place.def: $(SLICE_OUT)/3_place.odb
+
+# Picture of the final slice, copied into runs/images for the README
+.PHONY: picture-slice-final
+picture-slice-final: $(SLICE_OUT)/6_final.png
+$(SLICE_OUT)/6_final.png: $(SLICE_OUT)/6_final.gds flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_OUT)/6_final.def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.25 PICTURE_WIRES=1 \
+	  PICTURE_MACROS="fakeram_256x64" $(OPENROAD) -exit -no_init flow/lib/picture.tcl
+	cp $@ runs/images/tcc_slice_final.png

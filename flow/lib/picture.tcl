@@ -14,13 +14,19 @@ foreach macro $::env(PICTURE_MACROS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells and macros under the straps, without rails or signal wires
-save_image -resolution 0.1 \
-  -display_option {Layers/M1 false} \
-  -display_option {Layers/M2 false} \
-  -display_option {Layers/V1 false} \
-  -display_option {Layers/V2 false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
-  $::env(PICTURE_OUT)
+# Show cells and macros under the straps, and the signal wires only where asked
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+set options {{Layers/M1 false} {Layers/V1 false}}
+if {!$wires} {
+  lappend options {Layers/M2 false} {Layers/V2 false} {Nets/Signal false} {Nets/Clock false}
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -resolution $resolution {*}$arguments $::env(PICTURE_OUT)
 puts "picture: $::env(PICTURE_OUT)"
