@@ -1,0 +1,105 @@
+Runs
+====
+
+Each run that decided something has a record here. The table gives the stage
+that each run reached and its main figures at the slow corner (SS), with the
+commit whose files it ran on. Setup and hold figures of a placement run come
+from the layout tool's own timing with ideal clocks, and those of a sign-off
+run from the sign-off command. Figures that rest on the SRAM macros are
+estimates, because their timing views are typical only.
+
+The picture in ``images/`` is made by ``make picture-slice-final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (edges)
+     - DRC
+     - Area
+   * - `first-synthesis <first-synthesis.rst>`_
+     - both
+     - 213aa3c, 91171a8
+     - synthesis
+     - met on estimate
+     - 0
+     - not judged
+     - not judged
+     - not judged
+     - slice 25,016 cells, top 32,503 cells
+   * - `top-placement <top-placement.rst>`_ 1
+     - top
+     - before 91171a8
+     - placement
+     - -1.171
+     - -702
+     - not judged
+     - 569
+     - not judged
+     - die 488.2 x 186.3 um
+   * - `top-placement <top-placement.rst>`_ 2
+     - top
+     - 91171a8
+     - placement
+     - -1.289
+     - -378.7
+     - not judged
+     - 357
+     - not judged
+     - 51,263 cells, die 478.9 x 187.9 um
+   * - `top-placement <top-placement.rst>`_ 3
+     - top
+     - 1df4210
+     - placement
+     - -0.412
+     - -6.87
+     - -0.005
+     - 2
+     - not judged
+     - 46,315 cells, die 496.2 x 189.5 um
+   * - `top-placement <top-placement.rst>`_ 4
+     - top
+     - 8a1b337
+     - placement
+     - -0.091
+     - -1.284
+     - -1.160 (before repair)
+     - 4
+     - not judged
+     - 46,368 cells, die 496.2 x 189.5 um, 75.8%
+   * - `slice-route <slice-route.rst>`_
+     - slice
+     - 1b5ab05
+     - routing
+     - +0.046
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - die 99.36 x 149.04 um, 60.1%
+   * - `slice-signoff <slice-signoff.rst>`_ 1
+     - slice
+     - ce4851a
+     - sign-off
+     - +0.167
+     - 0
+     - +0.014 (FF)
+     - 0
+     - 0
+     - 60.13%, 4,323 um2 of cells
+   * - `slice-signoff <slice-signoff.rst>`_ 2
+     - slice
+     - 540e0e1
+     - sign-off (timing, layout, logic, decks)
+     - +0.118
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 60.40%, 4,361 um2 of cells
