@@ -26,12 +26,26 @@ module tcc_credit_counter (
     end
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(take && count == 3'd0)) else $error("tcc_credit_counter: take without a credit");
       assert ({1'b0, count} + {3'b000, give_back} + {3'b000, credit} <= {1'b0, DEPTH} + {3'b000, take})
         else $error("tcc_credit_counter: more than %0d credits", DEPTH);
     end
   end
+  // synopsys translate_on
 
 endmodule

@@ -174,8 +174,21 @@ module tcc_mshr_file
     end
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(allocate && valid[allocate_index])) else $error("tcc_mshr_file: allocation of a live MSHR");
       assert (!(allocate && !allocate_load)) else $error("tcc_mshr_file: allocation without its load");
       assert (!(park && !(park_load && valid[park_index]))) else $error("tcc_mshr_file: park on a free MSHR");
@@ -187,5 +200,6 @@ module tcc_mshr_file
         else $error("tcc_mshr_file: fill of an MSHR that is not fetching");
     end
   end
+  // synopsys translate_on
 
 endmodule

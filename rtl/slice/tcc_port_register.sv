@@ -69,11 +69,25 @@ module tcc_port_register #(
     end
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(take && !head_valid)) else $error("tcc_port_register: take without a word");
       assert (!(release_word && !full)) else $error("tcc_port_register: release without a word");
     end
   end
+  // synopsys translate_on
 
 endmodule

@@ -127,8 +127,21 @@ module tcc_reissue_engine
   assign lookup_slot = slot[lookup_entry];
   assign lookup_row = row[lookup_entry];
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(read_take && !read_ready)) else $error("tcc_reissue_engine: pass 1 without an idle entry");
       assert (!(lookup_take && !lookup_ready)) else $error("tcc_reissue_engine: pass 2 without a row");
       assert (!(row_capture && state[row_entry] != ENGINE_READ)) else $error("tcc_reissue_engine: row without pass 1");
@@ -137,5 +150,6 @@ module tcc_reissue_engine
       assert (!(!idle[0] && !idle[1] && slot[0] == slot[1])) else $error("tcc_reissue_engine: one slot in both entries");
     end
   end
+  // synopsys translate_on
 
 endmodule

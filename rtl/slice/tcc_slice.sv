@@ -569,13 +569,27 @@ module tcc_slice
     .rdata (row_rdata)
   );
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(tag_read_enable && tag_write_enable)) else $error("tcc_slice: tag SRAM read and write");
       assert (!(context_read_enable && |context_write_enable)) else $error("tcc_slice: context SRAM read and write");
       assert (!(row_read_enable && row_write_enable)) else $error("tcc_slice: request SRAM read and write");
       assert (!(start && !init_done)) else $error("tcc_slice: start before the tag walk ended");
     end
   end
+  // synopsys translate_on
 
 endmodule

@@ -662,8 +662,21 @@ module tcc_slice_pipeline
   assign {ev_timeout, ev_reissue, ev_drop, ev_retry, ev_miss, ev_hit} = p3_events;
   assign {miss_give_back, cpl_give_back, issue_give_back} = p3_give_back;
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(p2_valid && p2.replay && p2_live && p2_live_index != p2.mshr))
         else $error("tcc_slice_pipeline: replay finds another live MSHR");
       assert (!(p2_valid && p2.replay && !replay_error && !hit)) else $error("tcc_slice_pipeline: replay misses");
@@ -672,5 +685,6 @@ module tcc_slice_pipeline
       assert (!(allocate && !allocate_load)) else $error("tcc_slice_pipeline: allocation without a free MSHR");
     end
   end
+  // synopsys translate_on
 
 endmodule

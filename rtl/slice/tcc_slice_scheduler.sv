@@ -222,12 +222,26 @@ module tcc_slice_scheduler
   assign context_read = start && !read_take && !fill_take;
   assign row_read = response_take || (replay_take && replay_kind) || read_take || lookup_take;
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert ($onehot0({fill_take, replay_take, lookup_take, read_take, request_take, response_take}))
         else $error("tcc_slice_scheduler: two sources in one start");
       assert (!(start && (started_1 || started_3))) else $error("tcc_slice_scheduler: start spacing of 1 or 3");
     end
   end
+  // synopsys translate_on
 
 endmodule

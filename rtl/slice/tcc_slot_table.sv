@@ -191,13 +191,27 @@ module tcc_slot_table
     assign read_retry = retry[read_slot];
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(update.touch && update.write_valid && update.valid && {1'b0, update.slot} >= 9'(SLOTS)))
         else $error("tcc_slot_table: allocation beyond the last slot");
       assert (!(update.touch && update.write_valid && update.valid && valid[update.slot[SLOT_BITS-1:0]]))
         else $error("tcc_slot_table: slot %0d allocated twice", update.slot);
     end
   end
+  // synopsys translate_on
 
 endmodule

@@ -71,14 +71,28 @@ module tcc_clock_reset (
   assign csr_port_release = release_q[1];
   assign csr_port_gate_n  = csr_link_rst_n & release_q[0];
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !csr_link_rst_n;
+    if (reset_low && !csr_link_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The port gate opens on the clk edge where csr_clk first rises after the divider restarts, and csr_clk does not
   // rise on the clk edge after the gate closes, so its paths to the s_axil_ ready and valid outputs have two clk
   // periods. The constraints take these assertions as the proof of that multicycle path.
-  gate_opens_on_csr_edge : assert property (@(posedge clk) disable iff (scan_mode !== 1'b0)
+  gate_opens_on_csr_edge : assert property (@(posedge clk) disable iff (!reset_seen || scan_mode !== 1'b0)
     $rose(csr_port_gate_n) |-> $rose(divided_clk))
     else $error("tcc_clock_reset: AXI4-Lite port gate opened off a csr_clk rising edge");
-  gate_closes_before_quiet_edge : assert property (@(posedge clk) disable iff (scan_mode !== 1'b0)
+  gate_closes_before_quiet_edge : assert property (@(posedge clk) disable iff (!reset_seen || scan_mode !== 1'b0)
     $fell(csr_port_gate_n) |=> !$rose(divided_clk))
     else $error("tcc_clock_reset: csr_clk rose one clk period after the AXI4-Lite port gate closed");
+  // synopsys translate_on
 
 endmodule

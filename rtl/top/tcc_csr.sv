@@ -69,6 +69,7 @@ module tcc_csr (
   logic        read_event;
   logic        read_error;
   logic [31:0] config_value;
+  logic [31:0] event_value;
   logic [31:0] age_merged;
   logic [31:0] base_low_merged;
   logic [31:0] base_high_merged;
@@ -254,7 +255,8 @@ module tcc_csr (
     r_error_q          <= read_error;
   end
 
-  // Select an event counter in the second cycle, where its value may be a cycle newer
+  // Select an event counter in the second cycle, where its value may be a cycle newer.
+  // Events 6 and 7 do not exist, so their offsets select 0 and the decode has no unknown leg.
   tcc_clock_gate u_r_gate (
     .clk         (csr_clk),
     .enable      (read_taken_q),
@@ -262,8 +264,17 @@ module tcc_csr (
     .gated_clk   (r_clk)
   );
 
+  always_comb begin
+    event_value = '0;
+    for (int event_index = 0; event_index < 6; event_index++) begin
+      if (read_event_index_q[2:0] == 3'(event_index)) begin
+        event_value = event_count[read_event_index_q[4:3]][event_index];
+      end
+    end
+  end
+
   always_ff @(posedge r_clk) begin
-    r_data_q <= read_event_q ? event_count[read_event_index_q[4:3]][read_event_index_q[2:0]] : config_value_q;
+    r_data_q <= read_event_q ? event_value : config_value_q;
   end
 
   // Raise rvalid on the edge after the address handshake
@@ -277,15 +288,33 @@ module tcc_csr (
     end
   end
 
-  // AXI4-Lite handshake rules
-  b_held : assert property (@(posedge csr_clk) disable iff (port_enable !== 1'b1)
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge csr_clk) begin
+    reset_low <= !domain_rst_n;
+    if (reset_low && !domain_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // AXI4-Lite handshake rules. An AXI4-Lite reset drops an open transfer, so the checks stay off through it.
+  logic transfer_checked;
+
+  assign transfer_checked = reset_seen && domain_rst_n === 1'b1 && port_enable === 1'b1;
+
+  b_held : assert property (@(posedge csr_clk) disable iff (!transfer_checked)
     s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid && $stable(s_axil_bresp))
     else $error("tcc_csr: B response dropped before bready");
-  r_held : assert property (@(posedge csr_clk) disable iff (port_enable !== 1'b1)
+  r_held : assert property (@(posedge csr_clk) disable iff (!transfer_checked)
     s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp))
     else $error("tcc_csr: R data dropped or changed before rready");
-  handshakes_match_port : assert property (@(posedge csr_clk) disable iff (domain_rst_n !== 1'b1)
+  handshakes_match_port : assert property (@(posedge csr_clk) disable iff (!reset_seen || domain_rst_n !== 1'b1)
     port_open_q |-> port_gate_n)
     else $error("tcc_csr: port register open while the port gate is closed");
+  // synopsys translate_on
 
 endmodule

@@ -46,10 +46,9 @@ module tcc_fetch_engine (
   logic             issue;
   logic             issue_room_q;
   logic             issue_q;
-  logic             issue_before_q;
   logic             hold_q;
   logic             head_valid_q;
-  logic             head_valid_before_q;
+  logic [24:0]      next_head;
   logic [19:0]      head_dest_q;
   logic [40:0]      ar_word;
   logic             r_valid;
@@ -68,24 +67,25 @@ module tcc_fetch_engine (
     .WIDTH (25),
     .DEPTH (4)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .write      (request_valid),
-    .write_data ({request_slice, request_mshr, request_dest}),
-    .full       (queue_full),
-    .read       (issue),
-    .valid      (queue_valid),
-    .read_data  ({head_slice, head_mshr, head_dest})
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write          (request_valid),
+    .write_data     ({request_slice, request_mshr, request_dest}),
+    .full           (queue_full),
+    .read           (issue),
+    .valid          (queue_valid),
+    .read_data      ({head_slice, head_mshr, head_dest}),
+    .next_read_data (next_head)
   );
 
   assign request_ready = ~queue_full;
 
-  // Hold a fetch behind an unanswered write-back of the same context
+  // Hold a fetch behind an unanswered write-back of the same context.
   // The compare takes the head from a register, because the queue's read select and the sixteen compares do not fit
-  // one cycle together.
+  // one cycle together. The register is loaded with the queue's next head, so it always equals the current head.
   always_ff @(posedge clk) begin
-    head_dest_q <= head_dest;
+    head_dest_q <= next_head[19:0];
   end
 
   always_comb begin
@@ -108,29 +108,23 @@ module tcc_fetch_engine (
   );
 
   // Take the hold and the room for an issue from registers. A head that stays, with no new write-back, can only lose
-  // matches, and without an issue read IDs and AR skid space only come free, so the registered values still hold
-  // later. The hold sees the head two cycles late, so after an issue or a new head the engine waits two cycles, and
-  // after a new write-back one.
+  // matches, and without an issue read IDs and AR skid space only come free, so the registered values still hold one
+  // cycle later. After an issue, a new head or a new write-back the engine waits a cycle for its new state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_room_q        <= 1'b0;
-      issue_q             <= 1'b0;
-      issue_before_q      <= 1'b0;
-      hold_q              <= 1'b0;
-      head_valid_q        <= 1'b0;
-      head_valid_before_q <= 1'b0;
+      issue_room_q <= 1'b0;
+      issue_q      <= 1'b0;
+      hold_q       <= 1'b0;
+      head_valid_q <= 1'b0;
     end else begin
-      issue_room_q        <= id_available & ar_ready;
-      issue_q             <= issue;
-      issue_before_q      <= issue_q;
-      hold_q              <= hold;
-      head_valid_q        <= queue_valid;
-      head_valid_before_q <= head_valid_q;
+      issue_room_q <= id_available & ar_ready;
+      issue_q      <= issue;
+      hold_q       <= hold;
+      head_valid_q <= queue_valid;
     end
   end
 
-  assign issue = queue_valid & head_valid_q & head_valid_before_q & ~hold_q & ~writeback_taken & issue_room_q
-               & ~issue_q & ~issue_before_q;
+  assign issue = queue_valid & head_valid_q & ~hold_q & ~writeback_taken & issue_room_q & ~issue_q;
 
   tcc_skid_buffer #(
     .WIDTH (41)
@@ -232,8 +226,22 @@ module tcc_fetch_engine (
 
   assign fill_done = fill_taken;
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Read IDs are never reused before their data returns
-  r_known_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) r_valid |-> id_busy[r_id])
+  r_known_id : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) r_valid |-> id_busy[r_id])
     else $error("tcc_fetch_engine: read data for an ID with no fetch outstanding");
+  // synopsys translate_on
 
 endmodule

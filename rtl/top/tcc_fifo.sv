@@ -12,7 +12,8 @@ module tcc_fifo #(
   output logic             full,
   input  logic             read,
   output logic             valid,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  output logic [WIDTH-1:0] next_read_data
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -20,12 +21,17 @@ module tcc_fifo #(
   logic [INDEX_WIDTH-1:0] write_index_q;
   logic [INDEX_WIDTH-1:0] read_index_q;
   logic [INDEX_WIDTH:0]   count_q;
+  logic [INDEX_WIDTH-1:0] next_read_index;
   logic [DEPTH-1:0]       entry_clk;
   logic [WIDTH-1:0]       entry_value [DEPTH];
 
   assign full      = (count_q == (INDEX_WIDTH + 1)'(DEPTH));
   assign valid     = (count_q != '0);
   assign read_data = entry_value[read_index_q];
+
+  // Offer the head of the next cycle, so a user can register it
+  assign next_read_index = read_index_q + INDEX_WIDTH'(read);
+  assign next_read_data  = (write && write_index_q == next_read_index) ? write_data : entry_value[next_read_index];
 
   // Move the pointers
   always_ff @(posedge clk) begin
@@ -62,10 +68,24 @@ module tcc_fifo #(
     assign entry_value[entry] = entry_q;
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Overflow and underflow
-  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write |-> !full || read)
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) write |-> !full || read)
     else $error("tcc_fifo: write to a full FIFO");
-  no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read |-> valid)
+  no_underflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read |-> valid)
     else $error("tcc_fifo: read from an empty FIFO");
+  // synopsys translate_on
 
 endmodule

@@ -119,9 +119,23 @@ module tcc_link_dispatch #(
     );
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Reservation range
-  reservation_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  reservation_range : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     reserved_q <= 9'(PARK_ENTRIES) && 9'(released) <= reserved_q + 9'(dispatch))
     else $error("tcc_link_dispatch: park reservations out of range");
+  // synopsys translate_on
 
 endmodule

@@ -94,8 +94,23 @@ module tcc_link_merge #(
     end
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credit discipline
-  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slice_valid & fifo_full) == '0)
+  no_overrun : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    (slice_valid & fifo_full) == '0)
     else $error("tcc_link_merge: slice wrote beyond its credits");
+  // synopsys translate_on
 
 endmodule

@@ -1,6 +1,8 @@
 // Miss handler
 
-module tcc_miss_handler (
+module tcc_miss_handler #(
+  parameter int REPLAY_CREDITS = 3
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              lists_rst_n,
@@ -264,7 +266,9 @@ module tcc_miss_handler (
   );
 
   // Replays
-  tcc_replay_engine u_replay_engine (
+  tcc_replay_engine #(
+    .CREDITS (REPLAY_CREDITS)
+  ) u_replay_engine (
     .clk            (clk),
     .rst_n          (replay_rst_n),
     .scan_en        (scan_en),
@@ -343,8 +347,23 @@ module tcc_miss_handler (
     .writeback_error_event (writeback_error_event)
   );
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credit discipline
-  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (beat_second & fifo_full) == '0)
+  no_overrun : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    (beat_second & fifo_full) == '0)
     else $error("tcc_miss_handler: slice wrote a miss record beyond its credits");
+  // synopsys translate_on
 
 endmodule

@@ -247,18 +247,34 @@ module tcc_park_lists #(
     assign candidate[kind]       = candidate_q;
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One SRAM operation per cycle, and an append only with a spare to take
-  single_operation : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(append && replay))
+  single_operation : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(append && replay))
     else $error("tcc_park_lists: append and replay in one cycle");
-  spare_available : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) append |-> append_ready[append_kind])
+  spare_available : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    append |-> append_ready[append_kind])
     else $error("tcc_park_lists: append without a free slot");
-  replay_from_ready_list : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) replay |-> list_ready[replay_list])
+  replay_from_ready_list : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    replay |-> list_ready[replay_list])
     else $error("tcc_park_lists: replay from a list that is empty or not filled");
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_close
-    close_empty_list : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    close_empty_list : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       mshr_free[slice] |-> !occupied_q[{2'(slice), mshr_free_id[slice]}])
       else $error("tcc_park_lists: MSHR freed with parked entries");
   end
+  // synopsys translate_on
 
 endmodule

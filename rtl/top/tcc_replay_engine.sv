@@ -1,6 +1,8 @@
 // Replay of parked operations
 
-module tcc_replay_engine (
+module tcc_replay_engine #(
+  parameter int CREDITS = 3
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -17,29 +19,51 @@ module tcc_replay_engine (
   input  logic [3:0]       replay_taken
 );
 
-  logic        pick_valid_q;
-  logic [4:0]  pick_list_q;
-  logic        read_valid_q;
-  logic [4:0]  read_list_q;
-  logic        read_kind_q;
-  logic [3:0]  in_flight_q;
-  logic        send_clk;
-  logic [3:0]  busy;
-  logic [31:0] eligible;
-  logic        pick_open;
-  logic        choice_valid;
-  logic [4:0]  choice;
-  logic [77:0] read_data;
+  localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
 
-  // Keep one replay per slice between the pick and its slice port
+  logic                         pick_valid_q;
+  logic [4:0]                   pick_list_q;
+  logic [31:0]                  pick_mask_q;
+  logic [3:0]                   pick_charge_q;
+  logic                         read_valid_q;
+  logic [4:0]                   read_list_q;
+  logic                         read_kind_q;
+  logic [3:0][CREDIT_WIDTH-1:0] credit_q;
+  logic [3:0]                   open_slice;
+  logic                         send_clk;
+  logic [31:0]                  eligible;
+  logic                         pick_open;
+  logic                         choice_valid;
+  logic [4:0]                   choice;
+  logic [77:0]                  read_data;
+
+  // Hold a credit for each word between the pick and the slice port, up to the depth of the edge's replay queue.
+  // A pick is charged on the cycle after it is made, so a slice with one credit left is closed to a new pick then.
+  // The list just picked is closed too, because its head moves two cycles after its grant. Both come from one-hot
+  // registers to keep the pick register's fanout off the arbiter's path.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      busy[slice] = (pick_valid_q && pick_list_q[4:3] == 2'(slice))
-                    || (read_valid_q && read_list_q[4:3] == 2'(slice))
-                    || in_flight_q[slice];
+      open_slice[slice] = (credit_q[slice] > CREDIT_WIDTH'(1))
+                          || (credit_q[slice] == CREDIT_WIDTH'(1) && !pick_charge_q[slice]);
     end
     for (int list = 0; list < 32; list++) begin
-      eligible[list] = list_ready[list] && !busy[list / 8];
+      eligible[list] = list_ready[list] && open_slice[list / 8] && !pick_mask_q[list];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_mask_q   <= '0;
+      pick_charge_q <= '0;
+      credit_q      <= {4{CREDIT_WIDTH'(CREDITS)}};
+    end else begin
+      if (pick_open) begin
+        pick_mask_q <= choice_valid ? 32'd1 << choice : '0;
+      end
+      pick_charge_q <= (pick_open && choice_valid) ? 4'd1 << choice[4:3] : '0;
+      for (int slice = 0; slice < 4; slice++) begin
+        credit_q[slice] <= credit_q[slice] - CREDIT_WIDTH'(pick_charge_q[slice]) + CREDIT_WIDTH'(replay_taken[slice]);
+      end
     end
   end
 
@@ -87,16 +111,8 @@ module tcc_replay_engine (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight_q <= '0;
       replay_send <= 1'b0;
     end else begin
-      for (int slice = 0; slice < 4; slice++) begin
-        if (read_valid_q && read_list_q[4:3] == 2'(slice)) begin
-          in_flight_q[slice] <= 1'b1;
-        end else if (replay_taken[slice]) begin
-          in_flight_q[slice] <= 1'b0;
-        end
-      end
       replay_send <= read_valid_q;
     end
   end

@@ -75,9 +75,23 @@ module tcc_skid_buffer #(
     spare_data_q <= in_data;
   end
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Handshake rules
-  hold_until_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || out_gate_n !== 1'b1)
+  hold_until_ready : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || out_gate_n !== 1'b1)
     out_valid && !out_ready |=> out_valid && $stable(out_data))
     else $error("tcc_skid_buffer: output dropped or changed before ready");
+  // synopsys translate_on
 
 endmodule

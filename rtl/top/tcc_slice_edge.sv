@@ -5,6 +5,7 @@ module tcc_slice_edge #(
   parameter int BEAT_WIDTH   = 95,
   parameter int FILL_WIDTH   = 68,
   parameter int REPLAY_WIDTH = 82,
+  parameter int REPLAY_DEPTH = 3,
   parameter int SLICE        = 0
 ) (
   input  logic                    clk,
@@ -67,7 +68,11 @@ module tcc_slice_edge #(
   logic                    fill_load;
   logic                    fill_clk;
   logic                    replay_load;
-  logic                    replay_clk;
+  logic                    replay_pop;
+  logic [REPLAY_DEPTH-1:0] replay_held_q;
+  logic [REPLAY_DEPTH:0]   replay_below;
+  logic [REPLAY_DEPTH:0]   replay_above;
+  logic [REPLAY_DEPTH:0][REPLAY_WIDTH-1:0] replay_stage;
 
   // Copy the core reset for the slice and this edge
   always_ff @(posedge clk) begin
@@ -139,18 +144,52 @@ module tcc_slice_edge #(
     fill_word <= fill_bus;
   end
 
-  // Hold a replay for the slice's replay port
+  // Queue replays for the slice's replay port, oldest in entry 0, which drives the port.
+  // The replay engine holds a credit for each entry, so the queue never overflows and the next word is already here
+  // when the slice takes one.
   assign replay_load = replay_send && replay_slice == 2'(SLICE);
+  assign replay_pop  = replay_held_q[0] & replay_ready;
 
-  tcc_clock_gate u_replay_gate (
-    .clk         (clk),
-    .enable      (replay_load),
-    .test_enable (scan_en),
-    .gated_clk   (replay_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_held_q <= '0;
+    end else if (replay_load && !replay_pop) begin
+      replay_held_q <= {replay_held_q[REPLAY_DEPTH-2:0], 1'b1};
+    end else if (replay_pop && !replay_load) begin
+      replay_held_q <= {1'b0, replay_held_q[REPLAY_DEPTH-1:1]};
+    end
+  end
 
-  always_ff @(posedge replay_clk) begin
-    replay_word <= replay_bus;
+  assign replay_valid = replay_held_q[0];
+  assign replay_word  = replay_stage[0];
+
+  // Shift down on a pop, and take the bus into the first entry that is free after it
+  assign replay_stage[REPLAY_DEPTH] = replay_bus;
+  assign replay_below = {replay_held_q, 1'b1};
+  assign replay_above = {1'b0, replay_held_q};
+
+  for (genvar entry = 0; entry < REPLAY_DEPTH; entry++) begin : g_replay
+    logic                    shift;
+    logic                    load;
+    logic                    entry_clk;
+    logic [REPLAY_WIDTH-1:0] word_q;
+
+    assign shift = replay_pop & replay_above[entry + 1];
+    assign load  = replay_load & (replay_pop ? replay_held_q[entry] & ~replay_above[entry + 1]
+                                             : ~replay_held_q[entry] & replay_below[entry]);
+
+    tcc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shift | load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= shift ? replay_stage[entry + 1] : replay_bus;
+    end
+
+    assign replay_stage[entry] = word_q;
   end
 
   // Report each word that the slice took, so the miss handler can send the next
@@ -158,15 +197,13 @@ module tcc_slice_edge #(
     if (!rst_n) begin
       fill_valid   <= 1'b0;
       fill_taken   <= 1'b0;
-      replay_valid <= 1'b0;
       replay_taken <= 1'b0;
       miss_credit  <= 1'b0;
       age_tick     <= 1'b0;
     end else begin
       fill_valid   <= fill_load | (fill_valid & ~fill_ready);
       fill_taken   <= fill_valid & fill_ready;
-      replay_valid <= replay_load | (replay_valid & ~replay_ready);
-      replay_taken <= replay_valid & replay_ready;
+      replay_taken <= replay_pop;
       miss_credit  <= miss_credit_in;
       age_tick     <= age_tick_in;
     end
@@ -176,12 +213,27 @@ module tcc_slice_edge #(
     limits <= limits_in;
   end
 
-  // One word at a time on each port, and a record at most every other cycle
-  one_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_load |-> !fill_valid)
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // One fill at a time, room for every replay, and a record at most every other cycle
+  one_fill : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fill_load |-> !fill_valid)
     else $error("tcc_slice_edge: fill sent while the slice port holds one");
-  one_replay : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) replay_load |-> !replay_valid)
-    else $error("tcc_slice_edge: replay sent while the slice port holds one");
-  record_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) miss_valid |-> !first_q)
+  replay_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    replay_load |-> !replay_held_q[REPLAY_DEPTH-1])
+    else $error("tcc_slice_edge: replay sent while the replay queue is full");
+  record_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) miss_valid |-> !first_q)
     else $error("tcc_slice_edge: miss records on consecutive cycles");
+  // synopsys translate_on
 
 endmodule

@@ -62,6 +62,7 @@ module tcc_top (
 );
 
   localparam int SLICE_CHAINS = 5;
+  localparam int REPLAY_DEPTH = 3;
 
   logic                 core_rst_n;
   logic                 csr_domain_rst_n;
@@ -215,7 +216,8 @@ module tcc_top (
   // Slice edges
   for (genvar slice = 0; slice < 4; slice++) begin : g_edge
     tcc_slice_edge #(
-      .SLICE (slice)
+      .REPLAY_DEPTH (REPLAY_DEPTH),
+      .SLICE        (slice)
     ) u_edge (
       .clk            (clk),
       .core_rst_n     (core_rst_n),
@@ -523,7 +525,9 @@ module tcc_top (
   );
 
   // Misses, park lists and the AXI4 fill port
-  tcc_miss_handler u_miss_handler (
+  tcc_miss_handler #(
+    .REPLAY_CREDITS (REPLAY_DEPTH)
+  ) u_miss_handler (
     .clk                   (clk),
     .rst_n                 (miss_rst_n[0]),
     .lists_rst_n           (miss_rst_n[1]),

@@ -148,14 +148,29 @@ module tcc_writeback_engine (
 
   assign writeback_error_event = b_valid_q & b_error_q;
 
+  // synopsys translate_off
+  // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
+  // random, so one low sample does not show that the reset has acted.
+  logic reset_low  = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // AXI4 write rules
-  aw_held : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || rst_n !== 1'b1)
+  aw_held : assert property (@(posedge clk) disable iff (!reset_seen || port_rst_n !== 1'b1 || rst_n !== 1'b1)
     m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr) && $stable(m_axi_awid))
     else $error("tcc_writeback_engine: AW dropped or changed before awready");
-  w_held : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || rst_n !== 1'b1)
+  w_held : assert property (@(posedge clk) disable iff (!reset_seen || port_rst_n !== 1'b1 || rst_n !== 1'b1)
     m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata) && $stable(m_axi_wstrb))
     else $error("tcc_writeback_engine: W dropped or changed before wready");
-  b_known_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b_valid_q |-> pending[b_id_q])
+  b_known_id : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    b_valid_q |-> pending[b_id_q])
     else $error("tcc_writeback_engine: write response for an ID with no write-back outstanding");
+  // synopsys translate_on
 
 endmodule
