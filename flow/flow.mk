@@ -148,3 +148,31 @@ $(SLICE_OUT)/6_final.png: $(SLICE_OUT)/6_final.gds flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_OUT)/6_final.def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.25 PICTURE_WIRES=1 \
 	  PICTURE_MACROS="fakeram_256x64" $(OPENROAD) -exit -no_init flow/lib/picture.tcl
 	cp $@ runs/images/tcc_slice_final.png
+
+# Clock tree, routing and final views of the top
+$(eval $(call layout_stage,tcc_top,4_cts,clock,$(TOP_OUT)/3_place.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call layout_stage,tcc_top,5_route,route,$(TOP_OUT)/4_cts.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
+
+.PHONY: cts-top route-top final-top
+cts-top: $(TOP_OUT)/4_cts.odb
+route-top: $(TOP_OUT)/5_route.odb
+final-top: $(TOP_OUT)/6_final.gds
+
+# Final DEF, netlist and GDS of the top, with the slice's GDS merged in
+# The slice's GDS is read as it stands and not named as an input, so that the top's merge never rebuilds the slice.
+TOP_LEFS := $(SLICE_LEFS:fakeram_256x64.lef=fakeram_256x128.lef) $(SLICE_OUT)/tcc_slice.lef
+TOP_GDS := $(SLICE_GDS) $(SLICE_OUT)/6_final.gds
+$(TOP_OUT)/6_final.def: $(TOP_OUT)/5_route.odb flow/tcc_top/final.tcl
+	@echo "layout: tcc_top 6_final"
+	@FLOW_OUT=$(TOP_OUT) FLOW_SDC=$(TOP_SDC) $(LAYOUT_RUN) flow/tcc_top/final.tcl > $(TOP_OUT)/6_final.log 2>&1 \
+	  || { tail -n 20 $(TOP_OUT)/6_final.log; exit 1; }
+	@grep '^flow: ' $(TOP_OUT)/6_final.log | tail -n 1
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def
+	@echo "layout: tcc_top GDS"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_OUT)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_OUT)
+	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=tcc_top -rd in_def=$< -rd in_files="$(TOP_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_OUT)/6_final_gds.log; exit 1; }
+	@echo "layout: wrote $@"

@@ -127,7 +127,9 @@ proc flow_read_sdc {path} {
 }
 
 # Leave the scan enable free of the mode's case analysis, so shift paths get hold repair too
-# A free port gets the 40% input budget that every port takes in shift, or its pins would go untimed.
+# A free port gets the 40% input budget that every port takes in shift, or its pins would go untimed. Where
+# constraints(free_setup_cycles) is set, its setup counts over that many clk cycles, as the shift clock gives it, also
+# into the csr_clk registers.
 proc flow_free_scan_controls {} {
   global constraints
   set period [get_property [get_clocks clk] period]
@@ -136,6 +138,10 @@ proc flow_free_scan_controls {} {
     unset_case_analysis $port
     set_input_delay {*}[at_mean_arrival clk] -max [expr {0.40 * $period}] $port
     set_input_delay {*}[at_mean_arrival clk] -min 0 $port
+    if {[info exists constraints(free_setup_cycles)]} {
+      set_multicycle_path -setup -start $constraints(free_setup_cycles) -from $port
+      set_multicycle_path -hold -start [expr {$constraints(free_setup_cycles) - 1}] -from $port
+    }
   }
 }
 

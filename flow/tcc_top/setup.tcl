@@ -10,6 +10,8 @@ set libs(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*}
 
 # Constraints
 set constraints(free_ports) {scan_en}
+# The enable spans the die, so its freed setup is timed over the 8 clk cycles of the 10 ns shift clock
+set constraints(free_setup_cycles) 8
 
 # Floorplan
 set floorplan(site) asap7sc7p5t
@@ -76,10 +78,20 @@ set pdn(mesh_pitch_um) 21.6
 set place(density) 0.60
 set place(repair_setup) 1
 
+# Clock tree
+# The skew limit is the top's own share of the 100 ps through the hierarchy, since the slices add about 40 ps inside.
+set clock(root_buffer) BUFx12_ASAP7_75t_L
+set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock(max_skew) 40
+set clock(macro_leaf_buffer) BUFx16f_ASAP7_75t_L
+set clock(setup_margin) 0
+set clock(hold_margin) 10
+
 # Routing
 set route(min_layer) M2
 set route(max_layer) M7
 set route(clock_min_layer) M4
+set route(fillers) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Scan
 set scan(max_length) 1000
