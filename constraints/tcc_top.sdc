@@ -104,12 +104,12 @@ set_port_budget [at_mean_arrival s_axil_aclk] $axil_ports [dict get $budgets s_a
 
 # AXI4-Lite handshake gate
 # The gate on clk that closes the s_axil_ ready and valid outputs changes only in the clk cycle that ends on a rising
-# edge of csr_clk, so its path to those outputs has two clk periods. Assertions in the clock and reset block check
-# that it opens and closes only there.
+# edge of csr_clk, so its path to those outputs has two clk periods, counted at the launching clk (-start). Assertions
+# in the clock and reset block check that it opens and closes only there.
 if {$mode eq "func"} {
     set axil_handshakes [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
-    set_multicycle_path -setup 2 -from [get_clocks clk] -to $axil_handshakes
-    set_multicycle_path -hold 1 -from [get_clocks clk] -to $axil_handshakes
+    set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $axil_handshakes
+    set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $axil_handshakes
 }
 
 # Scan chains in func

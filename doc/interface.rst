@@ -749,15 +749,15 @@ Core reset (``rst_n``) alone:
   ``host_cpl_valid``, ``fab_tx_valid``, ``m_axi_arvalid``, ``m_axi_awvalid``,
   ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` are low. A
   handshake that completes on E1 itself is lost with the rest of the state.
-* The logic is cleared on E2 and stays cleared through R3. Held requests,
+* The logic is cleared on E3 and stays cleared through R4. Held requests,
   slots, MSHRs, fetches, write-backs, the event counters, AXI_ERRORS and the
   age tick counter are lost or cleared.
 * ``s_axil_aclk``, the AXI4-Lite slave and the configuration registers run
   on. A counter read during the reset returns 0.
-* After R3 the slices clear their tag SRAMs, one set per cycle for 256
+* After R4 the slices clear their tag SRAMs, one set per cycle for 256
   cycles. No handshake takes place on ``host_req_`` or ``fab_rsp_`` before
-  edge R3 + 257, and on an idle block both readies are high by edge
-  R3 + 264. The output links and
+  edge R3 + 258, and on an idle block both readies are high by edge
+  R3 + 265. The output links and
   ``m_axi_`` stay idle until traffic arrives. Every context is uncached.
 * The memory side of ``m_axi_`` must be reset by the same ``rst_n``. It must
   drop every transfer it accepted and every R or B transfer it had not

@@ -99,7 +99,10 @@ third edge after the pin rises. In scan mode the output is the pin. The
 synchronizers are kept off the scan chains.
 
 No ASAP7 scan flop has a reset pin, so every other flop uses the registered
-reset as a synchronous reset and is cleared on E2. Every valid and ready
+reset as a synchronous reset. Each unit and each slice takes it through a copy
+register of its own, because one register cannot drive the 13,000 flops of the
+top and the slices at 1.25 ns, so the logic is cleared on E3 and released one
+edge after R3. Every valid and ready
 output of the block is ANDed with the registered reset of its domain and is
 low from just after E1. A handshake that completes on E1 is lost with the
 rest of the state, which is why the host must treat every request without a
@@ -111,16 +114,19 @@ Minimum reset length
 Both resets must be held low for at least 4 ``clk`` cycles (5 ns). The length
 is the sum of what the reset must cover:
 
-==================================================== ==========
-Step                                                 Cycles
-==================================================== ==========
-Pin seen at one ``clk`` edge whatever its phase (E1) 1
-Registered reset reaches every flop (E2)             1
-One ``csr_clk`` period, so the divider is held over  2
-a would-be rising edge and a ``clk`` to ``csr_clk``
-transfer in flight ends inside the reset
-Total                                                4
-==================================================== ==========
+============================================================ ==========
+Step                                                         Cycles
+============================================================ ==========
+The pin is seen on a ``clk`` edge whatever its phase (E1)    1
+One ``csr_clk`` period, so the divider is held over a        2
+would-be rising edge and a ``clk`` to ``csr_clk`` transfer
+in flight ends inside the reset
+One cycle of margin for the pin's own timing                 1
+Total                                                        4
+============================================================ ==========
+
+The synchronizer and the copy registers delay the start and the end of the
+reset alike, so they do not shorten it.
 
 Core reset
 ~~~~~~~~~~
@@ -506,6 +512,12 @@ replays every entry appended to the open list, in list order, and replays of
 one slice leave in order. Because the slice frees an MSHR only when its
 count is back to 0, a park that arrives after the last replay was sent keeps
 the list open and is replayed too.
+
+Replays must reach a slice at its own rate of one operation every other cycle,
+or a destination that gets a request every 8 cycles after a miss never drains
+its list (TCC-R04). The replay engine therefore keeps up to three replays in
+flight for each slice, and the slice edge unit holds them in a three-entry
+queue whose head drives the slice's replay port.
 
 Park space
 ~~~~~~~~~~

@@ -52,7 +52,7 @@ set regions(landing) {
 set regions(landing_box_um) {16.2 32.4}
 set regions(edge) {{^g_edge\[%d\]\.}}
 set regions(edge_pins) {miss_* fill_* replay_* mshr_free* done_* ev_* age_tick cfg_* rst_n}
-set regions(edge_depth_um) 6.48
+set regions(edge_depth_um) 9.72
 set regions(spread_passes_max) 40
 
 # Taps
@@ -77,6 +77,7 @@ set pdn(mesh_pitch_um) 21.6
 # Placement
 set place(density) 0.60
 set place(repair_setup) 1
+set place(port_buffer) BUFx2_ASAP7_75t_L
 
 # Clock tree
 # The skew limit is the top's own share of the 100 ps through the hierarchy, since the slices add about 40 ps inside.

@@ -19,9 +19,22 @@ module tcc_sram_256x64 (
     .rd_out  (rdata)
   );
 
-  // The port serves one access a cycle, so the pipeline must never ask for both.
-  always_ff @(posedge clk) begin
-    assert (!(read === 1'b1 && write === 1'b1)) else $error("tcc_sram_256x64: read and write in one cycle");
+  // synopsys translate_off
+  // The port serves one access a cycle, so the pipeline must never ask for both. The wrapper sees no reset, so the
+  // check starts on the fourth edge, by which the reset of a block that powers up in reset has acted.
+  int unsigned edges = 0;
+
+  always @(posedge clk) begin
+    if (edges < 4) begin
+      edges <= edges + 1;
+    end
   end
+
+  always @(posedge clk) begin
+    if (edges >= 4) begin
+      assert (!(read === 1'b1 && write === 1'b1)) else $error("tcc_sram_256x64: read and write in one cycle");
+    end
+  end
+  // synopsys translate_on
 
 endmodule

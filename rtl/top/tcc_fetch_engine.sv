@@ -48,8 +48,9 @@ module tcc_fetch_engine (
   logic             issue_q;
   logic             hold_q;
   logic             head_valid_q;
-  logic [24:0]      next_head;
-  logic [19:0]      head_dest_q;
+  logic [3:0][24:0] queue_entries;
+  logic [1:0]       head_index;
+  logic [3:0]       entry_hold;
   logic [40:0]      ar_word;
   logic             r_valid;
   logic             r_take;
@@ -76,24 +77,25 @@ module tcc_fetch_engine (
     .read           (issue),
     .valid          (queue_valid),
     .read_data      ({head_slice, head_mshr, head_dest}),
-    .next_read_data (next_head)
+    .entries        (queue_entries),
+    .read_index     (head_index)
   );
 
   assign request_ready = ~queue_full;
 
-  // Hold a fetch behind an unanswered write-back of the same context.
-  // The compare takes the head from a register, because the queue's read select and the sixteen compares do not fit
-  // one cycle together. The register is loaded with the queue's next head, so it always equals the current head.
-  always_ff @(posedge clk) begin
-    head_dest_q <= next_head[19:0];
-  end
-
+  // Hold a fetch behind an unanswered write-back of the same context
+  // Compare every queue entry, all from registers, and select the head's result last, because the head select and the
+  // sixteen compares do not fit one cycle in series.
   always_comb begin
-    hold = 1'b0;
-    for (int id = 0; id < 16; id++) begin
-      hold = hold | (writeback_pending[id] && writeback_dest[id] == head_dest_q);
+    for (int entry = 0; entry < 4; entry++) begin
+      entry_hold[entry] = 1'b0;
+      for (int id = 0; id < 16; id++) begin
+        entry_hold[entry] = entry_hold[entry] | (writeback_pending[id] && writeback_dest[id] == queue_entries[entry][19:0]);
+      end
     end
   end
+
+  assign hold = entry_hold[head_index];
 
   // Read IDs, each held until its data returns
   tcc_id_pool u_id_pool (

@@ -13,7 +13,8 @@ module tcc_fifo #(
   input  logic             read,
   output logic             valid,
   output logic [WIDTH-1:0] read_data,
-  output logic [WIDTH-1:0] next_read_data
+  output logic [DEPTH-1:0][WIDTH-1:0] entries,
+  output logic [$clog2(DEPTH)-1:0] read_index
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -21,7 +22,6 @@ module tcc_fifo #(
   logic [INDEX_WIDTH-1:0] write_index_q;
   logic [INDEX_WIDTH-1:0] read_index_q;
   logic [INDEX_WIDTH:0]   count_q;
-  logic [INDEX_WIDTH-1:0] next_read_index;
   logic [DEPTH-1:0]       entry_clk;
   logic [WIDTH-1:0]       entry_value [DEPTH];
 
@@ -29,9 +29,8 @@ module tcc_fifo #(
   assign valid     = (count_q != '0);
   assign read_data = entry_value[read_index_q];
 
-  // Offer the head of the next cycle, so a user can register it
-  assign next_read_index = read_index_q + INDEX_WIDTH'(read);
-  assign next_read_data  = (write && write_index_q == next_read_index) ? write_data : entry_value[next_read_index];
+  // Offer every entry and the head's index, so a user can look at all entries from registers
+  assign read_index = read_index_q;
 
   // Move the pointers
   always_ff @(posedge clk) begin
@@ -66,6 +65,7 @@ module tcc_fifo #(
     end
 
     assign entry_value[entry] = entry_q;
+    assign entries[entry]     = entry_q;
   end
 
   // synopsys translate_off
