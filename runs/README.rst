@@ -73,6 +73,26 @@ The picture in ``images/`` is made by ``make picture-slice-final``.
      - 4
      - not judged
      - 46,368 cells, die 496.2 x 189.5 um, 75.8%
+   * - `top-placement <top-placement.rst>`_ 5
+     - top
+     - f9e9562
+     - placement
+     - +0.018
+     - 0
+     - +0.013
+     - 171 (estimate)
+     - not judged
+     - 51,575 cells, die 497.9 x 189.5 um, 76.3%
+   * - `top-route <top-route.rst>`_
+     - top
+     - 8a1b337 placed, 38a94cc scripts
+     - routing, sign-off (timing, layout)
+     - +0.088 (func SS)
+     - 0 (func)
+     - -0.554 (func FF)
+     - 0 first route, 2,731 after repair
+     - 0
+     - 67,108 cells, die 496.2 x 189.5 um, 77.9%
    * - `slice-route <slice-route.rst>`_
      - slice
      - 1b5ab05

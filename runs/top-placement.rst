@@ -42,10 +42,20 @@ Run  WNS (ns)   TNS (ns)   Overflow  Cause addressed
 2    -1.289     -378.7     357       reset fan-out, long transports, regions
 3    -0.412     -6.87      2         port paths: AXI4-Lite gate, reset bypass
 4    -0.091     -1.284     4         write-back accept into the park free lists
+5    +0.018     0          171       (met)
 ===  =========  =========  ========  ===========================================
 
-Open: the placed WNS is 7% of the period, against the aim of 5%. The worst
-remaining path starts at the write-back engine's accept register, whose output
-drives the miss record's advance into the park lists' free bitmaps. Hold at
-placement (-1.160 ns) is before any hold repair; it is repaired after the clock
-tree. The top has not yet been taken through clock tree or routing.
+Run 4 still missed by 7% of the period. With the replay queues of commit
+d511a5c and buffers on every port, the next try failed detailed placement
+(``DPL-0036 ... 1781 sites short``), because the slice edge regions were drawn
+6.48 um deep for the edge registers of before. They are now 9.72 um deep. Its
+worst paths then ran from the write-back engine's readiness into the fetch
+engine's registered queue head, which was loaded from the queue's next head::
+
+    -168  u_writeback_engine.ready_q -> u_fetch_engine.head_dest_q[1]
+
+In run 5 (commit f9e9562) the fetch engine compares every queue entry with the
+open write-backs from registers and selects the head's result last, so fetches
+keep their one-cycle spacing and the path starts at registers. Run 5 meets the
+period with 18 ps to spare. Its congestion estimate shows 171 overflowing
+edges, which routing must absorb. Hold at placement is before any hold repair.
