@@ -77,12 +77,13 @@ early: $(EARLY_INPUT_tcc_slice) $(EARLY_INPUT_tcc_top)
 $(BUILD)/synth/tcc_slice/tcc_slice.v: $(BUILD)/synth/tcc_slice/done
 $(BUILD)/synth/tcc_top/tcc_top.v: $(BUILD)/synth/tcc_top/done
 
-# Testbench at both levels
+# Testbench at both levels, with the mutants where BENCH_CHECKS names them
+BENCH_CHECKS ?= lock,design,bench
 bench:
 	@failed=""; \
 	for level in $(LEVELS); do \
-	    echo "bench: $$level"; \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench \
+	    echo "bench: $$level ($(BENCH_CHECKS))"; \
+	    $(SIGNOFF) run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$$level.bench \
 	        -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench: failed at$$failed"; exit 1; fi
@@ -146,4 +147,5 @@ ci-views: abstract-slice
 
 ci-early: early
 
-ci-bench: bench
+ci-bench:
+	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,mutants SIGNOFF_JOBS=8

@@ -113,8 +113,11 @@ if {$mode eq "func"} {
 }
 
 # Scan chains in func
-# With scan_en held at 0 the chain ends carry no data, and the shift mode times them.
+# With scan_en held at 0 the chain ends carry no data, and the shift mode times them. The outputs are tied low until
+# the layout flow swaps in the scan flops and stitches the chains, so their exception is set only once scan flops exist.
 if {$mode eq "func"} {
     set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
+    if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0} {
+        set_false_path -to [get_ports scan_out*]
+    }
 }

@@ -164,8 +164,11 @@ models run with ``make model``.
        refused again, a credit returns, and B issues ahead of A.
      - Medium
      - The interface requires the host to set resend only on the oldest
-       refused request of a destination.
-     - ``test=retry`` (resends sent without waiting for outcomes).
+       refused request of a destination. The message model then found a
+       request sent after the last resend overtaking an older refused one
+       (MC-1), so the host also sends nothing new to a destination while one
+       of its requests stands refused, and resends them in their first order.
+     - ``test=retry`` (resends sent without waiting for outcomes, and MC-1).
    * - TCC-R18
      - ``csr_rst_n`` falls just before the divider's rising edge.
        ``csr_clk`` gets a runt pulse and the configuration is left half
@@ -197,7 +200,8 @@ models run with ``make model``.
        records its successor's kind, and the free lists are bitmaps. Each list always holds a spare slot in each SRAM, so an
        append is still one SRAM write, and at most 224 entries of each kind
        are parked, the reservation limit.
-     - ``test=miss`` and the park stress.
+     - ``test=miss`` (the park stress of 192 requests behind 16 slow
+       fetches).
    * - TCC-R21
      - With destinations at random the workload run falls well short of
        the rate that the load alone allows. One slice's full north queue
