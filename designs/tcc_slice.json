@@ -73,7 +73,8 @@
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_csr +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=csr"
+      "+test=csr",
+      "+test=slots +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,6 +57,7 @@ module tcc_axi_memory
   int          ready_percent     = 100;
   bit          reorder           = 1'b0;
   bit          hold_writes       = 1'b0;
+  int          writes_to_release = 0;
   logic [39:0] base              = '0;
   logic [1:0]  read_error[logic [19:0]];
   logic [1:0]  write_error[logic [19:0]];
@@ -75,6 +76,8 @@ module tcc_axi_memory
   bit       write_id_busy[16];
   int       writes_open;
   int       writes_open_most;
+  int       write_response_count;
+  logic [19:0] last_write_response_dest;
   longint unsigned last_read_cycle;
   bit       read_busy;
   bit       write_busy;
@@ -106,6 +109,8 @@ module tcc_axi_memory
     writeback_count = 0;
     writes_open = 0;
     writes_open_most = 0;
+    write_response_count = 0;
+    last_write_response_dest = '0;
     last_read_cycle = 0;
     read_busy = 1'b0;
     write_busy = 1'b0;
@@ -149,6 +154,11 @@ module tcc_axi_memory
     if (candidates.size() == 0) return -1;
     chosen = reorder ? candidates[$urandom_range(candidates.size() - 1, 0)] : candidates[0];
     return chosen;
+  endfunction
+
+  // Make every write response waiting now due at once
+  function automatic void make_writes_due();
+    foreach (writes[index]) writes[index].due = cycle;
   endfunction
 
   function automatic bit idle();
@@ -298,6 +308,8 @@ module tcc_axi_memory
         writes_open--;
         if (writes_pending.exists(writes[0].dest)) writes_pending[writes[0].dest]--;
         if (writes[0].resp != 2'b00) model.observe_write_error(writes[0].dest);
+        last_write_response_dest = writes[0].dest;
+        write_response_count++;
         void'(writes.pop_front());
       end
 
@@ -315,8 +327,9 @@ module tcc_axi_memory
       end
       rvalid <= read_busy;
 
-      // Offer the next write response, moved to the head of the list while it is offered
-      if (!write_busy && !hold_writes) begin
+      // Offer the next write response, moved to the head of the list while it is offered; with writes held, only
+      // as many as writes_to_release
+      if (!write_busy && (!hold_writes || writes_to_release > 0)) begin
         int chosen;
         chosen = next_reply(writes);
         if (chosen >= 0) begin
@@ -327,6 +340,7 @@ module tcc_axi_memory
           bid   <= reply.id;
           bresp <= reply.resp;
           write_busy = 1'b1;
+          if (hold_writes) writes_to_release--;
         end
       end
       bvalid <= write_busy;

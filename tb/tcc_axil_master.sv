@@ -102,6 +102,30 @@ module tcc_axil_master
     read_open <= 1'b0;
   endtask
 
+  // Note the AW and W handshakes of the edge just passed and drop their valids
+  task automatic note_write_channels(ref bit address_sent, ref bit data_sent);
+    if (awvalid && awready_seen) begin
+      address_sent = 1'b1;
+      awvalid <= 1'b0;
+    end
+    if (wvalid && wready_seen) begin
+      data_sent = 1'b1;
+      wvalid <= 1'b0;
+    end
+  endtask
+
+  // Present a write on AW, W or both
+  task automatic open_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            input bit address_now, input bit data_now, input bit take_response);
+    write_open <= 1'b1;
+    awaddr  <= addr;
+    wdata   <= data;
+    wstrb   <= strb;
+    awvalid <= address_now;
+    wvalid  <= data_now;
+    bready  <= take_response;
+  endtask
+
   // Write one register; resp is 2'bxx when a reset cut the transfer
   task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                        input int order, output logic [1:0] resp);
@@ -114,30 +138,77 @@ module tcc_axil_master
     resp = 2'bxx;
     address_sent = 1'b0;
     data_sent = 1'b0;
-    write_open <= 1'b1;
-    awaddr <= addr;
-    wdata  <= data;
-    wstrb  <= strb;
-    awvalid <= (order != ORDER_W_FIRST);
-    wvalid  <= (order != ORDER_AW_FIRST);
-    bready  <= 1'b1;
+    open_write(addr, data, strb, order != ORDER_W_FIRST, order != ORDER_AW_FIRST, 1'b1);
     while (!aborted) begin
       step(waited, $sformatf("write of %03h", addr));
       if (aborted) break;
-      if (awvalid && awready_seen) begin
-        address_sent = 1'b1;
-        awvalid <= 1'b0;
-        if (order == ORDER_W_FIRST && !data_sent) fail("AXI4-Lite AW taken before W in a W-first write");
+      if (awvalid && awready_seen && order == ORDER_W_FIRST && !data_sent) begin
+        fail("AXI4-Lite AW taken before W in a W-first write");
       end
-      if (wvalid && wready_seen) begin
-        data_sent = 1'b1;
-        wvalid <= 1'b0;
-      end
+      note_write_channels(address_sent, data_sent);
       if (order == ORDER_AW_FIRST && address_sent && !data_sent) wvalid <= 1'b1;
       if (order == ORDER_W_FIRST && data_sent && !address_sent) awvalid <= 1'b1;
       if (bvalid_seen && bready) begin
         if (!(address_sent && data_sent)) fail($sformatf("AXI4-Lite B for %03h before its AW and W", addr));
         resp = bresp_seen;
+        bready <= 1'b0;
+        break;
+      end
+    end
+    if (aborted) drop_all();
+    write_open <= 1'b0;
+  endtask
+
+  // Write one register and hold its B for hold edges while a second write to next_addr is offered; the slave
+  // must take neither AW nor W of the second write before the first B
+  task automatic write_behind_held_b(input logic [11:0] addr, input logic [31:0] data, input logic [11:0] next_addr,
+                                     input logic [31:0] next_data, input int hold, output logic [1:0] resp,
+                                     output logic [1:0] next_resp);
+    int waited;
+    int held;
+    bit address_sent;
+    bit data_sent;
+    #(DRIVE_DELAY_NS);
+    waited = 0;
+    aborted = 1'b0;
+    resp = 2'bxx;
+    next_resp = 2'bxx;
+    address_sent = 1'b0;
+    data_sent = 1'b0;
+    open_write(addr, data, 4'hF, 1'b1, 1'b1, 1'b0);
+
+    // Send the first write and wait for its B without taking it
+    while (!aborted && !(address_sent && data_sent && bvalid_seen)) begin
+      step(waited, $sformatf("held write of %03h", addr));
+      if (aborted) break;
+      note_write_channels(address_sent, data_sent);
+    end
+
+    // Offer the second write with the first B still held
+    address_sent = 1'b0;
+    data_sent = 1'b0;
+    if (!aborted) open_write(next_addr, next_data, 4'hF, 1'b1, 1'b1, 1'b0);
+    for (held = 0; held < hold && !aborted; held++) begin
+      waited = 0;
+      step(waited, "write behind a held B");
+      if (aborted) break;
+      if (wvalid && wready_seen) fail("s_axil_wready high while a write is held with its B not taken");
+      if (awvalid && awready_seen) fail("s_axil_awready high while a write is held with its B not taken");
+      if (!bvalid_seen) fail("s_axil_bvalid fell before bready");
+    end
+
+    // Take the first B, then finish the second write
+    if (!aborted) begin
+      resp = bresp_seen;
+      bready <= 1'b1;
+      waited = 0;
+    end
+    while (!aborted) begin
+      step(waited, $sformatf("write of %03h", next_addr));
+      if (aborted) break;
+      note_write_channels(address_sent, data_sent);
+      if (bvalid_seen && bready && address_sent && data_sent) begin
+        next_resp = bresp_seen;
         bready <= 1'b0;
         break;
       end

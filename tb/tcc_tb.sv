@@ -1458,6 +1458,121 @@ module tcc_tb;
       if (memory.writes_open_most > 16) fail($sformatf("%0d write-backs open at once", memory.writes_open_most));
       warm(dests, "refetch after the full write table");
     end
+
+    // Fetches held behind sixteen open write-backs, with the B transfers released one at a time in random order
+    $display("cycle %0d: fetches behind sixteen open write-backs", cycle);
+    begin
+      logic [19:0] dests[$];
+      logic [19:0] victims[$];
+      int          fetched_before[logic [19:0]];
+      int          open;
+      for (int set = 0; set < 16; set++) begin
+        for (int tag = 1; tag <= 4; tag++) dests.push_back(dest_of(set % 4, 216 + set, tag));
+      end
+      warm(dests, "held write-back set-up");
+      memory.hold_writes = 1'b1;
+      memory.reorder = 1'b1;
+      memory.write_latency_min = 100000;
+      memory.write_latency_max = 100000;
+      for (int set = 0; set < 16; set++) void'(host.send(dest_of(set % 4, 216 + set, 5)));
+      for (int round = 0; round < 4; round++) begin
+        int waited;
+        waited = 0;
+        while (memory.writes_open < 16 && waited < 600) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (memory.writes_open != 16) begin
+          fail($sformatf("round %0d: %0d write-backs open with B held, expected 16", round, memory.writes_open));
+        end
+
+        // Send a request to every destination whose write-back is open
+        victims.delete();
+        foreach (memory.writes_pending[pending]) if (memory.writes_pending[pending] > 0) victims.push_back(pending);
+        fetched_before.delete();
+        foreach (victims[index]) begin
+          fetched_before[victims[index]] = memory.fetches_of.exists(victims[index]) ? memory.fetches_of[victims[index]]
+                                           : 0;
+          void'(host.send(victims[index]));
+        end
+        wait_cycles(150);
+        foreach (victims[index]) begin
+          if (memory.fetches_of.exists(victims[index]) && memory.fetches_of[victims[index]] != fetched_before[victims[index]]) begin
+            fail($sformatf("round %0d: dest %05h fetched before the B of its write-back", round, victims[index]));
+          end
+        end
+
+        // Release their B transfers one at a time, then expect every fetch
+        memory.make_writes_due();
+        for (int release_index = 0; release_index < 16; release_index++) begin
+          int responses_before;
+          responses_before = memory.write_response_count;
+          memory.writes_to_release = 1;
+          waited = 0;
+          while (memory.write_response_count == responses_before && waited < 100) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (memory.write_response_count == responses_before) begin
+            fail($sformatf("round %0d: write response %0d was not taken", round, release_index));
+            break;
+          end
+          if (!fetched_before.exists(memory.last_write_response_dest)) begin
+            fail($sformatf("round %0d: B for dest %05h, whose write-back was not open", round,
+                           memory.last_write_response_dest));
+          end
+          wait_cycles(8 + release_index % 5);
+        end
+        waited = 0;
+        do begin
+          open = 0;
+          foreach (victims[index]) begin
+            if ((memory.fetches_of.exists(victims[index]) ? memory.fetches_of[victims[index]] : 0)
+                == fetched_before[victims[index]]) open++;
+          end
+          @(posedge clk);
+          waited++;
+        end while (open > 0 && waited < 400);
+        if (open > 0) fail($sformatf("round %0d: %0d destinations not fetched after their B", round, open));
+        $display("cycle %0d: round %0d, 16 B transfers released, %0d write-backs open", cycle, round,
+                 memory.writes_open);
+      end
+      memory.write_latency_min = 6;
+      memory.write_latency_max = 6;
+      memory.make_writes_due();
+      memory.hold_writes = 1'b0;
+      memory.reorder = 1'b0;
+      drain(3000, "fetches behind open write-backs");
+    end
+
+    // An MSHR that ended in ERROR, allocated again with a good fill. Aging is slowed because 48 requests on one
+    // slice hold their responses in the south queue for longer than two age ticks.
+    $display("cycle %0d: MSHRs reused after fetch errors", cycle);
+    csr_write(CSR_AGE_TICK, 32'd2048);
+    memory.read_latency_min = 30;
+    memory.read_latency_max = 60;
+    for (int slice = 0; slice < 4; slice += 2) begin
+      logic [15:0] failed[$];
+      logic [15:0] good[$];
+      for (int mshr = 0; mshr < 8; mshr++) begin
+        dest = dest_of(slice, 100 + mshr, 3);
+        memory.read_error[dest] = (mshr % 2 == 0) ? 2'b10 : 2'b11;
+        for (int index = 0; index < 2; index++) failed.push_back(host.send(dest));
+      end
+      foreach (failed[index]) await_completion(failed[index], 1, done, 2000);
+      foreach (failed[index]) expect_status(failed[index], STATUS_FILL_ERROR, "request held for a failed fetch");
+      for (int round = 0; round < 2; round++) begin
+        for (int mshr = 0; mshr < 8; mshr++) begin
+          dest = dest_of(slice, 100 + mshr, round == 0 ? 4 : 3);
+          for (int index = 0; index < 3; index++) good.push_back(host.send(dest));
+        end
+      end
+      drain(4000, "MSHRs reused after fetch errors");
+      foreach (good[index]) expect_status(good[index], STATUS_OK, "request after a good fill of a reused MSHR");
+    end
+    memory.read_latency_min = 10;
+    memory.read_latency_max = 30;
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
     check_counters("axi_errors");
   endtask
 
@@ -1664,6 +1779,23 @@ module tcc_tb;
     csr_expect(CSR_EVENTS + 12'h064, 32'd0, "event counter after a write");
     csr_expect(CSR_AGE_TICK, 32'h0003_FF45, "AGE_TICK after the SLVERR writes");
 
+    // A second write offered while the first one waits for bready
+    $display("cycle %0d: write behind a held B", cycle);
+    begin
+      logic [1:0] first_resp;
+      logic [1:0] second_resp;
+      csr.write_behind_held_b(CSR_AGE_TICK, 32'h0000_0123, CSR_LIMITS, 32'h0000_001A, 6, first_resp, second_resp);
+      if (first_resp !== 2'b00 || second_resp !== 2'b00) begin
+        fail($sformatf("writes around a held B answered %b and %b", first_resp, second_resp));
+      end
+      csr.write_behind_held_b(CSR_ID, 32'h0, CSR_AGE_TICK, 32'h0000_0456, 9, first_resp, second_resp);
+      if (first_resp !== 2'b10 || second_resp !== 2'b00) begin
+        fail($sformatf("SLVERR write and the write behind it answered %b and %b", first_resp, second_resp));
+      end
+      csr_expect(CSR_AGE_TICK, 32'h0000_0456, "AGE_TICK written behind a held B");
+      csr_expect(CSR_LIMITS, 32'h0000_001A, "LIMITS written behind a held B");
+    end
+
     // Events on both clk phases against the model
     $display("cycle %0d: event counters", cycle);
     configure(24, 2, 1, TABLE_BASE);
@@ -1701,6 +1833,188 @@ module tcc_tb;
     check_counters("csr after reissue timing");
   endtask
 
+  // Send requests to every slot of every slice, with requests interleaved over the slices, and check that each
+  // slice gives out slots 0 to 255 exactly once
+  logic [19:0] slot_dests[4][32];
+
+  task automatic fill_slots(output logic [15:0] tags[$], input string where);
+    int waited;
+    int missing;
+    bit used[4][256];
+    tags.delete();
+    for (int request = 0; request < 8; request++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        for (int slice = 0; slice < 4; slice++) tags.push_back(host.send(slot_dests[slice][entry]));
+      end
+    end
+    waited = 0;
+    do begin
+      missing = 0;
+      foreach (tags[index]) if (fabric.issues(tags[index]) == 0) missing++;
+      wait_cycles(4);
+      waited += 4;
+    end while (missing > 0 && waited < 4000);
+    if (missing > 0) fail($sformatf("%s: %0d of 1024 requests not issued", where, missing));
+    foreach (tags[index]) begin
+      transmit_t word;
+      if (fabric.issues(tags[index]) == 0) continue;
+      word = fabric.tx_of[tags[index]];
+      if (used[word.slot_id[9:8]][word.slot_id[7:0]]) begin
+        fail($sformatf("%s: slot %03h given out twice", where, word.slot_id));
+      end
+      used[word.slot_id[9:8]][word.slot_id[7:0]] = 1'b1;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      missing = 0;
+      for (int slot = 0; slot < 256; slot++) if (!used[slice][slot]) missing++;
+      if (missing > 0) fail($sformatf("%s: %0d slots of slice %0d not given out", where, missing, slice));
+    end
+    $display("cycle %0d: %s: 1024 slots taken", cycle, where);
+  endtask
+
+  // With every slot taken, a request that has credits must get RETRY
+  task automatic probe_full(string where);
+    logic [15:0] probes[4];
+    completion_t done;
+    for (int slice = 0; slice < 4; slice++) probes[slice] = host.send(dest_of(slice, 90, 1));
+    for (int slice = 0; slice < 4; slice++) begin
+      await_completion(probes[slice], 1, done, 500);
+      expect_status(probes[slice], STATUS_RETRY, {where, ", request with every slot taken"});
+      if (fabric.issues(probes[slice]) != 0) fail($sformatf("%s: request issued with every slot taken", where));
+    end
+  endtask
+
+  task automatic test_slots();
+    logic [19:0] dests[$];
+    logic [15:0] tags[$];
+    logic [15:0] evictors[$];
+    logic [19:0] evicted[$];
+    int          evicted_fetches[64];
+    completion_t done;
+    int          waited;
+    int          open;
+    watchdog = 30000;
+    configure(0, 2, 2, TABLE_BASE);
+    host.auto_resend = 1'b0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        slot_dests[slice][entry] = dest_of(slice, 40 + entry, 2);
+        memory_store.provide(slot_dests[slice][entry], 9, (entry == 5) ? 24'hFFFFFD : 24'(entry * 40503 + slice));
+        dests.push_back(slot_dests[slice][entry]);
+      end
+      memory_store.provide(dest_of(slice, 90, 1), 16, 24'(slice * 77));
+    end
+
+    // Every slot taken, then a core reset with every slot valid
+    warm(dests, "slot warm-up");
+    fabric.auto_respond = 1'b0;
+    fill_slots(tags, "before the core reset");
+    probe_full("before the core reset");
+    #(0.4 * period_ns);
+    pulse_reset(1'b1, 1'b0, 6.0 * period_ns);
+    wait_ready(300);
+
+    // Every slot free again after the reset
+    fabric.auto_respond = 1'b1;
+    warm(dests, "slot warm-up after the core reset");
+    fabric.auto_respond = 1'b0;
+    fill_slots(tags, "after the core reset");
+    probe_full("after the core reset");
+
+    // Evict half the destinations, with four misses on each of their sets that all get RETRY
+    $display("cycle %0d: evicting 64 destinations with slots outstanding", cycle);
+    for (int tag = 3; tag <= 6; tag++) begin
+      for (int entry = 0; entry < 32; entry += 2) begin
+        for (int slice = 0; slice < 4; slice++) evictors.push_back(host.send(dest_of(slice, 40 + entry, tag)));
+        if (tag == 3) for (int slice = 0; slice < 4; slice++) evicted.push_back(slot_dests[slice][entry]);
+      end
+    end
+    foreach (evictors[index]) await_completion(evictors[index], 1, done, 3000);
+    foreach (evictors[index]) expect_status(evictors[index], STATUS_RETRY, "eviction with every slot taken");
+
+    // Age every slot at once: two reissues each, the evicted ones through fetches, then TIMEOUT
+    $display("cycle %0d: aging 1024 slots", cycle);
+    foreach (evicted[index]) begin
+      evicted_fetches[index] = memory.fetches_of.exists(evicted[index]) ? memory.fetches_of[evicted[index]] : 0;
+    end
+    csr_write(CSR_AGE_TICK, 32'd8);
+    waited = 0;
+    do begin
+      open = 0;
+      foreach (tags[index]) if (host.completions(tags[index]) == 0) open++;
+      wait_cycles(8);
+      waited += 8;
+    end while (open > 0 && waited < 9000);
+    if (open > 0) fail($sformatf("%0d of 1024 requests have no completion %0d cycles into aging", open, waited));
+    foreach (tags[index]) expect_status(tags[index], STATUS_TIMEOUT, "request left without a response");
+    $display("cycle %0d: 1024 slots timed out after %0d cycles", cycle, waited);
+    foreach (evicted[index]) begin
+      if (!memory.fetches_of.exists(evicted[index]) || memory.fetches_of[evicted[index]] == evicted_fetches[index]) begin
+        fail($sformatf("dest %05h was not fetched for the reissue of its slots", evicted[index]));
+      end
+    end
+    csr_write(CSR_AGE_TICK, 32'd0);
+    wait_cycles(8);
+    check_counters("slot timeouts");
+
+    // Every slot and every credit back: fill again, then answer everything
+    fill_slots(tags, "after the timeouts");
+    foreach (tags[index]) reply(tags[index], index / 2);
+    fabric.auto_respond = 1'b1;
+    drain(4000, "answers to every slot");
+    foreach (tags[index]) expect_status(tags[index], STATUS_OK, "answered request");
+    check_counters("slots");
+
+    // The reset pins act directly in scan mode
+    scan_reset();
+  endtask
+
+  // Reset both domains with scan_mode 1 and scan_en 0, where csr_clk runs at the clk rate and the reset pins
+  // bypass the synchronizers
+  task automatic scan_reset();
+    logic [15:0] tag;
+    transmit_t   word;
+    completion_t done;
+    $display("cycle %0d: resets in scan mode", cycle);
+    port_checks = 1'b0;
+    csr_checks = 1'b0;
+    #(0.3 * period_ns);
+    drop_core();
+    csr_rst_n = 1'b0;
+    wait_cycles(4);
+    #(0.25 * period_ns);
+    scan_mode = 1'b1;
+    for (int edge_count = 0; edge_count < 320; edge_count++) begin
+      @(posedge clk);
+      if (edge_count >= 1 && (host_req_ready || fab_rsp_ready || s_axil_awready || s_axil_wready
+                              || s_axil_arready)) begin
+        fail($sformatf("a ready output is high %0d cycles into a reset in scan mode", edge_count));
+        break;
+      end
+    end
+    #(0.3 * period_ns);
+    shadow_age_tick = RESET_AGE_TICK;
+    shadow_limits = RESET_LIMITS;
+    shadow_base_lo = '0;
+    shadow_base_hi = '0;
+    csr_rst_n = 1'b1;
+    rst_n = 1'b1;
+    active = 1'b1;
+    wait_ready(300);
+    wait_cycles(4);
+    csr_checks = 1'b1;
+    check_configuration("scan mode reset");
+    configure(64, 4, 2, TABLE_BASE);
+    fabric.auto_respond = 1'b0;
+    tag = host.send(dest_of(1, 91, 3));
+    await_issue(tag, 1, word, 500);
+    fabric.respond(fabric.answer(word), cycle + 4);
+    await_completion(tag, 1, done, 500);
+    expect_status(tag, STATUS_OK, "request served in scan mode");
+    fabric.auto_respond = 1'b1;
+    $display("cycle %0d: block served a request after the reset in scan mode", cycle);
+  endtask
+
   // Main
 
   initial begin
@@ -1721,6 +2035,7 @@ module tcc_tb;
       "reset_csr":  test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
       "csr":        test_csr();
+      "slots":      test_slots();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     drain(4000, "end of test");
