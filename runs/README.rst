@@ -8,7 +8,8 @@ from the layout tool's own timing with ideal clocks, and those of a sign-off
 run from the sign-off command. Figures that rest on the SRAM macros are
 estimates, because their timing views are typical only.
 
-The picture in ``images/`` is made by ``make picture-slice-final``.
+The picture in ``images/`` is made by ``make picture-slice-final``. The
+mutation runs are recorded in `mutants <mutants.rst>`_.
 
 .. list-table::
    :header-rows: 1
