@@ -94,6 +94,16 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0 first route, 2,731 after repair
      - 0
      - 67,108 cells, die 496.2 x 189.5 um, 77.9%
+   * - `top-route <top-route.rst>`_ 2
+     - top
+     - f9e9562 placed, c634024 constraints
+     - detailed routing (failed)
+     - -0.028 in the undone repair round
+     - -0.078
+     - +0.008
+     - not read
+     - 128
+     - not judged
    * - `slice-route <slice-route.rst>`_
      - slice
      - 1b5ab05

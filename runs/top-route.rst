@@ -42,3 +42,21 @@ against 714 ps, because the divider and mux stayed in the west column beside
 the register file. The global route after repair reported 2,731 overflowing
 tracks, which the detailed router still closed, and the routing stage checks
 overflow only on the first global route.
+
+Second routing run
+------------------
+
+The top was routed again from top placement run 5 (commit f9e9562 with the
+constraints of c634024). Its clock tree met setup with 2 ps to spare and hold
+with 10 ps. Detailed routing then ended with violations, and the timing repair
+on extracted wires took its last round back and stopped::
+
+    [INFO DRT-0199]   Number of violations = 128.
+    [INFO RCX-0912] Round 7 undone: it brought violations, or lost a check that was met:
+                    setup slack -27.597, total -77.506, hold slack 7.689 ...
+    [ERROR RCX-0577] 113 faults of the layout; no parasitics are kept.
+
+The cause has not been diagnosed: the congestion and violation maps of this run
+were not read. This run added buffers on every top port and the replay queues
+at the slice edges over the first routing run. No routed top exists on the
+current RTL.
