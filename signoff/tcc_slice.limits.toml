@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 3:2 upright, 99.36 x 149.04 um, sized at 56% utilization of cells and macros over the core
+[[goal]]
+figure = "die_area_um2"
+max = 14810

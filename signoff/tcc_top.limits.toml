@@ -94,3 +94,9 @@ max = 10
 [[goal]]
 figure = "bench_response_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 497.88 x 198.18 um, four slices in a row with channels of at most 12 um, the west
+# column and the north and south bands
+[[goal]]
+figure = "die_area_um2"
+max = 98680
