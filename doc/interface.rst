@@ -304,14 +304,17 @@ Code   Name           Meaning and seq field
 2      RETRY          Refused. Nothing was sent. seq is 0.
 3      TIMEOUT        No response after the configured number of reissues.
                        seq is that of the last issue.
-4      FILL_ERROR     The context fetch got an AXI error. Nothing was sent.
-                       seq is 0.
+4      FILL_ERROR     The context fetch got an AXI error. For a request
+                       that was not sent, seq is 0. For a due slot whose
+                       context could not be fetched, seq is that of the
+                       last issue.
 5-15   (none)         Never produced.
 ====== ============== =====================================================
 
 Every request accepted on ``host_req_`` gets exactly one completion, except
 across a core reset (see `Resets`_). A request that is issued gets no
-completion until its slot is retired or times out.
+completion until its slot is retired, times out or fails its refetch
+(FILL_ERROR).
 
 Context word (64 bits, as held in memory at the address given under
 `AXI4 fill port`_):
@@ -442,7 +445,10 @@ times and completes TIMEOUT at its third age-out.
 If the context of a due slot is not cached, the block fetches it (one AR
 transfer) and reissues or times out the slot after the fill. No completion
 and no transmit word comes from the fetch itself. If that fetch fails, the
-slot stays due and the block fetches again.
+slot completes with FILL_ERROR and is freed, whatever its retry count. Its
+credit is not returned, because the context is not cached. The context in
+memory therefore keeps one credit fewer until software rewrites it. Due
+slots that wait for one failed fetch complete lowest slot first.
 
 With one due slot on an otherwise idle slice whose context is cached, the
 reissue leaves ``fab_tx_`` within 20 cycles of the tick. The first reissue of
@@ -514,7 +520,8 @@ Outcome of an error response:
 
 * A fetch error (rresp not OKAY) writes nothing into the cache. Requests held
   for that fetch complete FILL_ERROR in their arrival order, responses held
-  for it are dropped and counted, and a slot waiting for it stays due. The
+  for it are dropped and counted, and a due slot waiting for it completes
+  FILL_ERROR (`Reissue and timeout`_). The
   destination stays uncached, so the next operation to it fetches again. A
   request that still waits for an MSHR in its slice's queue when the last
   operation held for the failed fetch has been replayed is not held for
