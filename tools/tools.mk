@@ -53,6 +53,8 @@ equiv_level = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) \
 # Layout and simulation
 PNR_COMMAND = $(PNR) -threads $(THREADS) -exit
 SIM_COMMAND = $(SIM) sim
+# Testbench runs of the own bench targets, one simulation thread each, cells without delays
+BENCH_SIM_OPTIONS := --threads 1 --build-threads 1 -nospecify
 
 # Check that the tools are installed
 .PHONY: check-tools
