@@ -13,7 +13,9 @@ SIGNOFF_JOBS := 4
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 include tests/checks.mk
+include tests/bench.mk
 
 # RTL of a level, as its design.json lists it
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -118,7 +120,8 @@ signoff:
 	 echo "signoff: every level and check passed"
 
 # One whole sign-off run of a level, with its figures recorded
-signoff-run-%:
+# A static pattern, because make never applies an implicit rule to a phony target
+$(SIGNOFF_LEVEL_RUNS): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 FORCE:

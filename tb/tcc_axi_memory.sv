@@ -60,8 +60,22 @@ module tcc_axi_memory
   int          writes_to_release = 0;
   logic [39:0] base              = '0;
   logic [1:0]  read_error[logic [19:0]];
+  logic [1:0]  read_error_always[logic [19:0]];
   logic [1:0]  write_error[logic [19:0]];
   int          write_latency_of[logic [19:0]];
+
+  // Run-wide memory timing from the plusargs, which replaces the latencies that tests set. A test sets pinned
+  // around a part whose premise is a given latency, and its own range is then a floor under the forced one.
+  bit          forced_read       = 1'b0;
+  bit          forced_write      = 1'b0;
+  int          forced_read_min   = 0;
+  int          forced_read_max   = 0;
+  int          forced_write_min  = 0;
+  int          forced_write_max  = 0;
+  int          late_percent      = 0;
+  int          late_cycles       = 0;
+  bit          pinned            = 1'b0;
+  bit          trace             = 1'b0;
 
   // Activity
   reply_t   reads[$];
@@ -122,8 +136,78 @@ module tcc_axi_memory
     last_wready = 1'b0;
   end
 
+  // Read a latency plusarg, N or LOW:HIGH in clk edges from the request to the earliest edge that can take the
+  // response, into the model's count of cycles before the response is offered
+  function automatic bit latency_plusarg(string name, output int low, output int high);
+    string text;
+    int    first;
+    int    last;
+    if (!$value$plusargs({name, "=%s"}, text)) return 1'b0;
+    if ($sscanf(text, "%d:%d", first, last) != 2) last = first;
+    if (first < 1 || last < first) begin
+      fail($sformatf("+%s=%s: give N or LOW:HIGH with 1 <= LOW <= HIGH", name, text));
+      first = 1;
+      last = 1;
+    end
+    low = first - 1;
+    high = last - 1;
+    return 1'b1;
+  endfunction
+
+  initial begin
+    trace = $test$plusargs("trace");
+    forced_read = latency_plusarg("axi_read_latency", forced_read_min, forced_read_max);
+    forced_write = latency_plusarg("axi_write_latency", forced_write_min, forced_write_max);
+    void'($value$plusargs("axi_ready_percent=%d", ready_percent));
+    void'($value$plusargs("axi_late_percent=%d", late_percent));
+    void'($value$plusargs("axi_late_cycles=%d", late_cycles));
+    if (ready_percent < 1 || ready_percent > 100) fail("+axi_ready_percent must be 1 to 100");
+    if (late_percent > 0 && late_cycles < 1) fail("+axi_late_percent needs +axi_late_cycles of 1 or more");
+    if (forced_read || forced_write || ready_percent < 100 || late_percent > 0) begin
+      $display("memory: read latency %s, write latency %s, AR/AW/W ready %0d%%, R and B late %0d%% by up to %0d",
+               forced_read ? $sformatf("%0d:%0d", forced_read_min + 1, forced_read_max + 1) : "as the test sets",
+               forced_write ? $sformatf("%0d:%0d", forced_write_min + 1, forced_write_max + 1) : "as the test sets",
+               ready_percent, late_percent, late_cycles);
+    end
+  end
+
   function automatic int latency(int low, int high);
     return (high > low) ? int'($urandom_range(high, low)) : low;
+  endfunction
+
+  // Hold some responses beyond their latency
+  function automatic int lateness();
+    if (late_percent == 0 || int'($urandom_range(99, 0)) >= late_percent) return 0;
+    return int'($urandom_range(late_cycles, 1));
+  endfunction
+
+  function automatic int read_delay();
+    if (!forced_read) return latency(read_latency_min, read_latency_max);
+    if (!pinned) return latency(forced_read_min, forced_read_max);
+    return latency(forced_read_min > read_latency_min ? forced_read_min : read_latency_min,
+                   forced_read_max > read_latency_max ? forced_read_max : read_latency_max);
+  endfunction
+
+  function automatic int write_delay(logic [19:0] dest);
+    if (write_latency_of.exists(dest)) return write_latency_of[dest];
+    if (!forced_write) return latency(write_latency_min, write_latency_max);
+    if (!pinned) return latency(forced_write_min, forced_write_max);
+    return latency(forced_write_min > write_latency_min ? forced_write_min : write_latency_min,
+                   forced_write_max > write_latency_max ? forced_write_max : write_latency_max);
+  endfunction
+
+  // Longest a transfer can take beyond the defaults, which the testbench's waits are scaled by
+  function automatic int slowest();
+    int most;
+    most = forced_read ? forced_read_max : 0;
+    if (forced_write && forced_write_max > most) most = forced_write_max;
+    if (late_percent > 0) most += late_cycles;
+    if (ready_percent < 100) most += 20;
+    return most;
+  endfunction
+
+  function automatic bit timing_forced();
+    return forced_read || forced_write || late_percent > 0 || ready_percent < 100;
   endfunction
 
   function automatic bit ready_now();
@@ -190,14 +274,14 @@ module tcc_axi_memory
     reply.dest = dest;
     reply.data = '0;
     reply.resp = write_error.exists(dest) ? write_error[dest] : 2'b00;
-    reply.due = cycle + longint'(write_latency_of.exists(dest) ? write_latency_of[dest]
-                                 : latency(write_latency_min, write_latency_max));
+    reply.due = cycle + longint'(write_delay(dest) + lateness());
     if (reply.resp == 2'b00) begin
       memory_store.poke(dest, context_t'(value));
     end else begin
       write_error.delete(dest);
     end
     memory_store.written_last[dest] = 1'b1;
+    if (trace) $display("cycle %0d: AW dest %05h id %0d %s", cycle, dest, address.id, context_text(context_t'(value)));
     writes.push_back(reply);
     writeback_count++;
   endtask
@@ -264,12 +348,19 @@ module tcc_axi_memory
         value = memory_store.peek(dest);
         reply.id = arid;
         reply.dest = dest;
-        reply.resp = read_error.exists(dest) ? read_error[dest] : 2'b00;
+        if (read_error_always.exists(dest)) begin
+          reply.resp = read_error_always[dest];
+        end else begin
+          reply.resp = read_error.exists(dest) ? read_error[dest] : 2'b00;
+          if (reply.resp != 2'b00) read_error.delete(dest);
+        end
         reply.data = araddr[3] ? {value, ~value} : {~value, value};
-        reply.due = cycle + longint'(latency(read_latency_min, read_latency_max));
-        if (reply.resp != 2'b00) read_error.delete(dest);
+        reply.due = cycle + longint'(read_delay() + lateness());
         memory_store.written_last.delete(dest);
         model.observe_fetch(dest, reply.resp);
+        if (trace) begin
+          $display("cycle %0d: AR dest %05h id %0d rresp %b due %0d", cycle, dest, arid, reply.resp, reply.due);
+        end
         reads.push_back(reply);
         fetch_count++;
       end
@@ -298,11 +389,13 @@ module tcc_axi_memory
 
       // Retire read data and write responses
       if (rvalid && rready) begin
+        if (trace) $display("cycle %0d: R id %0d rresp %b", cycle, rid, rresp);
         read_busy = 1'b0;
         read_id_busy[rid] = 1'b0;
         last_read_cycle = cycle;
       end
       if (bvalid && bready) begin
+        if (trace) $display("cycle %0d: B dest %05h id %0d bresp %b", cycle, writes[0].dest, bid, bresp);
         write_busy = 1'b0;
         write_id_busy[bid] = 1'b0;
         writes_open--;

@@ -216,6 +216,8 @@ package tcc_tb_pkg;
     tcc_request  requests[$];
     longint unsigned return_cycles[$];
     int          fetch_errors;
+    longint unsigned fetch_error_cycle;
+    int          lapsed;
 
     function new(logic [19:0] dest_id, context_t start);
       dest                 = dest_id;
@@ -230,6 +232,13 @@ package tcc_tb_pkg;
       refused              = start.flags[0];
       decided_issues       = 0;
       fetch_errors         = 0;
+      fetch_error_cycle    = 0;
+      lapsed               = 0;
+    endfunction
+
+    // Issues whose slot is still valid; a slot freed by a failed refetch keeps its credit and is not counted
+    function int open_issues();
+      return issued - returns - lapsed;
     endfunction
 
     function int credits();
@@ -491,7 +500,32 @@ package tcc_tb_pkg;
           finish_issued(state, request, slice);
           timeouts[slice]++;
         end
-        STATUS_RETRY, STATUS_FILL_ERROR: begin
+        STATUS_FILL_ERROR: begin
+          if (request.outcome == OUTCOME_ISSUED) begin
+            fail_slot(state, request, word, slice);
+            return;
+          end
+          if (request.outcome != OUTCOME_NONE) begin
+            fail($sformatf("FILL_ERROR for host_tag %04h, which had an outcome", word.host_tag));
+            return;
+          end
+          if (word.seq !== 24'd0) begin
+            fail($sformatf("FILL_ERROR for host_tag %04h, which was not issued, has seq %06h, not zero", word.host_tag,
+                           word.seq));
+          end
+          if (state.fetch_errors == 0) begin
+            fail($sformatf("FILL_ERROR for host_tag %04h, but no fetch of dest %05h had an error", word.host_tag,
+                           request.desc.dest));
+          end
+          request.returns_seen = state.returns;
+          request.completed = 1'b1;
+          request.outcome = OUTCOME_FILL_ERROR;
+          live.delete(word.host_tag);
+          completed_total++;
+          fill_errors[slice]++;
+          evaluate(state);
+        end
+        STATUS_RETRY: begin
           if (request.outcome != OUTCOME_NONE) begin
             fail($sformatf("completion status %0d for host_tag %04h, which was issued", word.status, word.host_tag));
             return;
@@ -504,17 +538,8 @@ package tcc_tb_pkg;
           request.completed = 1'b1;
           live.delete(word.host_tag);
           completed_total++;
-          if (word.status == STATUS_RETRY) begin
-            request.outcome = OUTCOME_RETRY;
-            retries[slice]++;
-          end else begin
-            request.outcome = OUTCOME_FILL_ERROR;
-            fill_errors[slice]++;
-            if (state.fetch_errors == 0) begin
-              fail($sformatf("FILL_ERROR for host_tag %04h, but no fetch of dest %05h had an error", word.host_tag,
-                             request.desc.dest));
-            end
-          end
+          request.outcome = OUTCOME_RETRY;
+          retries[slice]++;
           evaluate(state);
         end
         default: fail($sformatf("completion for host_tag %04h has undefined status %0d", word.host_tag, word.status));
@@ -539,6 +564,25 @@ package tcc_tb_pkg;
       end
       fail($sformatf("completion for host_tag %04h status %0d seq %06h answers no response sent to slot %03h",
                      word.host_tag, word.status, word.seq, request.slot_id));
+    endfunction
+
+    // FILL_ERROR of an issued request: its slot fell due uncached and the refetch failed. The slot is freed with
+    // the seq of its last issue, and its credit is not returned.
+    function void fail_slot(tcc_destination state, tcc_request request, completion_t word, int slice);
+      if (word.seq !== request.seq) begin
+        fail($sformatf("FILL_ERROR for issued host_tag %04h has seq %06h, last issue had %06h", word.host_tag,
+                       word.seq, request.seq));
+      end
+      if (state.fetch_errors == 0 || state.fetch_error_cycle < request.last_issue_cycle) begin
+        fail($sformatf("FILL_ERROR for issued host_tag %04h, but no fetch of dest %05h failed after its last issue",
+                       word.host_tag, request.desc.dest));
+      end
+      request.completed = 1'b1;
+      live.delete(request.desc.host_tag);
+      state.lapsed++;
+      outstanding[slice]--;
+      completed_total++;
+      fill_errors[slice]++;
     endfunction
 
     function void finish_issued(tcc_destination state, tcc_request request, int slice);
@@ -615,6 +659,7 @@ package tcc_tb_pkg;
       if (resp != 2'b00) begin
         state = destination(dest);
         state.fetch_errors++;
+        state.fetch_error_cycle = cycle;
         fetch_error_count++;
       end
     endfunction
@@ -624,8 +669,17 @@ package tcc_tb_pkg;
       write_error_count++;
       if (!destinations.exists(dest)) return;
       state = destinations[dest];
-      if (state.issued != state.returns) begin
+      if (state.open_issues() != 0) begin
         fail($sformatf("write-back of dest %05h failed while it had requests outstanding", dest));
+      end
+      destinations.delete(dest);
+    endfunction
+
+    // Software rewrote the context of an uncached destination, which is read again at its next fetch
+    function void rewritten(logic [19:0] dest);
+      if (!destinations.exists(dest)) return;
+      if (destinations[dest].open_issues() != 0 || destinations[dest].requests.size() != 0) begin
+        fail($sformatf("context of dest %05h rewritten while it had requests live", dest));
       end
       destinations.delete(dest);
     endfunction
