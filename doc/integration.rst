@@ -2,41 +2,158 @@ Transport Context Cache Integration Notes
 =========================================
 
 The transport context cache is delivered as one hardened block, ``tcc_top``,
-about 490 x 190 um in ASAP7, containing four ``tcc_slice`` partitions. It
-runs on one 800 MHz clock and provides its own 400 MHz AXI4-Lite clock. These
-notes say what you must provide around it. The behaviour at the ports is
-given in the Transport Context Cache Interface.
+497.88 x 198.18 um in ASAP7. It holds four copies of the hardened slice
+``tcc_slice`` (99.36 x 149.04 um each) in a row, a west column with the miss
+handler, the configuration registers and two SRAM macros, and a north and a
+south band with the link logic. It runs on one 800 MHz clock and provides
+its own 400 MHz AXI4-Lite clock. These notes say what you must provide
+around the block and which views you get. The behaviour at the ports is given
+in the Transport Context Cache Interface.
+
+The block exists in two revisions. The base revision is the one that has
+passed sign-off. The ECO revision moves the AXI4 fill port to the west edge
+and gives the fabric links a larger outside delay. Everything below applies to
+both revisions unless a table gives the two apart.
+
+Figures name the run that produced them. Runs are recorded with the project
+(see the run records), and "top whole sign-off run 2" and "slice whole
+sign-off run 5" are the runs that gave SIGNOFF PASS for the two levels.
+
+Outline and pins
+----------------
+
+============================ ===========================================
+Item                         Value
+============================ ===========================================
+Outline                      497.88 x 198.18 um, origin at the south-west
+                             corner
+Signal layers                M1 to M7, with the slices crossed on M7 only
+Power layers                 M8 and M9, power pins on M9
+Pins, north and south edges  M5
+Pins, east and west edges    M4
+============================ ===========================================
+
+=========================================== ====================== ======================
+Ports                                       Base revision          ECO revision
+=========================================== ====================== ======================
+``clk``, ``rst_n``                          North, centre          North, centre
+``host_req_``, ``host_cpl_``                North                  North
+``m_axi_``                                  North, west end        West, same pin order
+``fab_tx_``, ``fab_rsp_``                   South                  South
+``s_axil_``, ``s_axil_aclk``, ``csr_rst_n`` West, north end        West
+Scan ports (``scan_``)                      East                   East
+=========================================== ====================== ======================
+
+The exact pin positions are in the LEF view of each revision (see `Hand-off
+views`_). Take them from there rather than from this table, since the ECO
+revision places the ``m_axi_`` pins anew on the west edge.
 
 Clocks
 ------
 
-Drive ``clk`` at 1.25 ns from the north centre of the block. The clock must
-run while either reset is asserted, because the block clears its logic with
-synchronous resets.
+Drive ``clk`` with a 1.25 ns clock. It enters at the north centre, where the
+clock root sits. The clock must run while either reset is asserted, because
+the block clears its logic with synchronous resets.
 
-``s_axil_aclk`` is an output. It is the block's internal ``csr_clk``, ``clk``
-divided by two, leaving the west edge. Clock your AXI4-Lite master from it,
-and from nothing else, because its phase relative to ``clk`` is set inside
-the block and changes with every AXI4-Lite reset. It stops low while
+``s_axil_aclk`` is an output, the block's internal ``csr_clk`` (``clk``
+divided by two) leaving the west edge. Clock your AXI4-Lite master from it,
+and from nothing else, because its phase relative to ``clk`` is set inside the
+block and changes with every AXI4-Lite reset. It stops low while
 ``csr_rst_n`` is held and for three ``clk`` edges after its release. In scan
 shift it follows ``clk``.
+
+================================= ============ =================================
+Clock figure                      Limit        Measured
+================================= ============ =================================
+``clk`` insertion delay           595 ps       535.5 ps at SS, port to every
+                                               register (own clock check, top
+                                               routing run 6)
+``csr_clk`` insertion delay       714 ps       569.8 ps (same check), 530 ps
+                                               latency at SS (top whole
+                                               sign-off run 2)
+Skew through the hierarchy        100 ps       ``clk`` 86.5 ps, ``csr_clk``
+                                               6.7 ps (same check)
+Clock-pin slew at TT              60 ps        34.7 ps (top whole sign-off
+                                               run 2)
+================================= ============ =================================
+
+The Liberty views carry the insertion delay of each corner in their clock
+arcs, so a chip-level clock tree balanced on those views sees the block as it
+was closed.
 
 Resets
 ------
 
-``rst_n`` and ``csr_rst_n`` are asynchronous and active low. Hold each low
-for at least 4 ``clk`` cycles. At power-up assert both, and release
-``csr_rst_n`` no later than ``rst_n``.
+``rst_n`` and ``csr_rst_n`` are asynchronous at the pin, active low, and
+synchronized on ``clk`` inside the block.
 
-``rst_n`` is also the ARESETn of the AXI4 fill port. Reset the memory side
-with it, so that no transfer or response from before the reset survives.
+* Hold each reset low for at least 4 ``clk`` cycles (5 ns).
+* At power-up, assert both, and release ``csr_rst_n`` no later than
+  ``rst_n``.
+* ``rst_n`` is also the ARESETn of the AXI4 fill port. Reset the memory side
+  with it, so that no transfer or response from before the reset survives.
+* After ``rst_n`` is released, the slices clear their tag SRAMs, and the
+  block takes no request or response for about 260 ``clk`` cycles. The edge numbers
+  are given in the Transport Context Cache Interface, section Resets.
 
 Before you release ``rst_n`` after a reset in operation, make sure that
 software has rewritten every context the block had in use, with full credits
-and the refused flag clear, and that no response to a request sent before
-the reset can still arrive on ``fab_rsp_``. The reasons are given in the
-Transport Context Cache Interface, section Resets. ``csr_rst_n`` needs no
-such conditions.
+and the refused flag clear, and that no response to a request sent before the
+reset can still arrive on ``fab_rsp_``. The reasons are given in the Transport
+Context Cache Interface, section Resets. ``csr_rst_n`` needs no such
+conditions.
+
+Port timing
+-----------
+
+The block is closed against the outside delays below, with every input driven
+by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. The delays count
+from ``clk`` at its mean arrival at the block's registers, except the
+``s_axil_`` delays, which count from ``s_axil_aclk`` at its pin. Your side of
+each link must fit its logic and wire into the outside delay, and must keep
+the minimum outside delay at 0 or more, because the block was closed for hold
+with a minimum of 0.
+
+============================ ============== =============== ===============
+Interface                    Base revision  ECO revision    Time inside the
+                                                            block (base)
+============================ ============== =============== ===============
+``host_req_``, ``host_cpl_`` 560 ps         560 ps          610 ps
+``fab_tx_``, ``fab_rsp_``    500 ps         650 ps          670 ps (520 ps
+                                                            in the ECO
+                                                            revision)
+``m_axi_``                   625 ps         625 ps          545 ps
+``s_axil_`` (2.5 ns period)  1,250 ps       1,250 ps        1,170 ps
+``scan_in``, ``scan_out``    500 ps         500 ps          not timed in
+                                                            func
+============================ ============== =============== ===============
+
+In scan shift (10 ns) every port takes 4,000 ps outside. ``rst_n`` and
+``csr_rst_n`` have no clock. Each must reach its synchronizer within one
+``clk`` period (1,250 ps), and the block checks no hold or removal on them.
+
+Every link output comes straight from a register next to its pin, and every
+input goes straight into one, through a buffer. The block meets these budgets
+with the margins below.
+
+==================================== ============================ ==============================
+Figure                               Base revision                ECO revision
+==================================== ============================ ==============================
+Setup WNS, func SS / TT / FF         +0.149 / +0.283 / +0.356 ns  Target: 0 or more at every
+                                     (top whole sign-off run 2)   corner. Pending: the ECO
+                                                                  revision's sign-off run.
+Hold WNS, func SS / TT / FF          +0.027 / +0.019 / +0.008 ns  Target: 0 or more at every
+                                     (top whole sign-off run 2)   corner. Pending: the ECO
+                                                                  revision's sign-off run.
+Shift setup SS / hold FF             +4.768 / +0.007 ns           Target: 0 or more. Pending:
+                                     (top whole sign-off run 2)   the ECO revision's sign-off
+                                                                  run.
+Flat, setup SS / hold FF             +0.134 / +0.008 ns through   Target: 0 or more. Pending:
+                                     the slices (own flat timing  the ECO revision's flat
+                                     check, top routing run 6)    timing check.
+Port skew                            27.8 ps (top whole sign-off  Pending: the ECO revision's
+                                     run 2)                       sign-off run.
+==================================== ============================ ==============================
 
 AXI4 fill port
 --------------
@@ -86,63 +203,55 @@ does not retry. Software must then rewrite that entry and treat the
 destination as after a core reset, as the Transport Context Cache
 Interface, section AXI4 fill port, describes.
 
-Port timing
------------
-
-The block is closed against these outside delays, with every input driven by
-a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. Delays count from
-``clk`` at its mean arrival at the block's registers, except the
-``s_axil_`` delays, which count from ``s_axil_aclk`` at its pin.
-
-============================ ============== ===============
-Interface                    Base revision  ECO revision
-============================ ============== ===============
-``host_req_``, ``host_cpl_`` 560 ps         560 ps
-``fab_tx_``, ``fab_rsp_``    500 ps         650 ps
-``m_axi_``                   625 ps         625 ps
-``s_axil_``                  1,250 ps       1,250 ps
-============================ ============== ===============
-
-Every link output comes straight from a register next to its pin, and every
-input goes straight into one.
-
-Pin edges
----------
-
-============================================ ==================== ====================
-Ports                                        Base revision        ECO revision
-============================================ ==================== ====================
-``host_req_``, ``host_cpl_``, ``clk``,       North, centre        North, centre
-``rst_n``
-``m_axi_``                                   North, west end      West, same pin order
-``fab_tx_``, ``fab_rsp_``                    South                South
-``s_axil_``, ``s_axil_aclk``, ``csr_rst_n``  West                 West
-Scan ports                                   East                 East
-============================================ ==================== ====================
-
-The block uses M1 to M7 for signals and M8 and M9 for power.
-
 Power
 -----
 
-The block has an M9 and M8 mesh over its whole area. For the static drop
-analysis the feed points are modelled as a bump array on M9: bumps of each
-rail every 50 um in both directions, VDD starting at (25, 25) um and VSS
-offset from it by 25 um in both directions. The block stays within 3% static
-drop per rail with this feed, 2% in the top and 1% in each slice, counting
-3 mW per SRAM macro. If your package feeds the block more sparsely, the
-analysis must be run again.
+The block has one supply, VDD at 0.7 V, and ground VSS. Both come in on an M9
+and M8 mesh over the whole block, which is joined through M7 straps to the
+slices' M6 power pins.
+
+============ ========== ========== =================================
+Layer        Width (um) Pitch (um) Joined to
+============ ========== ========== =================================
+M9, upright  1.6        5.4        your bumps
+M8           1.6        5.4        M9
+M7, upright  0.544      10.8       M8, the slices' M6 pins
+============ ========== ========== =================================
+
+The static drop was analysed with 16 um bumps of each rail every 50 um in both
+directions, VDD centred from (25, 25) um and VSS offset from it by 25 um in
+both directions, each bump feeding the M9 straps under it. The limit of 3% a
+rail is shared out between the levels, because their drops add.
+
+=============================== ========== =====================================
+Share                           Limit      Measured
+=============================== ========== =====================================
+Top, bumps to slice pins        2%         VDD 1.39%, VSS 1.50% (top whole
+                                           sign-off run 2)
+Inside each slice               1%         0.31% (slice whole sign-off run 5)
+Sum through the hierarchy       3%         1.82% (own drop check, top routing
+                                           run 6)
+=============================== ========== =====================================
+
+Power at the workload run is 162.5 mW, 143.1 mW of it in the slices (top whole
+sign-off run 2), counting 3 mW for each of the 26 SRAM macros. If your package
+feeds the block more sparsely than the bump array above, the drop analysis
+must be run again.
 
 Scan
 ----
 
 Set ``scan_mode`` and ``scan_en`` to 1 and shift at up to 100 MHz on
-``clk``, with ``rst_n`` and ``csr_rst_n`` held high. The reset pins act
-directly in scan mode. There are 40 chains, the
-number set at first synthesis: chains 5s to 5s + 4 run through slice s, and
-chains 20 to 39 through the top. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``, and each holds at most 1,000 flops. Hold ``scan_mode`` and
+``clk``, with ``rst_n`` and ``csr_rst_n`` held high. In scan mode the reset
+pins act directly and ``s_axil_aclk`` follows ``clk``. Hold ``scan_mode`` and
 ``scan_en`` at 0 in functional operation.
+
+There are 40 chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+Chains 5s to 5s + 4 run through slice s (s = 0 to 3), and chains 20 to 39
+through the top's own logic. Each chain holds at most 1,000 flops (the slice's
+chains hold 882, slice routing run). Every chain shifted a pattern through in
+the final netlists (own scan check). The divider and the reset synchronizers
+are on no chain.
 
 Simulation
 ----------
@@ -160,30 +269,112 @@ that change in the same time step as the edge.
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision from a clean checkout.
+``make views`` writes the views of the slice, the base top and the ECO top,
+each into a folder of its own. ``make views-slice``, ``make views-top`` and
+``make views-top-eco`` write one folder. The base levels are built through
+the layout flow first if their final layouts are missing. The ECO revision is
+laid out apart, so ``make views-top-eco`` stops with the list of missing
+files until ``build/tcc_top_eco/`` holds ``6_final.def``, ``6_final.v``,
+``6_final.gds`` and its constraints ``tcc_top.sdc``.
 
-=================== ===================================================
-View                Contents
-=================== ===================================================
-GDS                 Merged layout of the top and the four slices
-LEF                 Abstract with pins, obstructions and power pins
-Liberty             Timing model, one file per corner (slow and fast)
-Netlist             Verilog netlist of the top with the slice modules
-SPEF                Extracted parasitics, one file per corner
-SDC                 Constraints by mode (``func`` and ``shift``)
-=================== ===================================================
+================================ ==========================================
+Folder                           Revision
+================================ ==========================================
+``build/views/tcc_slice/``       The slice, as used in both revisions
+``build/views/tcc_top/``         The base top
+``build/views/tcc_top_eco/``     The ECO top
+================================ ==========================================
 
-The SRAM macros have typical Liberty only, derated by 10%, so every timing
-figure that includes them is an estimate.
+Each folder holds these files, named after the design (``tcc_top`` in both
+top folders).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - The final layout. The top's holds the four slices. The SRAM macros
+       are empty, because the kit has no layout for them.
+   * - ``NAME.lef``
+     - Abstract with the signal pins, VDD and VSS on M9 (M6 for the slice),
+       and every layer that the block uses blocked over its whole area
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Timing model of one corner (SS, TT, FF), in func mode, with extracted
+       wires. The top's model counts the slices by the slice's models from
+       the slice's folder.
+   * - ``NAME.v``
+     - Netlist without tap cells. The top's netlist instantiates
+       ``tcc_slice``, whose netlist is in the slice's folder.
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - Parasitics of the level's own nets. The kit has one set of extraction
+       rules, so the three files hold the same values.
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - Constraints of each mode, as the sign-off reads them, written back as
+       plain SDC
+   * - ``manifest.txt``
+     - Checksums of the inputs and of every view
+   * - ``check_func.log``, ``check_shift.log``
+     - The read-back check of each constraints file
+
+Every model is written in an OpenROAD session with one corner loaded, because
+with several corners loaded the fast model gets the slow corner's
+clock-to-output and hides hold misses. The models leave the input driver out
+of their arcs. They leave ``scan_en`` free, with 40% of the ``clk`` period
+outside, so that they have arcs on it for both modes.
+
+The constraints files stand alone. They hold SDC commands with literal
+values only (times in ps, loads in fF) and source no script. Each port delay
+is given with ``-reference_pin`` on a register clock pin of the block near the
+mean clock arrival, chosen at the slow corner, which is how the budgets above
+count. Read them with the level's netlist and propagated clocks. Each file is
+read back alone in a new OpenROAD session with the netlist and the slow SPEF,
+and ``make views`` fails if any command is not plain SDC, an object is not
+found, a port delay differs from the budgets in `Port timing`_, or
+``check_setup`` reports an item that the mode does not leave untimed on
+purpose. In func those items are the reset inputs (bounded by their maximum
+delay), ``s_axil_aclk``, and the scan inputs of the first flop of each top chain
+and of the slices.
+``make views-selftest`` feeds the check four broken copies of the slice's
+func constraints and fails unless each is refused.
+
+Note that OpenSTA passes no clock edge through an ASAP7 clock gate whose test
+enable is held at 1, so in shift mode it leaves the registers behind the clock
+gates unclocked. The read-back check holds the gates' ``SE`` pins at 0 for
+its endpoint report. Do the same, or expect those registers to show as
+unconstrained in your own shift-mode timing.
+
+Estimates and unchecked items
+-----------------------------
+
+* The SRAM macros have typical Liberty only. Timing is checked with a 10%
+  derate on them at every corner, so every figure that includes an SRAM path,
+  and every model corner other than typical, is an estimate for those paths.
+  Their power is counted as 3 mW each.
+* The block's Liberty models are not checked against its layout by the
+  sign-off. Flat timing through the hierarchy is the own flat timing check,
+  from the netlists and SPEF of both levels.
+* The static drop is a bound from two analyses, the top fed at the bump array
+  with each slice as one load and each slice fed at its own pins, added at
+  each slice. No flat analysis was run.
+* No shift-mode Liberty model is written. Time scan shift from the netlist,
+  the SPEF and the shift constraints.
+* The sign-off's antenna check had no item to judge (top whole sign-off run
+  2), so antenna rules across the block's edge are unchecked.
+* The ECO revision's figures are pending until its sign-off run. Its targets
+  are those of the base revision, with the fabric link budget above.
 
 ECO revision
 ------------
 
 The ECO revision follows a chip floorplan change that moves the memory
-interface neighbour. It raises the fabric link delays to 650 ps and moves
-the ``m_axi_`` pins to the west edge in the same order. It is made on the
-routed top only. The slices and the clock tree are unchanged, at most 8% of
-the top's instances are added, resized or moved, and its netlist is proved
-equivalent to the same RTL. Both revisions are
+interface neighbour. It raises the fabric link outside delays from 500 to
+650 ps and moves the ``m_axi_`` pins to the west edge in the same order. It is
+made on the routed top only. The slices and the clock tree are unchanged, at
+most 8% of the top's instances are added, resized or moved, and its netlist
+must be proved equivalent to the same RTL. Its views are written from
+``build/tcc_top_eco/`` by the same commands as the base revision's, and the
+read-back check holds its fabric ports to 650 ps. Both revisions are
 delivered, and the base revision is the one to use until the package review
 decides otherwise.
