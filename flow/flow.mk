@@ -41,7 +41,9 @@ $(eval $(call layout_stage,tcc_slice,3_place,place,$(SLICE_OUT)/2_pdn.odb $(SLIC
 $(eval $(call layout_stage,tcc_slice,4_cts,clock,$(SLICE_OUT)/3_place.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
 $(eval $(call layout_stage,tcc_slice,5_route,route,$(SLICE_OUT)/4_cts.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
 
-$(eval $(call layout_stage,tcc_top,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_OUT)/tcc_slice.lef,$(TOP_NETLIST),$(TOP_SDC)))
+# The slice's timing views count as inputs too, since every stage of the top times through them
+SLICE_VIEWS := $(SLICE_OUT)/tcc_slice.lef $(foreach corner,slow typical fast,$(SLICE_OUT)/tcc_slice_$(corner).lib)
+$(eval $(call layout_stage,tcc_top,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call layout_stage,tcc_top,2_pdn,pdn,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call layout_stage,tcc_top,3_place,place,$(TOP_OUT)/2_pdn.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
 
@@ -159,6 +161,7 @@ $(SLICE_OUT)/tcc_slice.lef: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb flow/tcc_slice/ab
 	    || { tail -n 20 $(SLICE_OUT)/abstract_$$corner.log; exit 1; }; \
 	  grep '^flow: ' $(SLICE_OUT)/abstract_$$corner.log | tail -n 2; \
 	done
+$(filter %.lib,$(SLICE_VIEWS)): $(SLICE_OUT)/tcc_slice.lef ;
 
 # The early sign-off run judges the placed slice, taps included
 EARLY_INPUT_tcc_slice := $(SLICE_OUT)/3_place.def

@@ -145,6 +145,19 @@ proc flow_free_scan_controls {} {
   }
 }
 
+# Repair hold with the delay cells that the rest of the flow keeps out
+# One delay cell takes the place of a string of small buffers, in less area.
+proc flow_repair_hold {margin} {
+  global libs
+  if {[info exists libs(hold_cells)]} {
+    unset_dont_use $libs(hold_cells)
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists libs(hold_cells)]} {
+    set_dont_use $libs(hold_cells)
+  }
+}
+
 # Write the stage's database and DEF
 proc flow_save {name} {
   global flow_out

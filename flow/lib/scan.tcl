@@ -87,6 +87,44 @@ proc scan_flops {} {
   return $flops
 }
 
+# Clock gate that drives a flop, or the root clock for a flop on no gate
+proc scan_clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return root
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return root
+}
+
+# Keep the flops of one clock gate together, in the order of the strip
+# Each gate gets its own branch of the tree, and a shift path from one branch to another meets the skew between them,
+# which takes hold buffers. The groups follow one another by the mean place of their flops in the strip.
+proc scan_group_by_gate {order} {
+  set members [dict create]
+  set positions [dict create]
+  set index 0
+  foreach flop $order {
+    set group [scan_clock_group [lindex $flop 0]]
+    dict lappend members $group $flop
+    dict lappend positions $group $index
+    incr index
+  }
+  set ranked {}
+  dict for {group places} $positions {
+    lappend ranked [list $group [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]]
+  }
+  set grouped {}
+  foreach entry [lsort -real -index 1 $ranked] {
+    lappend grouped {*}[dict get $members [lindex $entry 0]]
+  }
+  return $grouped
+}
+
 # Order flops in a strip as a U: north on the west half, back south on the east half
 proc scan_order_strip {flops band} {
   set by_x [lsort -integer -index 1 $flops]
@@ -274,7 +312,7 @@ proc scan_stitch {} {
   set band [expr {int($scan(band_um) * [$block getDbUnitsPerMicron])}]
   set buffer_master [$db findMaster $scan(buffer)]
   foreach strip $strips index $ports {
-    set order [scan_order_strip $strip $band]
+    set order [scan_group_by_gate [scan_order_strip $strip $band]]
     set previous [scan_net_of_port scan_in\[$index\]]
     foreach flop $order {
       set inst [lindex $flop 0]
@@ -286,7 +324,8 @@ proc scan_stitch {} {
       }
     }
     scan_drive_port scan_out\[$index\] $previous $buffer_master
-    flow_note "scan: chain $index has [llength $order] flops"
+    set groups [llength [lsort -unique [lmap flop $order {scan_clock_group [lindex $flop 0]}]]]
+    flow_note "scan: chain $index has [llength $order] flops on $groups clock branches"
   }
 }
 

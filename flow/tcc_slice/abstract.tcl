@@ -25,8 +25,11 @@ flow_read_constraints
 set_propagated_clock [all_clocks]
 
 source $flow_platform/setRC.tcl
+# Pass the extracted wires to timing through a SPEF, since the layout tool's timing reads them no other way
 if {[string match "5_*" $::env(ABSTRACT_STAGE)]} {
   extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+  write_spef $flow_out/$design(name)_views_$corner.spef
+  read_spef $flow_out/$design(name)_views_$corner.spef
 } else {
   estimate_parasitics -placement
 }
