@@ -29,7 +29,7 @@ flow_free_scan_controls
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $clock(setup_margin)
-repair_timing -hold -hold_margin $clock(hold_margin)
+flow_repair_hold $clock(hold_margin)
 detailed_placement
 check_placement -verbose
 
