@@ -41,11 +41,11 @@ $(eval $(call layout_stage,tcc_slice,3_place,place,$(SLICE_OUT)/2_pdn.odb $(SLIC
 $(eval $(call layout_stage,tcc_slice,4_cts,clock,$(SLICE_OUT)/3_place.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
 $(eval $(call layout_stage,tcc_slice,5_route,route,$(SLICE_OUT)/4_cts.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
 
-# The slice's timing views count as inputs too, since every stage of the top times through them
+# The slice's views count as inputs of every stage of the top, since each stage times through them
 SLICE_VIEWS := $(SLICE_OUT)/tcc_slice.lef $(foreach corner,slow typical fast,$(SLICE_OUT)/tcc_slice_$(corner).lib)
 $(eval $(call layout_stage,tcc_top,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call layout_stage,tcc_top,2_pdn,pdn,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call layout_stage,tcc_top,3_place,place,$(TOP_OUT)/2_pdn.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call layout_stage,tcc_top,2_pdn,pdn,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call layout_stage,tcc_top,3_place,place,$(TOP_OUT)/2_pdn.odb $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
 .PHONY: floorplan-slice pdn-slice place-slice cts-slice route-slice picture-slice FORCE
 .PHONY: floorplan-top pdn-top place-top picture-top
@@ -176,8 +176,8 @@ $(SLICE_OUT)/6_final.png: $(SLICE_OUT)/6_final.gds flow/lib/picture.tcl
 	cp $@ runs/images/tcc_slice_final.png
 
 # Clock tree, routing and final views of the top
-$(eval $(call layout_stage,tcc_top,4_cts,clock,$(TOP_OUT)/3_place.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call layout_stage,tcc_top,5_route,route,$(TOP_OUT)/4_cts.odb $(TOP_SDC),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call layout_stage,tcc_top,4_cts,clock,$(TOP_OUT)/3_place.odb $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call layout_stage,tcc_top,5_route,route,$(TOP_OUT)/4_cts.odb $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
 .PHONY: cts-top route-top final-top
 cts-top: $(TOP_OUT)/4_cts.odb
