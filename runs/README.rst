@@ -215,3 +215,23 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - 0
      - 64,606 placed cells, 74.47%, drop 1.50%
+   * - `area-and-hold <area-and-hold.rst>`_, attempt 1
+     - slice
+     - 0bf67d1 flow, f9e9562 RTL
+     - whole sign-off (layout checks PASS, bench FAIL on the new test)
+     - +0.140
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 59.3%, 33,388 cells in the layout tool's count
+   * - `area-and-hold <area-and-hold.rst>`_, attempt 1
+     - top
+     - 0bf67d1 flow, f9e9562 RTL
+     - route, own clock and flat timing checks
+     - +0.189 (flat)
+     - 0
+     - +0.012 (flat, FF)
+     - 0
+     - not judged
+     - 74.1%, 64,587 cells in the layout tool's count
