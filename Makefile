@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/views.mk
 include tests/checks.mk
 include tests/bench.mk
+-include flow/eco.mk
 
 # RTL of a level, as its design.json lists it
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
