@@ -96,19 +96,21 @@ model:
 	$(MAKE) -C models
 
 # Full sign-off of every level
-# Every level is built to GDS, then the sign-off command and the own checks run on the final layouts. Each step runs
-# even after another has failed, and the summary lists every failure, which is the next work.
+# Every level and the ECO revision are built to GDS with their views, then the sign-off command and the own checks
+# run on the final layouts. Each step runs even after another has failed, and the summary lists every failure, which
+# is the next work.
 SIGNOFF_BUILD := synth-slice synth-top equiv-slice equiv-slice-place equiv-top final-slice abstract-slice \
-  picture-slice-final final-top picture-top-final
+  picture-slice-final final-top picture-top-final eco-top views
 SIGNOFF_LEVEL_RUNS := signoff-run-tcc_slice signoff-run-tcc_top
 SIGNOFF_CHECKS := bumps-top-check check-floorplan-slice-final check-floorplan-top-final check-scan-final \
-  check-reset-x-final check-vt check-clock check-flat-timing check-ir check-selftest check-floorplan-selftest
+  check-reset-x-final check-vt check-clock check-flat-timing check-ir check-selftest check-floorplan-selftest \
+  equiv-top-eco check-eco check-eco-selftest views-selftest bench-latency
 .PHONY: $(SIGNOFF_LEVEL_RUNS)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); failures=""; \
-	 for step in build $(SIGNOFF_LEVEL_RUNS) $(SIGNOFF_CHECKS); do \
+	 for step in build $(SIGNOFF_LEVEL_RUNS) signoff-run-tcc_top_eco $(SIGNOFF_CHECKS); do \
 	   echo "signoff: step $$step"; step_start=$$(date +%s); \
 	   if [ $$step = build ]; then targets="$(SIGNOFF_BUILD)"; else targets=$$step; fi; \
 	   if $(MAKE) --no-print-directory $$targets; then result=passed; \
