@@ -30,7 +30,8 @@ Slice          ``tcc_slice``  ``u_slice0`` to 26,000 cells,    25,016 cells,
 
 The top's figures are its own logic, without the slices. The latest
 synthesis gives 34,654 cells and 14,384 flops for the top and 26,634 cells
-and 4,410 flops for the slice.
+and 4,410 flops for the slice. With the changes listed under `RTL freeze`_,
+``make synth-slice`` gives 28,898 cells and 4,485 flops for the slice.
 
 The top came out at about twice its estimate. The estimate undercounted its
 queues, the per-slice issue, completion and miss FIFOs, and the park-list
@@ -401,6 +402,10 @@ MSHR to ERROR. An MSHR whose count is 0 is freed at once. Otherwise it is
 freed by the replay that brings its count to 0. A freed MSHR unpins its way
 and is reported with ``mshr_free`` and ``mshr_free_id``.
 
+A good fill of an MSHR that a reissue pass allocated also finishes that pass
+on the filled context (see `Reissue and timeout`_). The fill then takes an
+issue and a completion credit like any operation that may write them.
+
 Reissue and timeout
 ~~~~~~~~~~~~~~~~~~~
 
@@ -427,6 +432,9 @@ Condition in pass 2                             Outcome
 =============================================== ===============================
 Slot freed or seq changed since pass 1          Cancel. The slot leaves the
                                                 engine.
+Slot marked failed                              FILL_ERROR completion with the
+                                                row seq, slot freed, credits
+                                                unchanged
 Hit, retry count below ``cfg_retry_limit``      Reissue with seq = next_seq,
                                                 next_seq + 1, row seq updated,
                                                 retry + 1, age 0. ev_reissue
@@ -435,8 +443,9 @@ Hit, retry count at the limit or above          TIMEOUT completion with the row
                                                 ev_timeout
 Miss, free MSHR and unpinned way                Allocate an MSHR and fetch,
                                                 park nothing (count 0). The
-                                                slot waits for that MSHR to be
-                                                freed. ev_miss
+                                                slot waits for the fill, which
+                                                reissues it or times it out.
+                                                ev_miss
 Miss, no MSHR or way                            The slot waits for any MSHR to
                                                 be freed
 Live MSHR for the destination                   The slot waits for that MSHR
@@ -448,11 +457,29 @@ with the number of the MSHR it waits for kept in its timer. When that MSHR
 (or, in the second case, any MSHR) is freed, the slot is due at once and
 starts again with pass 1. Other due slots go on meanwhile.
 
+The MSHR that pass 2 allocates records the slot. Its good fill finishes
+that pass 2: the fill reads the slot's row, writes the context with the
+reissue or timeout applied and sends the transmit word or completion, as
+pass 2 would on a hit. The MSHR is freed at the fill as before, so its way is
+pinned no longer than for any other fetch. If the slot instead started over
+with pass 1 after the fill, as it once did, the refetched context could be
+evicted by another due slot's fetch to the same set before the reissue used
+it. With three ways pinned by such fetches, the filled way was the only
+victim left, and the due slots of one set could evict each other's contexts
+for ever.
+
+If the MSHR that a slot waits for is freed in state ERROR, the slot is
+marked failed instead of being made due: bit 3 of its timer is set while it
+keeps the wait state. A failed slot counts as due, so the slots that waited
+for one failed fetch are taken lowest first, and pass 2 completes each with
+FILL_ERROR. The slot whose pass 2 allocated that MSHR waits like the others.
+
 MSHRs
 ~~~~~
 
 Each slice keeps eight MSHRs, each with a valid bit, a state (FETCH, FILLED
-or ERROR), dest_id, set, victim way and a count of parked operations.
+or ERROR), dest_id, set, victim way, a count of parked operations, and, for
+an MSHR that a reissue pass allocated, that pass's slot.
 Allocation takes the lowest free MSHR. The victim is chosen and pinned then:
 the first invalid unpinned way, else the pseudo-LRU way if unpinned, else
 the lowest unpinned way. The victim's tag is cleared in P3 of the allocating
@@ -717,10 +744,31 @@ testbench must measure at least 2,000 handshakes per 1,000 cycles.
 With destinations drawn at random the rate is lower, and it is only
 reported. The load alone would allow about 1,990 per 1,000 cycles, because
 the busiest slice needs about 5,086 operation slots in 10,000 cycles against
-5,000. The workload run measured 1,628.9 (``random_ops_per_kcycle``). The
+5,000. The workload run measured 1,651.8 (``random_ops_per_kcycle``). The
 rest is lost to head-of-line blocking at the request link: when the north
 queue of one slice is full, the request at the head of the link waits for
 it, and the link stops for every slice. This is a known limit of the design.
+
+The north and south queues hold 2 entries per slice. A cycle model of the two
+links and four slices, each slice taking one operation every two cycles from
+its two queues in turn (``scripts/throughput_model.py``, 200,000 cycles),
+gives the figures below. It leaves out the slice port registers, which act as
+part of an extra entry, so it reads about 55 below the workload run at the
+present depth.
+
+=========== ==================================
+Queue depth Model, operations per 1,000 cycles
+=========== ==================================
+2           1,595.5
+4           1,752.2
+8           1,863.1
+16          1,928.9
+=========== ==================================
+
+Each doubling of the depth recovers about half of what is left, and every
+entry of a north queue holds a ``u_park_req`` reservation as well as its
+flops. A link that could pass a blocked head, with a queue per slice at
+the link, would remove the blocking itself.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -826,3 +874,15 @@ The RTL is frozen at commit f9e9562, the last commit that changed ``rtl/``.
 Both levels pass a whole sign-off run on it, coverage runs in CI, and every
 later change to the testbench, constraints and layout left the RTL as it is. After the freeze an RTL change needs a reason from a report, a review
 or a failing test, and is listed here with it.
+
+============================================ =================================
+Change after the freeze                      Reason
+============================================ =================================
+A due slot whose refetch fails completes     Interface change: a failing
+FILL_ERROR and is freed (slot table, pass 2) destination held a slot, an MSHR
+                                             and the fill port for ever
+The fill of an MSHR that pass 2 allocated    ``test=reissue`` livelocked in
+finishes that pass 2 (MSHR file, scheduler,  the evicted-context case with a
+pipeline)                                    memory read latency of 9 or 20
+                                             cycles (6 passes)
+============================================ =================================

@@ -10,6 +10,7 @@ module tcc_mshr_file
   // Fill address in P0
   input  logic [2:0]  fill_index,
   output logic [19:0] fill_dest,
+  output logic [7:0]  fill_owner,
 
   // Request start check
   input  logic [7:0]  check_set,
@@ -29,6 +30,7 @@ module tcc_mshr_file
   output logic        query_count_zero,
   output logic        query_count_one,
   output logic [1:0]  query_way,
+  output logic        query_held,
 
   // Updates at the end of P2
   input  logic        allocate_load,
@@ -37,6 +39,8 @@ module tcc_mshr_file
   input  logic [19:0] allocate_dest,
   input  logic [1:0]  allocate_way,
   input  logic        allocate_parked,
+  input  logic        allocate_held,
+  input  logic [7:0]  allocate_slot,
   input  logic        park_load,
   input  logic        park,
   input  logic [2:0]  park_index,
@@ -50,6 +54,8 @@ module tcc_mshr_file
   localparam int ENTRIES = 8;
 
   logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] held;
+  logic [7:0]         owner       [ENTRIES];
   logic [1:0]         state       [ENTRIES];
   logic [19:0]        dest        [ENTRIES];
   logic [1:0]         way         [ENTRIES];
@@ -98,10 +104,12 @@ module tcc_mshr_file
 
   // Read the entry of a fill or replay
   assign fill_dest = dest[fill_index];
+  assign fill_owner = owner[fill_index];
   assign query_state = state[query_index];
   assign query_count_zero = count[query_index] == 10'd0;
   assign query_count_one = count[query_index] == 10'd1;
   assign query_way = way[query_index];
+  assign query_held = held[query_index];
 
   // Update each entry
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -111,10 +119,12 @@ module tcc_mshr_file
     logic        count_gated_clk;
     logic [19:0] entry_dest;
     logic [1:0]  entry_way;
+    logic [7:0]  entry_owner;
     logic [9:0]  entry_count;
 
     assign dest[entry] = entry_dest;
     assign way[entry] = entry_way;
+    assign owner[entry] = entry_owner;
     assign count[entry] = entry_count;
 
     assign entry_allocate_load = allocate_load && allocate_index == 3'(entry);
@@ -125,10 +135,12 @@ module tcc_mshr_file
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[entry] <= 1'b0;
+        held[entry] <= 1'b0;
         state[entry] <= MSHR_FETCH;
       end else begin
         if (allocate && allocate_index == 3'(entry)) begin
           valid[entry] <= 1'b1;
+          held[entry] <= allocate_held;
           state[entry] <= MSHR_FETCH;
         end
         if (fill && entry_index == 3'(entry)) begin
@@ -151,6 +163,7 @@ module tcc_mshr_file
       if (entry_allocate_load) begin
         entry_dest <= allocate_dest;
         entry_way <= allocate_way;
+        entry_owner <= allocate_slot;
       end
     end
 

@@ -122,6 +122,7 @@ module tcc_slice
 
   // MSHR file
   logic [19:0] fill_dest;
+  logic [7:0]  fill_owner;
   logic [7:0]  check_set;
   logic [3:0]  check_pinned;
   logic        mshr_free_any;
@@ -137,12 +138,15 @@ module tcc_slice
   logic        query_count_zero;
   logic        query_count_one;
   logic [1:0]  query_way;
+  logic        query_held;
   logic        allocate_load;
   logic        allocate;
   logic [2:0]  allocate_index;
   logic [19:0] allocate_dest;
   logic [1:0]  allocate_way;
   logic        allocate_parked;
+  logic        allocate_held;
+  logic [7:0]  allocate_slot;
   logic        park_load;
   logic        park;
   logic [2:0]  park_index;
@@ -151,6 +155,7 @@ module tcc_slice
   logic        fill_failed;
   logic [2:0]  entry_index;
   logic        release_entry;
+  logic        mshr_free_failed;
 
   // Slot table
   logic         free_found;
@@ -160,6 +165,7 @@ module tcc_slice
   logic [7:0]   slot_read;
   logic         slot_valid;
   logic [1:0]   slot_retry;
+  logic         slot_failed;
   slot_update_t slot_update;
 
   // SRAM ports
@@ -291,6 +297,7 @@ module tcc_slice
     .cpl_take          (cpl_take),
     .miss_take         (miss_take),
     .fill_dest         (fill_dest),
+    .fill_owner        (fill_owner),
     .check_set         (check_set),
     .check_pinned      (check_pinned),
     .mshr_free_any     (mshr_free_any),
@@ -324,6 +331,7 @@ module tcc_slice
     .query_count_zero    (query_count_zero),
     .query_count_one     (query_count_one),
     .query_way           (query_way),
+    .query_held          (query_held),
     .mshr_free_any       (mshr_free_any),
     .mshr_free_index     (mshr_free_index),
     .allocate_load       (allocate_load),
@@ -332,6 +340,8 @@ module tcc_slice
     .allocate_dest       (allocate_dest),
     .allocate_way        (allocate_way),
     .allocate_parked     (allocate_parked),
+    .allocate_held       (allocate_held),
+    .allocate_slot       (allocate_slot),
     .park_load           (park_load),
     .park                (park),
     .park_index          (park_index),
@@ -343,6 +353,7 @@ module tcc_slice
     .slot_read           (slot_read),
     .slot_valid          (slot_valid),
     .slot_retry          (slot_retry),
+    .slot_failed         (slot_failed),
     .free_found          (free_found),
     .free_slot           (free_slot),
     .slot_update         (slot_update),
@@ -384,6 +395,7 @@ module tcc_slice
     .done_rsp            (done_rsp),
     .mshr_free           (mshr_free),
     .mshr_free_id        (mshr_free_id),
+    .mshr_free_failed    (mshr_free_failed),
     .ev_hit              (ev_hit),
     .ev_miss             (ev_miss),
     .ev_retry            (ev_retry),
@@ -399,6 +411,7 @@ module tcc_slice
     .scan_en             (scan_en),
     .fill_index          (fill_word[67:65]),
     .fill_dest           (fill_dest),
+    .fill_owner          (fill_owner),
     .check_set           (check_set),
     .check_pinned        (check_pinned),
     .free_any            (mshr_free_any),
@@ -414,12 +427,15 @@ module tcc_slice
     .query_count_zero    (query_count_zero),
     .query_count_one     (query_count_one),
     .query_way           (query_way),
+    .query_held          (query_held),
     .allocate_load       (allocate_load),
     .allocate            (allocate),
     .allocate_index      (allocate_index),
     .allocate_dest       (allocate_dest),
     .allocate_way        (allocate_way),
     .allocate_parked     (allocate_parked),
+    .allocate_held       (allocate_held),
+    .allocate_slot       (allocate_slot),
     .park_load           (park_load),
     .park                (park),
     .park_index          (park_index),
@@ -441,11 +457,13 @@ module tcc_slice
     .update             (slot_update),
     .free_event         (mshr_free),
     .free_mshr          (mshr_free_id),
+    .free_failed        (mshr_free_failed),
     .hold_possible      (read_ready),
     .hold               (read_take),
     .read_slot          (slot_read),
     .read_valid         (slot_valid),
     .read_retry         (slot_retry),
+    .read_failed        (slot_failed),
     .free_found         (free_found),
     .free_slot          (free_slot),
     .pending_found      (pending_found),

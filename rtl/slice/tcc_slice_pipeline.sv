@@ -29,6 +29,7 @@ module tcc_slice_pipeline
   input  logic              query_count_zero,
   input  logic              query_count_one,
   input  logic [1:0]        query_way,
+  input  logic              query_held,
   input  logic              mshr_free_any,
   input  logic [2:0]        mshr_free_index,
 
@@ -39,6 +40,8 @@ module tcc_slice_pipeline
   output logic [19:0]       allocate_dest,
   output logic [1:0]        allocate_way,
   output logic              allocate_parked,
+  output logic              allocate_held,
+  output logic [7:0]        allocate_slot,
   output logic              park_load,
   output logic              park,
   output logic [2:0]        park_index,
@@ -52,6 +55,7 @@ module tcc_slice_pipeline
   output logic [7:0]        slot_read,
   input  logic              slot_valid,
   input  logic [1:0]        slot_retry,
+  input  logic              slot_failed,
   input  logic              free_found,
   input  logic [7:0]        free_slot,
   output slot_update_t      slot_update,
@@ -103,6 +107,7 @@ module tcc_slice_pipeline
   output logic              done_rsp,
   output logic              mshr_free,
   output logic [2:0]        mshr_free_id,
+  output logic              mshr_free_failed,
   output logic              ev_hit,
   output logic              ev_miss,
   output logic              ev_retry,
@@ -237,10 +242,12 @@ module tcc_slice_pipeline
   logic             p2_count_zero;
   logic             p2_count_one;
   logic [1:0]       p2_way;
+  logic             p2_held;
   logic             p2_free_any;
   logic [2:0]       p2_free_index;
   logic             p2_slot_valid;
   logic [1:0]       p2_slot_retry;
+  logic             p2_slot_failed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,10 +275,12 @@ module tcc_slice_pipeline
     p2_count_zero <= query_count_zero;
     p2_count_one <= query_count_one;
     p2_way <= query_way;
+    p2_held <= query_held;
     p2_free_any <= mshr_free_any;
     p2_free_index <= mshr_free_index;
     p2_slot_valid <= (slot_changed && p3_write_valid) ? p3_new_valid : slot_valid;
     p2_slot_retry <= (slot_changed && p3_write_retry) ? p3_new_retry : slot_retry;
+    p2_slot_failed <= !(slot_changed && p3_write_timer) && slot_failed;
   end
 
   // Forward contexts by set and way
@@ -281,8 +290,10 @@ module tcc_slice_pipeline
   logic           hit;
   row_t           row_current;
 
+  logic fill_lookup;
+
   always_comb begin
-    hit_context = '0;
+    hit_context = fill_lookup ? fill_context : '0;
     for (int way = 0; way < 4; way++) begin
       contexts[way] = p2_forward_context[way] ? p3_context : p2_contexts[way];
       hit_context |= p2_hit[way] ? contexts[way] : '0;
@@ -348,6 +359,10 @@ module tcc_slice_pipeline
   logic response_drop;
   logic response_mark;
   logic lookup_go;
+  logic lookup_on;
+  logic lookup_fill_error;
+  logic fill_timeout;
+  logic fill_reissue;
   logic lookup_hit;
   logic lookup_timeout;
   logic lookup_reissue;
@@ -396,23 +411,33 @@ module tcc_slice_pipeline
 
   // Pass 2 goes on only if the slot still holds the row read by pass 1
   assign lookup_go = is_lookup && p2_slot_valid && p2_dest_match && p2_seq_match;
-  assign lookup_hit = lookup_go && !p2_live && hit;
+  assign lookup_fill_error = lookup_go && p2_slot_failed;
+  assign lookup_on = lookup_go && !p2_slot_failed;
+  assign lookup_hit = lookup_on && !p2_live && hit;
   assign lookup_timeout = lookup_hit && p2_slot_retry >= cfg_retry_limit;
   assign lookup_reissue = lookup_hit && !lookup_timeout;
-  assign lookup_miss = lookup_go && !p2_live && !hit;
+  assign lookup_miss = lookup_on && !p2_live && !hit;
   assign lookup_fetch = lookup_miss && p2_free_any && way_available;
-  assign lookup_wait_mshr = (lookup_go && p2_live) || lookup_fetch;
+  assign lookup_wait_mshr = (lookup_on && p2_live) || lookup_fetch;
   assign lookup_wait_free = lookup_miss && !lookup_fetch;
   assign read_cancel = is_read_row && !p2_slot_valid;
+
+  // A good fill of an MSHR that pass 2 allocated finishes that pass 2 on the filled context, with the row
+  // read at the slot kept in the MSHR. Left to a later pass 2, the context could be evicted by another due
+  // slot's fetch first, and such slots could evict each other's contexts for ever.
+  assign fill_lookup = is_fill && !fill_error && p2_held && p2_slot_valid && p2_dest_match;
+  assign fill_timeout = fill_lookup && p2_slot_retry >= cfg_retry_limit;
+  assign fill_reissue = fill_lookup && !fill_timeout;
 
   assign fill_write = is_fill && !fill_error;
   assign allocate = request_miss || response_fetch || lookup_fetch;
   assign parks = request_park || response_park || request_miss || response_fetch;
   assign writeback = allocate && victim.valid && victim.dirty;
   assign context_update = request_issue || request_retry || response_hit || lookup_hit;
-  assign bump = request_issue || lookup_reissue;
+  assign bump = request_issue || lookup_reissue || fill_reissue;
   assign issue_out = bump;
-  assign cpl_out = request_retry || request_fill_error || response_retire || lookup_timeout;
+  assign cpl_out = request_retry || request_fill_error || response_retire || lookup_timeout || fill_timeout
+                || lookup_fill_error;
   assign miss_out = parks || allocate;
 
   // An age limit of 0 acts as 1
@@ -433,7 +458,7 @@ module tcc_slice_pipeline
     end
     if (request_issue) begin
       updated_context.credits = hit_context.credits - 8'd1;
-    end else if ((response_retire || lookup_timeout) && hit_context.credits != 8'hFF) begin
+    end else if ((response_retire || lookup_timeout || fill_timeout) && hit_context.credits != 8'hFF) begin
       updated_context.credits = hit_context.credits + 8'd1;
     end
     if (request_issue) begin
@@ -449,7 +474,7 @@ module tcc_slice_pipeline
   always_comb begin
     updated_tag_word = p2_tag_word;
     if (fill_write) begin
-      updated_tag_word.ways[p2_way] = '{valid: 1'b1, dirty: 1'b0, tag: p2.dest[19:10]};
+      updated_tag_word.ways[p2_way] = '{valid: 1'b1, dirty: fill_lookup, tag: p2.dest[19:10]};
       updated_tag_word.lru = lru_touch(p2_tag_word.lru, p2_way);
     end
     if (context_update) begin
@@ -468,9 +493,9 @@ module tcc_slice_pipeline
   always_comb begin
     if (request_retry) begin
       cpl_status = STATUS_RETRY;
-    end else if (request_fill_error) begin
+    end else if (request_fill_error || lookup_fill_error) begin
       cpl_status = STATUS_FILL_ERROR;
-    end else if (lookup_timeout) begin
+    end else if (lookup_timeout || fill_timeout) begin
       cpl_status = STATUS_TIMEOUT;
     end else if (p2.status == 8'd0) begin
       cpl_status = STATUS_OK;
@@ -486,6 +511,8 @@ module tcc_slice_pipeline
   assign allocate_dest = p2.dest;
   assign allocate_way = victim_way;
   assign allocate_parked = request_miss || response_fetch;
+  assign allocate_held = lookup_fetch;
+  assign allocate_slot = p2.slot;
   assign park_load = p2_valid && !p2.replay && p2_live && (p2.kind.request || p2.kind.response);
   assign park = request_park || response_park;
   assign park_index = p2_live_index;
@@ -513,6 +540,7 @@ module tcc_slice_pipeline
   logic         p3_done_req;
   logic         p3_done_rsp;
   logic         p3_mshr_free;
+  logic         p3_mshr_failed;
   logic         p3_lookup;
   logic [5:0]   p3_events;
   logic [2:0]   p3_give_back;
@@ -531,6 +559,7 @@ module tcc_slice_pipeline
       p3_done_req <= 1'b0;
       p3_done_rsp <= 1'b0;
       p3_mshr_free <= 1'b0;
+      p3_mshr_failed <= 1'b0;
       p3_lookup <= 1'b0;
       p3_touch <= 1'b0;
       p3_events <= 6'd0;
@@ -546,12 +575,14 @@ module tcc_slice_pipeline
       p3_done_req <= is_request && !p2.replay && !request_park && !request_miss;
       p3_done_rsp <= is_response && !p2.replay && !response_park && !response_fetch;
       p3_mshr_free <= release_entry;
+      p3_mshr_failed <= (is_fill && fill_error) || (replay_done && replay_error);
       p3_lookup <= is_lookup;
       p3_touch <= request_issue || response_retire || response_mark || (is_response && p2.replay)
-               || is_lookup || read_cancel;
-      p3_events <= {lookup_timeout, lookup_reissue, response_drop, request_retry, allocate, request_issue};
-      p3_give_back[0] <= (is_request || is_lookup) && !issue_out;
-      p3_give_back[1] <= (is_request || is_response || is_lookup) && !cpl_out;
+               || is_lookup || read_cancel || fill_lookup;
+      p3_events <= {lookup_timeout || fill_timeout, lookup_reissue || fill_reissue, response_drop, request_retry,
+                    allocate, request_issue};
+      p3_give_back[0] <= (is_request || is_lookup || is_fill) && !issue_out;
+      p3_give_back[1] <= (is_request || is_response || is_lookup || is_fill) && !cpl_out;
       p3_give_back[2] <= (((is_request || is_response) && !p2.replay) || is_lookup) && !miss_out;
     end
   end
@@ -582,29 +613,30 @@ module tcc_slice_pipeline
       p3_tag_word <= updated_tag_word;
       p3_set <= p2.index[7:0];
       p3_way <= fill_write ? p2_way : hit_way;
-      p3_context <= fill_write ? fill_context : (context_update ? updated_context : victim_context);
+      p3_context <= (context_update || fill_lookup) ? updated_context : (fill_write ? fill_context : victim_context);
       p3_dest <= p2.dest;
-      p3_opcode <= p2.opcode;
-      p3_host_tag <= p2.kind.response ? row_current.host_tag : p2.host_tag;
+      p3_opcode <= p2.kind.fill ? row_current.opcode : p2.opcode;
+      p3_host_tag <= (p2.kind.response || p2.kind.fill) ? row_current.host_tag : p2.host_tag;
       p3_msg_info <= p2.msg_info;
       p3_resend <= p2.resend;
-      p3_seq <= bump ? hit_context.next_seq : ((request_retry || request_fill_error) ? 24'd0 : p2.seq);
+      p3_seq <= bump ? hit_context.next_seq
+              : ((request_retry || request_fill_error) ? 24'd0 : (p2.kind.fill ? row_current.seq : p2.seq));
       p3_slot <= request_issue ? free_slot : p2.slot;
       p3_status <= (response_park || response_fetch) ? p2.status : {4'd0, cpl_status};
       p3_mshr <= allocate ? p2_free_index : (park ? p2_live_index : p2.mshr);
       p3_wb_dest <= {victim.tag, p2.index ^ fold_tag(victim.tag)};
-      p3_reissue <= p2.kind.lookup;
+      p3_reissue <= p2.kind.lookup || p2.kind.fill;
       p3_engine_entry <= p2.engine_entry;
       p3_park_kind <= p2.kind.response;
-      p3_write_valid <= request_issue || response_retire || lookup_timeout;
+      p3_write_valid <= request_issue || response_retire || lookup_timeout || fill_timeout || lookup_fill_error;
       p3_new_valid <= request_issue;
       p3_write_parked <= request_issue || response_mark || (p2.kind.response && p2.replay);
       p3_new_parked <= response_mark;
-      p3_write_retry <= request_issue || lookup_reissue;
+      p3_write_retry <= request_issue || lookup_reissue || fill_reissue;
       p3_new_retry <= request_issue ? 2'd0 : p2_slot_retry + 2'd1;
-      p3_write_timer <= request_issue || p2.kind.lookup || p2.kind.read_row;
+      p3_write_timer <= request_issue || p2.kind.lookup || p2.kind.read_row || p2.kind.fill;
       p3_new_wait <= lookup_wait_mshr ? WAIT_MSHR : (lookup_wait_free ? WAIT_FREE : WAIT_NONE);
-      p3_new_timer <= (request_issue || lookup_reissue) ? age_limit
+      p3_new_timer <= (request_issue || lookup_reissue || fill_reissue) ? age_limit
                     : (lookup_wait_mshr ? {1'b0, lookup_fetch ? p2_free_index : p2_live_index} : 4'd0);
     end
   end
@@ -659,6 +691,7 @@ module tcc_slice_pipeline
   assign done_rsp = p3_done_rsp;
   assign mshr_free = p3_mshr_free;
   assign mshr_free_id = p3_mshr;
+  assign mshr_free_failed = p3_mshr_failed;
   assign {ev_timeout, ev_reissue, ev_drop, ev_retry, ev_miss, ev_hit} = p3_events;
   assign {miss_give_back, cpl_give_back, issue_give_back} = p3_give_back;
 
@@ -683,6 +716,8 @@ module tcc_slice_pipeline
       assert (!(request_miss && !(p2_free_any && way_available)))
         else $error("tcc_slice_pipeline: request miss without an MSHR or a way");
       assert (!(allocate && !allocate_load)) else $error("tcc_slice_pipeline: allocation without a free MSHR");
+      assert (!(is_fill && !fill_error && p2_held && !(p2_slot_valid && p2_dest_match)))
+        else $error("tcc_slice_pipeline: fill for a reissue whose slot changed");
     end
   end
   // synopsys translate_on

@@ -44,6 +44,7 @@ module tcc_slice_scheduler
 
   // MSHR state
   input  logic [19:0] fill_dest,
+  input  logic [7:0]  fill_owner,
   output logic [7:0]  check_set,
   input  logic [3:0]  check_pinned,
   input  logic        mshr_free_any,
@@ -68,6 +69,7 @@ module tcc_slice_scheduler
   logic       request_clear_next;
   logic       prefer_response;
   logic       allowed;
+  logic       fill_eligible;
   logic       replay_eligible;
   logic       lookup_eligible;
   logic       request_eligible;
@@ -90,26 +92,27 @@ module tcc_slice_scheduler
   // A start one or three cycles after the previous one would meet its SRAM write.
   assign allowed = init_done && !started_1 && !started_3;
 
-  // Check credits per source
+  // Check credits per source. A fill can complete the reissue of the slot whose pass 2 fetched the context.
+  assign fill_eligible = fill_valid && issue_available && cpl_available;
   assign replay_eligible = replay_valid && cpl_available && (replay_kind || issue_available);
   assign lookup_eligible = lookup_ready && issue_available && cpl_available && miss_available;
   assign request_eligible = request_clear && issue_available && cpl_available && miss_available;
   assign response_eligible = response_valid && cpl_available && miss_available;
 
   // Pick by priority, then requests and responses in turn
-  assign fill_take = allowed && fill_valid;
-  assign replay_take = allowed && !fill_valid && replay_eligible;
-  assign lookup_take = allowed && !fill_valid && !replay_eligible && lookup_eligible;
-  assign read_take = allowed && !fill_valid && !replay_eligible && !lookup_eligible && read_ready;
-  assign shared_turn = allowed && !fill_valid && !replay_eligible && !lookup_eligible && !read_ready;
+  assign fill_take = allowed && fill_eligible;
+  assign replay_take = allowed && !fill_eligible && replay_eligible;
+  assign lookup_take = allowed && !fill_eligible && !replay_eligible && lookup_eligible;
+  assign read_take = allowed && !fill_eligible && !replay_eligible && !lookup_eligible && read_ready;
+  assign shared_turn = allowed && !fill_eligible && !replay_eligible && !lookup_eligible && !read_ready;
   assign request_take = shared_turn && request_eligible && !(response_eligible && prefer_response);
   assign response_take = shared_turn && response_eligible && !(request_eligible && !prefer_response);
   assign start = fill_take || replay_take || lookup_take || read_take || request_take || response_take;
   assign may_allocate = request_take || response_take || lookup_take;
 
   // Take credits for every FIFO the operation may write
-  assign issue_take = request_take || lookup_take || (replay_take && !replay_kind);
-  assign cpl_take = request_take || response_take || lookup_take || replay_take;
+  assign issue_take = fill_take || request_take || lookup_take || (replay_take && !replay_kind);
+  assign cpl_take = fill_take || request_take || response_take || lookup_take || replay_take;
   assign miss_take = request_take || response_take || lookup_take;
 
   // Check MSHR and way space for the request at the head, one cycle ahead. An op started one or two cycles
@@ -160,6 +163,7 @@ module tcc_slice_scheduler
     fill_operation.mshr = fill_mshr;
     fill_operation.dest = fill_dest;
     fill_operation.index = hash_index(fill_dest);
+    fill_operation.slot = fill_owner;
 
     replay_operation = '0;
     replay_operation.kind.request = !replay_kind;
@@ -220,7 +224,7 @@ module tcc_slice_scheduler
   // Read the SRAMs that the operation needs
   assign tag_read = start && !read_take;
   assign context_read = start && !read_take && !fill_take;
-  assign row_read = response_take || (replay_take && replay_kind) || read_take || lookup_take;
+  assign row_read = fill_take || response_take || (replay_take && replay_kind) || read_take || lookup_take;
 
   // synopsys translate_off
   // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start

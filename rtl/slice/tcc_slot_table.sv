@@ -14,6 +14,7 @@ module tcc_slot_table
   input  slot_update_t update,
   input  logic         free_event,
   input  logic [2:0]   free_mshr,
+  input  logic         free_failed,
 
   // Pass 1 may start, and starts, on the due slot in P0
   input  logic         hold_possible,
@@ -23,6 +24,7 @@ module tcc_slot_table
   input  logic [7:0]   read_slot,
   output logic         read_valid,
   output logic [1:0]   read_retry,
+  output logic         read_failed,
 
   // Lowest free and lowest due slot, one cycle old
   output logic         free_found,
@@ -61,6 +63,7 @@ module tcc_slot_table
     logic       held;
     logic       due;
     logic       wake;
+    logic       wake_mshr;
     logic       advance;
     logic       load;
     logic       valid_next;
@@ -84,8 +87,9 @@ module tcc_slot_table
     assign touch = update.touch && update.slot == 8'(slot);
     assign held = hold && pending_slot == 8'(slot);
     assign due = timer[slot] == 4'd0;
-    assign wake = (wait_state[slot] == WAIT_MSHR && free_event && timer[slot][2:0] == free_mshr)
-               || (wait_state[slot] == WAIT_FREE && free_event);
+    assign wake_mshr = wait_state[slot] == WAIT_MSHR && !timer[slot][3] && free_event
+                    && timer[slot][2:0] == free_mshr;
+    assign wake = wake_mshr || (wait_state[slot] == WAIT_FREE && free_event);
     assign advance = tick && valid[slot] && !parked[slot] && wait_state[slot] == WAIT_NONE && !due;
     assign load = !rst_n || touch || held || wake || advance;
 
@@ -94,7 +98,8 @@ module tcc_slot_table
     assign retry_next = (touch && update.write_retry) ? update.retry : retry[slot];
 
     // The timer counts ticks down to the reissue. While a slot waits for one MSHR, the timer holds its
-    // number, and waking makes the slot due at once.
+    // number, and waking makes the slot due at once. If that MSHR failed its fetch, the slot keeps waiting
+    // for it with timer bit 3 set, which makes it due for a FILL_ERROR completion in pass 2.
     always_comb begin
       wait_next = wait_state[slot];
       timer_next = timer[slot];
@@ -103,6 +108,8 @@ module tcc_slot_table
         timer_next = update.timer;
       end else if (held) begin
         wait_next = WAIT_HELD;
+      end else if (wake_mshr && free_failed) begin
+        timer_next[3] = 1'b1;
       end else if (wake) begin
         wait_next = WAIT_NONE;
         timer_next = 4'd0;
@@ -142,7 +149,9 @@ module tcc_slot_table
                                 && wait_state[slot] != WAIT_HELD
                                 && !(hold_possible && pending_slot == 8'(slot))
                                 && !(touch && update.write_valid && update.valid);
-    assign pending_candidates[slot] = valid[slot] && !parked[slot] && wait_state[slot] == WAIT_NONE && due;
+    assign pending_candidates[slot] = valid[slot] && !parked[slot]
+                                   && ((wait_state[slot] == WAIT_NONE && due)
+                                       || (wait_state[slot] == WAIT_MSHR && timer[slot][3]));
   end
 
   // Find the next free and pending slots
@@ -186,9 +195,11 @@ module tcc_slot_table
     assign in_range = {1'b0, read_slot} < 9'(SLOTS);
     assign read_valid = in_range && valid[read_slot[SLOT_BITS-1:0]];
     assign read_retry = in_range ? retry[read_slot[SLOT_BITS-1:0]] : 2'd0;
+    assign read_failed = in_range && timer[read_slot[SLOT_BITS-1:0]][3];
   end else begin : g_full
     assign read_valid = valid[read_slot];
     assign read_retry = retry[read_slot];
+    assign read_failed = timer[read_slot][3];
   end
 
   // synopsys translate_off
