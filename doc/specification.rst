@@ -870,10 +870,12 @@ resistance for M8 and M9 (8.4 and 8.9 mohm a square).
 RTL freeze
 ----------
 
-The RTL is frozen at commit f9e9562, the last commit that changed ``rtl/``.
-Both levels pass a whole sign-off run on it, coverage runs in CI, and every
-later change to the testbench, constraints and layout left the RTL as it is. After the freeze an RTL change needs a reason from a report, a review
-or a failing test, and is listed here with it.
+The RTL was first frozen at commit f9e9562, on which both levels passed a
+whole sign-off run. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and is listed here with it. The two
+changes below moved the freeze to commit 61b9667, the last commit that
+changed ``rtl/``, and coverage, mutants, equivalence and both layouts are run
+again on it.
 
 ============================================ =================================
 Change after the freeze                      Reason
