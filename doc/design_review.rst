@@ -6,8 +6,11 @@ requirements and the plan, and a second time later in the same way. Each row
 below is a fault shown with a concrete case. TCC-R01 to TCC-R13 come from
 the first review and TCC-R14 to TCC-R19 from the second. TCC-R20 and
 TCC-R21 come from the first synthesis and the workload run, and TCC-R21 is
-still open. Testbench runs are named by their ``test=`` plusarg. The Murphi
-models run with ``make model``.
+still open. TCC-R22 to TCC-R26 come from a review, in the same way, of the
+change to refetch failures and to fills for reissue passes. TCC-R22 records
+the change itself. TCC-R23 to TCC-R26 are open. Testbench runs are named by
+their ``test=`` plusarg, and the runs of the memory latency list by their
+number in ``make bench-latency``. The Murphi models run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +214,87 @@ models run with ``make model``.
      - Open. Stated as a known limit of the design. The figure is reported
        and has no pass limit.
      - ``test=workload`` (``FIGURE random_ops_per_kcycle``).
+   * - TCC-R22
+     - A destination whose every fetch gets an AXI error has a due slot whose
+       context is not cached. The slot stays due and refetches for ever, so it
+       holds a slot, an MSHR and the fill port.
+     - High
+     - A due slot whose refetch fails completes FILL_ERROR with the seq of its
+       last issue and is freed whatever its retry count, and its credit is not
+       returned. The slots that wait for one failed fetch complete lowest
+       first. A good fill of an MSHR that pass 2 allocated finishes that pass
+       2 on the filled context, which also ends the livelock in which due
+       slots of one set evicted each other's refetched contexts.
+     - ``test=axi_errors`` (three due slots at retry count 0 and one at the
+       retry limit complete FILL_ERROR after one failed refetch),
+       ``test=reissue`` (bench-latency runs 12 to 22 pass).
+   * - TCC-R23
+     - A slot falls due with its context evicted, and pass 2 starts a fetch.
+       The slot's own response arrives 10 cycles after the AR and is held for
+       that fetch, which marks the slot parked. The fill finishes pass 2
+       without looking at the parked flag. At the retry limit it completes
+       TIMEOUT and returns the credit, and the held response is then dropped.
+       Below the limit it reissues under a new seq, and the held response is
+       dropped as superseded. With a read latency of 200 cycles and responses
+       to later issues lost, the request completes TIMEOUT in both cases
+       (retry limit 0: seq 0x000100 after one transmit word, retry limit 2:
+       seq 0x000102 after three). The slice RTL before the change completes it
+       OK with seq 0x000100.
+     - High
+     - Open. The fill finishes pass 2 only for a slot that is not parked. A
+       parked slot keeps waiting for the MSHR, so the replay of its response
+       retires it, or the MSHR free makes it due again if the response is
+       dropped. The case belongs in the Ordering and collisions table of the
+       interface. The reference model accepts the TIMEOUT, so the test must
+       check the status itself.
+     - A directed case (response sent 10 cycles after the refetch's AR, retry
+       limits 0 and 2) run on a copy of the testbench. No run of the testbench
+       covers it yet.
+   * - TCC-R24
+     - ``test=axi_errors``, held response case, run outside the sign-off from
+       an unknown and from a random start state. Request 0x0009 to dest
+       0x0060D is issued at cycle 629 and its context is written back at 649.
+       Its response reaches the slice while the four evicting fetches pin
+       every way of the set, so it is dropped at once instead of being held.
+       The one fetch error that the test sets then falls on the refetch of the
+       due slot (AR at cycle 738), and under TCC-R22 the request completes
+       FILL_ERROR (cycle 787) where the test expects OK. The sign-off bench
+       runs the case one cycle later and passes.
+     - Medium
+     - Open. The test must wait until the evicting fetches have filled before
+       it sends the response, and check that the response was held, or else
+       accept FILL_ERROR when the error fell on the refetch.
+     - ``test=axi_errors`` run outside the sign-off, with and without a random
+       start state.
+   * - TCC-R25
+     - ``test=ordering`` from memory latency 20 (bench-latency runs 26 to 33),
+       refetch after the eviction race. Request 0x0030 to dest 0x058A5 (slice
+       2, slot 1) is issued at cycle 1573. Its response reaches P2 at cycle
+       1599 after the context was evicted, with all four ways pinned, and is
+       dropped as the interface allows. The slot is then never reissued,
+       because no age tick reaches the slice in the whole run. The age tick
+       counter is still unknown at cycle 1700. AGE_TICK holds its reset value
+       0x400, which the test keeps, so no change of AGE_TICK reloads the
+       counter. The same run with a random start state passes, and the failure
+       is the same with the slice RTL before the change.
+     - Medium
+     - Open. The counter must start from a known value after each reset, for
+       example by reloading it when the AXI4-Lite domain leaves reset, and the
+       four-state reset simulation should then see its tick.
+     - ``test=ordering`` in bench-latency runs 26 to 33.
+   * - TCC-R26
+     - ``test=miss`` stream in bench-latency runs 1, 2, 3, 6, 7, 8, 10 and 11
+       (memory latencies 1, 2, 5, 300 and 1 to 300). Requests go to one uncached
+       destination every 8 cycles, and the fabric answers 20 cycles after each
+       issue. Every one of the last 32 requests takes 11 to 28 cycles to its
+       transmit word, so each is held and the MSHR of the destination never
+       frees. At latency 1 the R beat comes at cycle 1710, requests that
+       arrive at cycles 1711 and 1719 still leave at 1734 and 1742, and from
+       cycle 1746 the responses of the first issues arrive on the live MSHR as
+       well. At latency 1 the failure is the same with the slice RTL before the
+       change. Runs 4, 5 and 9 (latencies 20 and 100) pass.
+     - Medium
+     - Open. Whether the loop from park to replay alone or the parked
+       responses as well keep the MSHR live was not settled. TCC-R04 was
+       worked through with the requests alone.
+     - ``test=miss`` in bench-latency runs 1, 2, 3, 6, 7, 8, 10 and 11.
