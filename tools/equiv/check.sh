@@ -30,6 +30,11 @@ echo "equiv: reference written, $(wc -l < "$work/in/ref.findings") findings"
 
 # Take the scan outputs off a copy of the netlist
 python3 "$root/tools/equiv/remove_ports.py" "$netlist" "$work/in/net.v" scan_out
+
+# Drive each clock gate that the clock tree cloned from its original
+# The checker finds no partner for registers behind a clone, whose latch may power up unlike the original's. The
+# merge stops unless the clone's clock, enable and scan enable come from the original's nets through buffers.
+python3 "$root/tools/equiv/merge_clock_gates.py" "$work/in/net.v" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 # Fill in the job
