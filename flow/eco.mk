@@ -8,7 +8,7 @@ ECO_SLICE_VIEWS := $(SLICE_OUT)/tcc_slice.lef $(SLICE_OUT)/tcc_slice_slow.lib $(
 ECO_CHANGES_PCT ?= 8
 ECO_CLOCK_PS ?= 10
 
-.PHONY: eco-top eco-sdc equiv-top-eco check-eco check-eco-budget check-eco-changes check-eco-views check-eco-clock check-eco-pins \
+.PHONY: eco-top eco-sdc equiv-top-eco equiv-top-final check-eco check-eco-budget check-eco-changes check-eco-views check-eco-clock check-eco-pins \
   check-eco-selftest signoff-run-tcc_top_eco
 
 eco-top: $(ECO_OUT)/6_final.gds
@@ -47,17 +47,26 @@ $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.def $(SLICE_OUT)/6_final.gds
 	  || { tail -n 20 $(ECO_OUT)/6_final_gds.log; exit 1; }
 	@echo "layout: wrote $@"
 
-# Equivalence of the ECO's final netlist against the frozen RTL
+# Equivalence of the routed top netlists against the frozen RTL
+EQUIV_OUT ?= $(BUILD)/equiv
+
 equiv-top-eco: $(ECO_OUT)/6_final.def
-	@$(call equiv_level,tcc_top,$(ECO_OUT)/6_final.v,$(BUILD)/synth/tcc_top,$(BUILD)/equiv/tcc_top_eco,\
+	@$(call equiv_level,tcc_top,$(ECO_OUT)/6_final.v,$(BUILD)/synth/tcc_top,$(EQUIV_OUT)/tcc_top_eco,\
+	  $(BUILD)/synth/tcc_top/rtl.f)
+
+equiv-top-final: $(TOP_OUT)/6_final.def
+	@$(call equiv_level,tcc_top,$(TOP_OUT)/6_final.v,$(BUILD)/synth/tcc_top,$(EQUIV_OUT)/tcc_top_final,\
 	  $(BUILD)/synth/tcc_top/rtl.f)
 
 # Sign-off of the ECO revision
 signoff-run-tcc_top_eco: $(ECO_OUT)/6_final.gds
 	$(SIGNOFF) run signoff/tcc_top_eco.toml -j $(SIGNOFF_JOBS)
 
-# Own checks of the ECO
-check-eco: check-eco-budget check-eco-changes check-eco-views check-eco-pins check-eco-clock
+# Own checks of the ECO, then the base's checks on the ECO's files
+ECO_BASE_CHECKS := check-floorplan-top-eco check-scan-eco check-reset-x-eco check-vt-eco check-clock-eco \
+  check-flat-timing-eco check-ir-eco
+.PHONY: $(ECO_BASE_CHECKS)
+check-eco: check-eco-budget check-eco-changes check-eco-views check-eco-pins check-eco-clock $(ECO_BASE_CHECKS)
 
 # Fabric port budgets in the constraints that the ECO was laid out and signed off with
 # The sign-off's port limits cannot tighten the locked fab_* entry, which binds as the first match, so this check
@@ -151,4 +160,71 @@ check-eco-selftest:
 	 if [ $$status -eq 0 ] || ! grep -q '^check_port_budget: FAIL .*fab_tx_valid' $(ECO_SELFTEST)/budget.log; then \
 	   echo "selftest: check_port_budget did not fail fab_tx_valid"; exit 1; \
 	 fi; echo "selftest: check_port_budget failed fab_tx_valid"
+	@echo "selftest: the base's final DEF must fail the pin sides with the fill port on the west edge"
+	@status=0; CHECK_BLOCK=tcc_top CHECK_DEF=$(ECO_BASE)/6_final.def CHECK_SETTINGS=flow/tcc_top/setup.tcl \
+	  CHECK_PIN_SIDES="$(ECO_PIN_SIDES)" CHECK_MACRO_DIR=$(LAYOUT_OUT) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(ECO_SELFTEST)/floorplan.log 2>&1 || status=$$?; \
+	 grep -E '^(FAIL|check_floorplan)' $(ECO_SELFTEST)/floorplan.log; \
+	 if [ $$status -eq 0 ] || ! grep -q '^FAIL pin_sides: .*m_axi_' $(ECO_SELFTEST)/floorplan.log; then \
+	   echo "selftest: check_floorplan did not fail the fill port"; exit 1; \
+	 fi; echo "selftest: check_floorplan failed the fill port"
 	@echo "selftest: every bad input failed its check"
+
+# Base checks on the ECO revision
+# The slice is the base's, so each check reads the slice's final layout and views from SLICE_OUT. Outputs go to a
+# folder of their own, beside the base's.
+ECO_CHECK_OUT := $(CHECK_OUT)/eco
+ECO_SLICE_LEF := $(SLICE_OUT)/tcc_slice.lef
+ECO_PIN_SIDES := m_axi_* west
+
+# Floorplan and scan targets, with the fill port on the west edge
+check-floorplan-top-eco: $(ECO_OUT)/6_final.def
+	CHECK_BLOCK=tcc_top CHECK_DEF=$(ECO_OUT)/6_final.def CHECK_SETTINGS=flow/tcc_top/setup.tcl \
+	  CHECK_PIN_SIDES="$(ECO_PIN_SIDES)" CHECK_MACRO_DIR=$(LAYOUT_OUT) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Scan flush of the ECO's netlist with the slice's
+check-scan-eco:
+	@$(MAKE) --no-print-directory check-scan-top CHECK_OUT=$(ECO_CHECK_OUT) SCAN_DEF_tcc_top=$(ECO_OUT)/6_final.def \
+	  SCAN_DEF_slice_copy=$(SLICE_OUT)/6_final.def SLICE_ABSTRACT_LEF=$(ECO_SLICE_LEF)
+
+# Reset from X on the ECO's final netlist with the slice's
+check-reset-x-eco: $(CHECK_CELL_MODELS)
+	@$(call check_netlist,$(SLICE_OUT)/6_final.def,$(ECO_CHECK_OUT)/reset_x/tcc_slice,$(CHECK_SRAM_LEFS))
+	@$(call check_netlist,$(ECO_OUT)/6_final.def,$(ECO_CHECK_OUT)/reset_x/tcc_top,$(CHECK_SRAM_LEFS) $(ECO_SLICE_LEF))
+	@echo "check_reset_x: tcc_top ECO final netlist with the slice's"
+	@$(call check_reset_x,tcc_top,$(ECO_CHECK_OUT)/reset_x/run,\
+	  $(ECO_CHECK_OUT)/reset_x/tcc_top.v $(ECO_CHECK_OUT)/reset_x/tcc_slice.v $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+
+# Threshold flavours over the ECO's top and the slice
+check-vt-eco:
+	@$(PYTHON) scripts/check_vt.py --limit $(VT_LIMIT_PCT) \
+	  --level tcc_top=$(ECO_OUT)/6_final.def --level tcc_slice=$(SLICE_OUT)/6_final.def
+
+# Clock insertion and skew against the base's limits, at the slow corner
+check-clock-eco:
+	@$(call check_netlist,$(ECO_OUT)/6_final.def,$(ECO_CHECK_OUT)/clock/routed,$(CHECK_SRAM_LEFS) $(ECO_SLICE_LEF),1)
+	@$(call check_netlist,$(CLOCK_DEF_tcc_slice),$(ECO_CHECK_OUT)/clock/slice,$(CHECK_SRAM_LEFS),1)
+	@$(call check_clock,tcc_top,$(ECO_CHECK_OUT)/clock/routed.v $(ECO_CHECK_OUT)/clock/slice.v,\
+	  $(ECO_CHECK_OUT)/clock/routed.spef,$(ECO_SDC),tcc_slice $(ECO_CHECK_OUT)/clock/slice.spef,\
+	  $(ECO_CHECK_OUT)/clock/timing.log)
+
+# Flat timing in every mode and corner, with the ECO's constraints
+check-flat-timing-eco:
+	@$(call check_netlist,$(ECO_OUT)/6_final.def,$(ECO_CHECK_OUT)/flat_timing/final,$(CHECK_SRAM_LEFS) $(ECO_SLICE_LEF),1)
+	@$(call check_netlist,$(SLICE_OUT)/6_final.def,$(ECO_CHECK_OUT)/flat_timing/slice,$(CHECK_SRAM_LEFS),1)
+	@$(call check_flat_timing,tcc_top,$(ECO_CHECK_OUT)/flat_timing/final.v $(ECO_CHECK_OUT)/flat_timing/slice.v,\
+	  $(ECO_CHECK_OUT)/flat_timing/final.spef,$(ECO_SDC),\
+	  tcc_slice $(ECO_CHECK_OUT)/flat_timing/slice.spef,$(ECO_CHECK_OUT)/flat_timing)
+
+# Static drop of each rail, the slice first for the drop in each of its copies
+check-ir-eco:
+	@echo "check_ir: tcc_slice fed at its pins"
+	@$(call check_ir_power,$(SLICE_OUT)/6_final.def,$(CHECK_SRAM_LEFS),$(CHECK_LIBERTY_TT),constraints/tcc_slice.sdc,\
+	  $(ECO_CHECK_OUT)/ir/slice)
+	@$(call check_ir_grid,$(SLICE_OUT)/6_final.def,$(CHECK_SRAM_LEFS),$(ECO_CHECK_OUT)/ir/slice.power,\
+	  $(IR_SHARE_PCT_tcc_slice),,,$(ECO_CHECK_OUT)/ir/slice)
+	@echo "check_ir: tcc_top ECO fed at its bumps, with the slice's power and drop in each copy"
+	@$(call check_ir_power,$(ECO_OUT)/6_final.def,$(CHECK_SRAM_LEFS) $(ECO_SLICE_LEF),\
+	  $(CHECK_LIBERTY_TT) $(SLICE_OUT)/tcc_slice_typical.lib,$(ECO_SDC),$(ECO_CHECK_OUT)/ir/top)
+	@$(call check_ir_grid,$(ECO_OUT)/6_final.def,$(CHECK_SRAM_LEFS) $(ECO_SLICE_LEF),$(ECO_CHECK_OUT)/ir/top.power,\
+	  $(IR_SHARE_PCT_tcc_top),tcc_slice $(ECO_CHECK_OUT)/ir/slice.result,$(IR_BUMPS),$(ECO_CHECK_OUT)/ir/top)

@@ -75,11 +75,15 @@ set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+set macro_dir build
+if {[info exists ::env(CHECK_MACRO_DIR)]} {
+  set macro_dir $::env(CHECK_MACRO_DIR)
+}
 foreach macro $libs(macros) {
   if {[file exists $platform/lef/$macro.lef]} {
     lappend lefs $platform/lef/$macro.lef
   } else {
-    lappend lefs build/$macro/$macro.lef
+    lappend lefs $macro_dir/$macro/$macro.lef
   }
 }
 foreach lef $lefs {
@@ -241,6 +245,26 @@ set flow_sides [dict create]
 foreach side {north south east west} {
   dict set plan_sides $side [dict get $target $side]
   dict set flow_sides $side $pins($side)
+}
+
+# Move port groups that a later revision placed on another edge, in the plan and the settings alike
+# CHECK_PIN_SIDES holds pairs of a pattern of the settings and its new edge, such as {m_axi_* west}.
+if {[info exists ::env(CHECK_PIN_SIDES)]} {
+  foreach {pattern new_side} $::env(CHECK_PIN_SIDES) {
+    if {$new_side ni {north south east west}} {
+      give_up "CHECK_PIN_SIDES names no edge for $pattern: $new_side"
+    }
+    if {[side_of $pattern flow_sides] eq ""} {
+      give_up "CHECK_PIN_SIDES: $pattern is on no edge of $::env(CHECK_SETTINGS)"
+    }
+    foreach sides_name {plan_sides flow_sides} {
+      foreach side {north south east west} {
+        dict set $sides_name $side [lsearch -all -inline -exact -not [dict get [set $sides_name] $side] $pattern]
+      }
+      dict lappend $sides_name $new_side $pattern
+    }
+    puts "check_floorplan: $pattern taken on the $new_side edge"
+  }
 }
 set misplaced {}
 set unassigned {}
