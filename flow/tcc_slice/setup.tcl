@@ -15,7 +15,8 @@ set constraints(free_ports) {scan_en}
 # Floorplan
 set floorplan(utilization) 0.56
 set floorplan(aspect) 1.5
-set floorplan(die_um) {}
+# The outline was sized at 56% on the first frozen RTL and is fixed since, as the specification's limits hold it
+set floorplan(die_um) {99.36 149.04}
 set floorplan(margin_um) 1.08
 set floorplan(step_um) 1.08
 set floorplan(site) asap7sc7p5t
