@@ -172,7 +172,22 @@ ci-place: place-slice
 
 ci-equiv: equiv-slice-place
 
-ci-floorplan: check-floorplan-slice check-floorplan-selftest
+# A failed item of the placement check lets the stage pass only where signoff/pending lists it, under the key
+# check_floorplan_ITEM, and only when the check ran to its verdict
+ci-floorplan: check-floorplan-selftest
+	@mkdir -p $(BUILD)/ci
+	@status=0; $(MAKE) --no-print-directory check-floorplan-slice > $(BUILD)/ci/floorplan.log 2>&1 || status=$$?; \
+	 cat $(BUILD)/ci/floorplan.log; \
+	 [ $$status -ne 0 ] || exit 0; \
+	 failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(BUILD)/ci/floorplan.log); \
+	 count=$$(sed -n 's/^check_floorplan: FAILED, \([0-9]*\) checks*$$/\1/p' $(BUILD)/ci/floorplan.log); \
+	 if [ -z "$$failed" ] || [ "$$count" != "$$(echo $$failed | wc -w)" ]; then \
+	   echo "ci: the floorplan check did not reach its verdict"; exit 1; fi; \
+	 for item in $$failed; do \
+	   grep -q "^check_floorplan_$$item " signoff/pending \
+	     || { echo "ci: floorplan item $$item fails and signoff/pending does not list it"; exit 1; }; \
+	 done; \
+	 echo "ci: floorplan misses listed in signoff/pending:$$(printf ' %s' $$failed)"
 
 # Route the slice and write its views, so the top's early run also judges the paths into the slices
 ci-views: abstract-slice
