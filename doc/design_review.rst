@@ -278,9 +278,14 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        counter. The same run with a random start state passes, and the failure
        is the same with the slice RTL before the change.
      - Medium
-     - Open. The counter must start from a known value after each reset, for
-       example by reloading it when the AXI4-Lite domain leaves reset, and the
-       four-state reset simulation should then see its tick.
+     - Open. With both resets released together, the interval register of
+       the age tick unit is unknown throughout its reset, so the reload value
+       is unknown and the change compare (``rtl/top/tcc_age_tick.sv``, line
+       22) gives an unknown, not 1. Holding the registered interval at 0 in
+       reset keeps the restart term high and reloads the counter at the first
+       edge after release. In a probe copy of the RTL that change made runs 26
+       to 28 pass. The counter must start from a known value after each reset,
+       and the four-state reset simulation should then see its tick.
      - ``test=ordering`` in bench-latency runs 26 to 33.
    * - TCC-R26
      - ``test=miss`` stream in bench-latency runs 1, 2, 3, 6, 7, 8, 10 and 11
@@ -294,7 +299,16 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        well. At latency 1 the failure is the same with the slice RTL before the
        change. Runs 4, 5 and 9 (latencies 20 and 100) pass.
      - Medium
-     - Open. Whether the loop from park to replay alone or the parked
-       responses as well keep the MSHR live was not settled. TCC-R04 was
-       worked through with the requests alone.
+     - Open. A park takes 13 cycles from its start in the slice to its
+       replay start, longer than the 8 cycles between requests, so the edge
+       replay queue is empty when the next request starts, the strict replay
+       priority has nothing to favour and the request parks too. The
+       specification's reasoning for TCC-R04 holds only when the fetch is
+       long enough for parks to gather. The interface does not promise the
+       10-cycle hit latency while an earlier request of the destination is
+       held. In a probe copy, holding a port head whose destination has an
+       MSHR in state FILLED made runs 1 and 3 pass. At latency 300 the parked
+       requests exceed the destination's credits and complete RETRY, which the
+       interface allows, so runs 6, 7, 10 and 11 are also a test expectation
+       to be changed.
      - ``test=miss`` in bench-latency runs 1, 2, 3, 6, 7, 8, 10 and 11.
