@@ -2098,11 +2098,12 @@ module tcc_tb;
     logic [15:0] tags[$];
     logic [15:0] evictors[$];
     logic [19:0] evicted[$];
-    int          evicted_fetches[64];
+    logic [15:0] failed[$];
+    int          evicted_fetches[128];
     completion_t done;
     int          waited;
     int          open;
-    watchdog = patience(30000);
+    watchdog = patience(40000);
     configure(0, 2, 2, TABLE_BASE);
     host.auto_resend = 1'b0;
     for (int slice = 0; slice < 4; slice++) begin
@@ -2130,10 +2131,10 @@ module tcc_tb;
     fill_slots(tags, "after the core reset");
     probe_full("after the core reset");
 
-    // Evict half the destinations, with four misses on each of their sets that all get RETRY
-    $display("cycle %0d: evicting 64 destinations with slots outstanding", cycle);
+    // Evict every destination, with four misses on each of their sets that all get RETRY
+    $display("cycle %0d: evicting 128 destinations with slots outstanding", cycle);
     for (int tag = 3; tag <= 6; tag++) begin
-      for (int entry = 0; entry < 32; entry += 2) begin
+      for (int entry = 0; entry < 32; entry++) begin
         for (int slice = 0; slice < 4; slice++) evictors.push_back(host.send(dest_of(slice, 40 + entry, tag)));
         if (tag == 3) for (int slice = 0; slice < 4; slice++) evicted.push_back(slot_dests[slice][entry]);
       end
@@ -2141,22 +2142,42 @@ module tcc_tb;
     foreach (evictors[index]) await_completion(evictors[index], 1, done, 3000);
     foreach (evictors[index]) expect_status(evictors[index], STATUS_RETRY, "eviction with every slot taken");
 
-    // Age every slot at once: two reissues each, the evicted ones through fetches, then TIMEOUT
+    // Age every slot at once: two reissues each through fetches and MSHR waits, then TIMEOUT. The fetches take
+    // 150 to 600 cycles, so MSHRs are freed out of order. Failed fetches of other destinations free an MSHR in
+    // ERROR every 64 cycles meanwhile, which must mark no slot failed that waits for another MSHR.
     $display("cycle %0d: aging 1024 slots", cycle);
     foreach (evicted[index]) begin
       evicted_fetches[index] = memory.fetches_of.exists(evicted[index]) ? memory.fetches_of[evicted[index]] : 0;
+    end
+    memory.read_latency_min = 150;
+    memory.read_latency_max = 600;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int set = 0; set < 2; set++) memory.read_error_always[dest_of(slice, 110 + set, 7)] = 2'b10;
     end
     csr_write(CSR_AGE_TICK, 32'd8);
     waited = 0;
     do begin
       open = 0;
       foreach (tags[index]) if (host.completions(tags[index]) == 0) open++;
+      if (waited % 64 == 0 && open > 0) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          failed.push_back(host.send(dest_of(slice, 110 + (waited / 64) % 2, 7)));
+        end
+      end
       wait_cycles(8);
       waited += 8;
-    end while (open > 0 && waited < 9000);
+    end while (open > 0 && waited < 12000);
     if (open > 0) fail($sformatf("%0d of 1024 requests have no completion %0d cycles into aging", open, waited));
     foreach (tags[index]) expect_status(tags[index], STATUS_TIMEOUT, "request left without a response");
-    $display("cycle %0d: 1024 slots timed out after %0d cycles", cycle, waited);
+    foreach (failed[index]) await_completion(failed[index], 1, done, 3000);
+    foreach (failed[index]) expect_status(failed[index], STATUS_FILL_ERROR, "request to a failing destination");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int set = 0; set < 2; set++) memory.read_error_always.delete(dest_of(slice, 110 + set, 7));
+    end
+    memory.read_latency_min = 6;
+    memory.read_latency_max = 6;
+    $display("cycle %0d: 1024 slots timed out after %0d cycles, %0d failed fetches meanwhile", cycle, waited,
+             failed.size());
     foreach (evicted[index]) begin
       if (!memory.fetches_of.exists(evicted[index]) || memory.fetches_of[evicted[index]] == evicted_fetches[index]) begin
         fail($sformatf("dest %05h was not fetched for the reissue of its slots", evicted[index]));
