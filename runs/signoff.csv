@@ -12,9 +12,9 @@ tcc_slice,hold_slack_ns,0.014812
 tcc_slice,period_ns,1.25
 tcc_slice,power_mw,35.7577
 tcc_slice,setup_slack_ns,0.147285
-tcc_slice,synth_cells,26634
+tcc_slice,synth_cells,28898
 tcc_slice,timed_endpoints,19842
-tcc_slice,wire_length_um,218599
+tcc_slice,wire_length_um,245683
 tcc_top,bench_hit_latency_cycles,9
 tcc_top,bench_ops_per_kcycle,2000
 tcc_top,bench_random_ops_per_kcycle,1651.8
