@@ -3,7 +3,7 @@ tcc_slice,bench_hit_latency_cycles,9
 tcc_slice,bench_ops_per_kcycle,2000
 tcc_slice,bench_random_ops_per_kcycle,1651.8
 tcc_slice,bench_response_latency_cycles,8
-tcc_slice,cell_area_um2,4361.13
+tcc_slice,cell_area_um2,4493.13
 tcc_slice,core_area_um2,14276.7
 tcc_slice,die_area_um2,14808.6
 tcc_slice,excepted_endpoints,0
