@@ -235,3 +235,13 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - not judged
      - 74.1%, 64,587 cells in the layout tool's count
+   * - `make-signoff <make-signoff.rst>`_ 3
+     - both and ECO
+     - 635917a
+     - whole sign-off (slice FAIL: mutants, record; top FAIL: levels, record)
+     - slice +0.144, top +0.108
+     - 0
+     - slice +0.015, top +0.011 (FF)
+     - 0
+     - 0
+     - slice 61.3% routed, top 74.2%, die 98,670 um2

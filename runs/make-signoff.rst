@@ -23,3 +23,58 @@ signoff-run-tcc_top         did not run (phony pattern)
 check-floorplan-slice-final FAILED (60.3%)
 other own checks            passed
 =========================== ========
+
+Run 2, commit ede16de
+---------------------
+
+The first pass on the RTL of 61b9667. Synthesis gave 28,898 slice cells
+against 26,634, and the floorplan, which sized the slice from its netlist at
+56%, grew the slice to 101.52 x 152.28 um and the top to 498.31 x 201.42 um.
+The slice's sign-off run failed its die area goal (15,459 against at most
+14,810 um2), mutants (control 13 of 20) and record. The run was stopped after
+the slice, and the slice's outline was fixed at its locked size (commit
+635917a).
+
+Run 3, commit 635917a
+---------------------
+
+The build step passed in 1,116 s (synthesis, equivalence, both levels and the
+ECO revision to GDS, pictures and the hand-off views with their read-back
+checks).
+
+============================ ============================================
+Step                         Result
+============================ ============================================
+build                        passed, 1,116 s
+signoff-run-tcc_slice        SIGNOFF FAIL, 27 passed, failed mutants
+                             (control 13 of 20) and record, 1,162 s
+signoff-run-tcc_top          SIGNOFF FAIL, 28 passed, failed levels (the
+                             slice's report) and record, 2,567 s
+signoff-run-tcc_top_eco      running when this record was written;
+                             electrical failed one clock mux pin
+own checks                   not yet run
+============================ ============================================
+
+Slice lines of its report::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail control: 65 % (at least 70), 13 of 20 caught
+    FAIL  record       15 of 18 items passed
+            fail cell_area_um2: 4493.1, recorded as 4361.1 (within 87.2)
+    figures: ... setup_slack_ns=0.14372 hold_slack_ns=0.01505 ...
+
+Top lines of its report::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    FAIL  levels       0 of 1 items passed
+    FAIL  record       17 of 20 items passed
+            fail setup_slack_ns: 0.10793, recorded as 0.14927 (within 0.025)
+    figures: ... die_area_um2=98670 ... power_mw=161.96 ... setup_slack_ns=0.10793 hold_slack_ns=0.011093
+
+Fixes that followed: the test that kills the slot-62 wake mutant (commit
+1184a76, control 14 of 20 in CI), and the slice's figures recorded again
+(``--only size,routing,design --record`` and ``--only placement,structure
+--record``).

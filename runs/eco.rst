@@ -1,0 +1,63 @@
+ECO revision
+============
+
+The ECO stage (``make eco-top``, ``flow/tcc_top/eco.tcl``) starts from the
+base's routed top and its slice views and GDS, raises the fabric links'
+outside delay to 650 ps through ``eco/constraints.patch`` on a copy of the
+constraints, and moves the 382 ``m_axi_`` pins to the west edge on M6, above
+the park SRAMs, keeping their order along the outline. Port buffers move to
+the row beside their pins. Only cells on the moved nets and on the fabric port
+paths may be repaired, every other cell is held, and only the touched nets are
+routed again.
+
+Development run
+---------------
+
+On a copy of the base of commit 80369e0 (RTL f9e9562):
+
+========================================= =====================================
+Item                                      Figure
+========================================= =====================================
+Run time                                  110 s, with the GDS merge after it
+Cells changed                             179 added, 90 resized, 425 moved, 0
+                                          removed: 694 of 68,024 (1.02%)
+Setup at SS after detailed route          -260 ps on ``m_axi`` outputs, before
+                                          repair
+Layout tool's timing after repair         setup +34 ps, hold +2 ps
+Fabric port paths at 650 ps               +49 ps and +52 ps
+Router violations                         0
+Clock against the base                    csr_clk +1.4 ps, clk +0.1 ps at SS
+========================================= =====================================
+
+The base's own checks on that ECO revision passed: floorplan with the fill
+port on the west edge, scan flush of 40 chains, reset from unknown state, Vt
+(SLVT 0%), clock (clk 449.0 to 535.6 ps, skew 86.6 ps), flat timing (func
+setup +81.5 ps SS, hold +8.6 ps FF) and drop (VDD 1.521%, VSS 1.824% at the
+top). The equivalence tool proved both routed top netlists once each cloned
+clock gate was tied back to its original (a structural step checked by
+script, not by the tool).
+
+Fabric budget
+-------------
+
+The ECO's configuration was run with the base's 500 ps constraints to see the
+650 ps budget fail:
+
+    signoff run signoff/tcc_top_eco.toml --only timing ... -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 979 s
+
+It passed, with ``input_ns`` and with ``input_pct`` given in the ECO's
+configuration, because the locked ``fab_*`` entry of 500 ps binds and a later
+entry cannot tighten it. ``make check-eco-budget`` holds the 650 ps instead
+and fails on the base's constraints (``FAIL 180 ports under 650 ps``). The
+item is listed in ``signoff/pending``.
+
+make signoff run 3
+------------------
+
+On the base of commit 635917a the ECO stage reported 233 cells added, 168
+resized and 434 moved of 65,739 (1.3%), and the layout tool's own timing
+setup +0.028 ns and hold +0.006 ns. Its sign-off run was not finished when this
+record was written; its electrical check failed one pin
+(``u_clock_reset.u_csr_clock_mux.u_mux/B1``, 0.3202 ns of slew against
+0.32 ns at SS).
