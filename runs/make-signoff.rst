@@ -75,6 +75,7 @@ Top lines of its report::
     figures: ... die_area_um2=98670 ... power_mw=161.96 ... setup_slack_ns=0.10793 hold_slack_ns=0.011093
 
 Fixes that followed: the test that kills the slot-62 wake mutant (commit
-1184a76, control 14 of 20 in CI), and the slice's figures recorded again
-(``--only size,routing,design --record`` and ``--only placement,structure
+1184a76, control 14 of 20 in CI), and both levels' figures recorded again
+(slice ``--only size,routing,design --record`` and ``--only
+placement,structure --record``, top ``--only placement,routing,slack
 --record``).
