@@ -55,9 +55,21 @@ item is listed in ``signoff/pending``.
 make signoff run 3
 ------------------
 
-On the base of commit 635917a the ECO stage reported 233 cells added, 168
-resized and 434 moved of 65,739 (1.3%), and the layout tool's own timing
-setup +0.028 ns and hold +0.006 ns. Its sign-off run was not finished when this
-record was written; its electrical check failed one pin
-(``u_clock_reset.u_csr_clock_mux.u_mux/B1``, 0.3202 ns of slew against
-0.32 ns at SS).
+On the base of commit 635917a the ECO stage changed 835 of 65,739 cells
+(1.27%, own check; the sign-off's ``eco_changed_cells_pct`` read 1.46%). Its
+whole sign-off run passed 28 checks, the frozen table and the goals among
+them, with setup +0.086 ns at SS and hold +0.011 ns at FF, and failed three::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_clock_reset.u_csr_clock_mux.u_mux/B1 0.3202 ns (at most 0.32)
+    FAIL  levels       0 of 1 items passed
+            fail tcc_slice: build/signoff/tcc_slice/report.json says FAIL
+    SIGNOFF FAIL tcc_top-eco (not signed off): 28 passed; failed: electrical, levels, record
+
+Its record check stopped with ``runs/signoff.csv has no row for tcc_top-eco:
+run once with --record, and commit it``, which is still to do. The slew miss
+is on the clock mux beside the divider, which the ECO's held
+repair did not touch. The own checks on the ECO passed: budget, changes, slice
+views, pin order, clock against the base, and the base's floorplan, scan,
+reset, Vt, clock, flat timing (func setup +92.2 ps SS, hold +11.1 ps FF) and
+drop checks.

@@ -50,10 +50,23 @@ signoff-run-tcc_slice        SIGNOFF FAIL, 27 passed, failed mutants
                              (control 13 of 20) and record, 1,162 s
 signoff-run-tcc_top          SIGNOFF FAIL, 28 passed, failed levels (the
                              slice's report) and record, 2,567 s
-signoff-run-tcc_top_eco      running when this record was written;
-                             electrical failed one clock mux pin
-own checks                   not yet run
+signoff-run-tcc_top_eco      SIGNOFF FAIL, 28 passed, failed electrical
+                             (one clock mux pin), levels and record, 2,848 s
+check-floorplan-slice-final  FAILED, utilization 61.3%
+bench-latency                FAILED, 22 of 38 runs passed
+every other own check        passed (floorplan of the top, scan, reset,
+                             Vt, clock, flat timing, drop, self-tests,
+                             equivalence of both routed tops, check-eco)
+total                        11,284 s
 ============================ ============================================
+
+Own checks on the base: clk through the hierarchy 449.9 to 517.7 ps (skew
+67.7 ps), csr_clk 582.8 to 592.5 ps; flat timing func setup +114.5 ps SS and
+hold +11.1 ps FF; drop at the top 1.622% VDD and 1.914% VSS, with the slice's
+share 0.18% and 0.19%. On the ECO revision: flat func setup +92.2 ps SS,
+hold +11.1 ps FF, 835 of 65,739 cells changed (1.27%), every clock figure
+within 10 ps of the base, the base's five slice views read bit for bit, and
+every fabric port at 650 ps.
 
 Slice lines of its report::
 
