@@ -8,7 +8,9 @@ the first review and TCC-R14 to TCC-R19 from the second. TCC-R20 and
 TCC-R21 come from the first synthesis and the workload run, and TCC-R21 is
 still open. TCC-R22 to TCC-R26 come from a review, in the same way, of the
 change to refetch failures and to fills for reissue passes. TCC-R22 records
-the change itself. TCC-R23 to TCC-R26 are open. Testbench runs are named by
+the change itself. TCC-R27 to TCC-R30 come from the review of the fixes for
+TCC-R23, TCC-R25 and TCC-R26, and were fixed before that change was
+committed. TCC-R24 is open. Testbench runs are named by
 their ``test=`` plusarg, and the runs of the memory latency list by their
 number in ``make bench-latency``. The Murphi models run with ``make model``.
 
@@ -241,15 +243,13 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        seq 0x000102 after three). The slice RTL before the change completes it
        OK with seq 0x000100.
      - High
-     - Open. The fill finishes pass 2 only for a slot that is not parked. A
-       parked slot keeps waiting for the MSHR, so the replay of its response
-       retires it, or the MSHR free makes it due again if the response is
-       dropped. The case belongs in the Ordering and collisions table of the
-       interface. The reference model accepts the TIMEOUT, so the test must
-       check the status itself.
-     - A directed case (response sent 10 cycles after the refetch's AR, retry
-       limits 0 and 2) run on a copy of the testbench. No run of the testbench
-       covers it yet.
+     - The fill finishes pass 2 only for a slot that is not parked. A parked
+       slot is retired by the replay of its own response, or falls due again
+       at the MSHR free if the replay drops the response. The case is in the
+       Ordering and collisions table of the interface.
+     - ``test=reissue`` (own response held for the refetch of a due slot, at
+       retry limits 0 and 2, with the status and seq checked by the test,
+       since the reference model accepts the TIMEOUT).
    * - TCC-R24
      - ``test=axi_errors``, held response case, run outside the sign-off from
        an unknown and from a random start state. Request 0x0009 to dest
@@ -278,15 +278,13 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        counter. The same run with a random start state passes, and the failure
        is the same with the slice RTL before the change.
      - Medium
-     - Open. With both resets released together, the interval register of
-       the age tick unit is unknown throughout its reset, so the reload value
-       is unknown and the change compare (``rtl/top/tcc_age_tick.sv``, line
-       22) gives an unknown, not 1. Holding the registered interval at 0 in
-       reset keeps the restart term high and reloads the counter at the first
-       edge after release. In a probe copy of the RTL that change made runs 26
-       to 28 pass. The counter must start from a known value after each reset,
-       and the four-state reset simulation should then see its tick.
-     - ``test=ordering`` in bench-latency runs 26 to 33.
+     - The retimed interval of the age tick unit is held at 0 in reset, so
+       the first edge after the release sees a change and loads the counter.
+       In the four-state simulation this needs the AGE_TICK reset value by
+       the edge that releases the core reset, which the interface's release
+       order gives.
+     - ``test=ordering`` in bench-latency runs 26 to 33, ``test=reset_core``,
+       ``test=reset_both``.
    * - TCC-R26
      - ``test=miss`` stream in bench-latency runs 1, 2, 3, 6, 7, 8, 10 and 11
        (memory latencies 1, 2, 5, 300 and 1 to 300). Requests go to one uncached
@@ -299,16 +297,61 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        well. At latency 1 the failure is the same with the slice RTL before the
        change. Runs 4, 5 and 9 (latencies 20 and 100) pass.
      - Medium
-     - Open. A park takes 13 cycles from its start in the slice to its
-       replay start, longer than the 8 cycles between requests, so the edge
-       replay queue is empty when the next request starts, the strict replay
-       priority has nothing to favour and the request parks too. The
-       specification's reasoning for TCC-R04 holds only when the fetch is
-       long enough for parks to gather. The interface does not promise the
-       10-cycle hit latency while an earlier request of the destination is
-       held. In a probe copy, holding a port head whose destination has an
-       MSHR in state FILLED made runs 1 and 3 pass. At latency 300 the parked
-       requests exceed the destination's credits and complete RETRY, which the
-       interface allows, so runs 6, 7, 10 and 11 are also a test expectation
-       to be changed.
-     - ``test=miss`` in bench-latency runs 1, 2, 3, 6, 7, 8, 10 and 11.
+     - The request at the head of the north port waits while an MSHR of its
+       destination has its fill or its error and replays held operations, so
+       the stream's later requests hit once the replays end. At read latency
+       300, and 1 to 300, the last 32 requests of the stream were still in
+       the backlog of the fetch, so the test now sizes the stream by the
+       fetch time and the drain rate, and fails a window that the backlog
+       still reaches.
+     - ``test=miss`` in bench-latency runs 1 to 11.
+   * - TCC-R27
+     - A response of another destination sets and clears the parked flag of
+       a slot, so a fill can still finish pass 2 while the slot's own
+       response is held. Request A (dest 0x00408) is retired in slot 0, and
+       request B (dest 0x0047A) takes the slot and loses its responses. Pass
+       2 refetches B's context (read latency 300) and B's response is held
+       on that MSHR. A second copy of A's response is held on a fetch of A's
+       context, and its replay drops it and clears the slot's flag. B's
+       fill then finishes pass 2, and B completes TIMEOUT (seq 0xC4426C at
+       retry limit 0, 0xC4426E after three transmit words at limit 2).
+     - Medium
+     - Only a response whose dest_id matches the slot's row sets the flag or
+       clears it on its replay. A destination has at most one live MSHR, so
+       at the fill the flag is set exactly when the slot's own response is
+       held on that MSHR.
+     - A directed case run on a copy of the testbench. No run of the
+       testbench covers it yet.
+   * - TCC-R28
+     - The head hold covered only FILLED, so the livelock of TCC-R26 remained
+       after a failed fetch. Read latency 1, the first fetch answered
+       SLVERR, 64 requests 8 cycles apart to one destination: each parks on
+       the ERROR MSHR before the replay of the previous one frees it, and
+       all 64 complete FILL_ERROR after one AR transfer.
+     - Medium
+     - The head waits while the MSHR is in any state but FETCH. In the same
+       case requests 0 to 2 complete FILL_ERROR and the other 61 complete OK
+       after a second fetch.
+     - A directed case run on a copy of the testbench. No run of the
+       testbench covers it yet.
+   * - TCC-R29
+     - A hold of the response head as well made ``fab_rsp_`` wait for
+       ``fab_tx_``. With ``fab_tx_ready`` low, a FILLED MSHR keeps request
+       replays, a response of that destination is held at slice 0, and the
+       responses of slice 1 do not complete for 500 cycles while
+       ``fab_rsp_ready`` stays low. A fabric that stops taking transmit words
+       until its receive side drains would deadlock. The hold also missed a
+       response that started in its first cycle at the head.
+     - Medium
+     - Responses are not held. With requests held, the responses that park
+       on such an MSHR are bounded by the destination's outstanding issues.
+     - A directed case run on a copy of the testbench. No run of the
+       testbench covers it yet.
+   * - TCC-R30
+     - The specification still said that a good fill for pass 2 always
+       finishes that pass, and did not list the hold among the reasons a
+       request waits at the head.
+     - Low
+     - Sections Start spacing, Fill and Reissue and timeout of the
+       specification updated with the RTL.
+     - Reading of the documents against the RTL.

@@ -680,7 +680,10 @@ which are free.
    * - One destination, operations held for a fetch
      - Requests and responses held for one fetch are processed after the
        fill, in their arrival order at the slice, before any later operation
-       of the destination.
+       of the destination. A request of the destination that reaches the head
+       of its slice's queue while the held operations are replayed, after a
+       fill or a failed fetch, waits there until the last of them is
+       processed, and the slice's later requests wait behind it.
    * - One destination, sequence numbers
      - See `Sequence rule`_.
    * - One slot, a response and a reissue
@@ -689,6 +692,13 @@ which are free.
        processed after the reissue carries the old seq and is dropped, and
        the reissue's own response retires the slot. A request gets at most
        one completion in every case.
+   * - One slot, a reissue's fetch and the slot's response
+     - A due slot whose context is not cached fetches it before the reissue.
+       A response for the slot's current seq that arrives during that fetch
+       is held for it, and after the fill it retires the slot with its own
+       status, so no reissue is sent. If the held response no longer matches
+       when it is processed, it is dropped, and the slot falls due again once
+       every operation held for the fetch has been processed.
    * - One slot, retire or timeout then reallocation
      - A freed slot can be allocated to the next request at once. A late
        response for the old request does not match (seq or dest_id differs)

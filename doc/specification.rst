@@ -31,7 +31,7 @@ Slice          ``tcc_slice``  ``u_slice0`` to 26,000 cells,    25,016 cells,
 The top's figures are its own logic, without the slices. The latest
 synthesis gives 34,654 cells and 14,384 flops for the top and 26,634 cells
 and 4,410 flops for the slice. With the changes listed under `RTL freeze`_,
-``make synth-slice`` gives 28,898 cells and 4,485 flops for the slice.
+``make synth-slice`` gives 29,300 cells and 4,487 flops for the slice.
 
 The top came out at about twice its estimate. The estimate undercounted its
 queues, the per-slice issue, completion and miss FIFOs, and the park-list
@@ -288,6 +288,14 @@ request at the head of the north port. If it fails, the request waits there
 and every other source goes past it. It is never refused for lack of an
 MSHR.
 
+The request at the head also waits while an MSHR of its destination has its
+fill or its error and is replaying held operations. A park takes 13 cycles
+from its start to its replay, longer than the 8 cycles between the requests
+of a steady stream to one destination. Without the wait each new request of
+such a stream would park on the MSHR before the replays reached it, and the
+MSHR would stay live for the whole stream. The check uses the MSHR state of
+the cycle before, so a request that starts in the cycle of the fill parks.
+
 An operation starts only if the slice holds a credit for every top FIFO it
 may write (issue, completion, miss). The slice takes those credits at the
 start and gives the unused ones back one cycle after the P2 decision. The
@@ -403,8 +411,12 @@ freed by the replay that brings its count to 0. A freed MSHR unpins its way
 and is reported with ``mshr_free`` and ``mshr_free_id``.
 
 A good fill of an MSHR that a reissue pass allocated also finishes that pass
-on the filled context (see `Reissue and timeout`_). The fill then takes an
-issue and a completion credit like any operation that may write them.
+on the filled context (see `Reissue and timeout`_), unless the slot is
+parked. A parked slot's own response is held on that MSHR, and its replay
+retires the slot. If the replay drops the response, the MSHR's free makes the
+slot due again. The fill takes an issue and a completion credit like any
+operation that may write them. Only a response whose dest_id matches the
+slot's row marks the slot parked or clears the mark.
 
 Reissue and timeout
 ~~~~~~~~~~~~~~~~~~~
@@ -444,7 +456,8 @@ Hit, retry count at the limit or above          TIMEOUT completion with the row
 Miss, free MSHR and unpinned way                Allocate an MSHR and fetch,
                                                 park nothing (count 0). The
                                                 slot waits for the fill, which
-                                                reissues it or times it out.
+                                                reissues it or times it out
+                                                unless the slot is parked.
                                                 ev_miss
 Miss, no MSHR or way                            The slot waits for any MSHR to
                                                 be freed
@@ -872,10 +885,10 @@ RTL freeze
 
 The RTL was first frozen at commit f9e9562, on which both levels passed a
 whole sign-off run. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, and is listed here with it. The two
-changes below moved the freeze to commit 61b9667, the last commit that
-changed ``rtl/``, and coverage, mutants, equivalence and both layouts are run
-again on it.
+report, a review or a failing test, and is listed here with it. The first two
+changes below moved the freeze to commit 61b9667, and the last three to the
+next commit that changed ``rtl/``, which is the last one. Coverage, mutants,
+equivalence and both layouts are run again on each.
 
 ============================================ =================================
 Change after the freeze                      Reason
@@ -887,4 +900,16 @@ The fill of an MSHR that pass 2 allocated    ``test=reissue`` livelocked in
 finishes that pass 2 (MSHR file, scheduler,  the evicted-context case with a
 pipeline)                                    memory read latency of 9 or 20
                                              cycles (6 passes)
+That fill leaves alone a slot whose own      Review rows TCC-R23 and R27:
+response is held for the fetch, and only a   the request completed TIMEOUT
+response of the slot's destination marks     though its response had come
+the slot so (slot table, pipeline)
+A request waits at the head of its queue     ``make bench-latency`` runs 1 to
+while its destination's fetch is replaying   3 and 8: a stream every 8 cycles
+held operations (MSHR file, scheduler)       parked every request and kept
+                                             the MSHR live (TCC-R26, R28)
+The age tick unit's retimed interval is 0    ``test=ordering`` in
+in reset                                     ``make bench-latency`` runs 26 to
+                                             33 never ticked after both resets
+                                             (TCC-R25)
 ============================================ =================================

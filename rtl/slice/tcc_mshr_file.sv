@@ -19,6 +19,10 @@ module tcc_mshr_file
   output logic        free_two,
   output logic [2:0]  free_index,
 
+  // Request head whose destination has a fetched entry still replaying
+  input  logic [19:0] request_dest,
+  output logic        request_filled,
+
   // Lookup in P1
   input  logic [19:0] query_dest,
   input  logic [7:0]  query_set,
@@ -65,6 +69,7 @@ module tcc_mshr_file
   logic [ENTRIES-1:0] query_set_match;
   logic [ENTRIES-1:0] dest_match;
   logic [ENTRIES-1:0] invalid;
+  logic [ENTRIES-1:0] request_filled_match;
 
   assign invalid = ~valid;
 
@@ -86,7 +91,10 @@ module tcc_mshr_file
     assign check_match[entry] = valid[entry] && entry_set[entry] == check_set;
     assign query_set_match[entry] = valid[entry] && entry_set[entry] == query_set;
     assign dest_match[entry] = valid[entry] && dest[entry] == query_dest;
+    assign request_filled_match[entry] = valid[entry] && state[entry] != MSHR_FETCH && dest[entry] == request_dest;
   end
+
+  assign request_filled = |request_filled_match;
 
   // Collect pinned ways and the live entry
   always_comb begin

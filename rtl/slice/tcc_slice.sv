@@ -156,6 +156,8 @@ module tcc_slice
   logic [2:0]  entry_index;
   logic        release_entry;
   logic        mshr_free_failed;
+  logic [19:0] request_head_dest;
+  logic        request_head_filled;
 
   // Slot table
   logic         free_found;
@@ -166,6 +168,7 @@ module tcc_slice
   logic         slot_valid;
   logic [1:0]   slot_retry;
   logic         slot_failed;
+  logic         slot_parked;
   slot_update_t slot_update;
 
   // SRAM ports
@@ -302,6 +305,8 @@ module tcc_slice
     .check_pinned      (check_pinned),
     .mshr_free_any     (mshr_free_any),
     .mshr_free_two     (mshr_free_two),
+    .request_dest      (request_head_dest),
+    .request_filled    (request_head_filled),
     .start             (start),
     .operation         (operation),
     .tag_read          (tag_read),
@@ -354,6 +359,7 @@ module tcc_slice
     .slot_valid          (slot_valid),
     .slot_retry          (slot_retry),
     .slot_failed         (slot_failed),
+    .slot_parked         (slot_parked),
     .free_found          (free_found),
     .free_slot           (free_slot),
     .slot_update         (slot_update),
@@ -417,6 +423,8 @@ module tcc_slice
     .free_any            (mshr_free_any),
     .free_two            (mshr_free_two),
     .free_index          (mshr_free_index),
+    .request_dest        (request_head_dest),
+    .request_filled      (request_head_filled),
     .query_dest          (query_dest),
     .query_set           (query_set),
     .query_index         (query_index),
@@ -464,6 +472,7 @@ module tcc_slice
     .read_valid         (slot_valid),
     .read_retry         (slot_retry),
     .read_failed        (slot_failed),
+    .read_parked        (slot_parked),
     .free_found         (free_found),
     .free_slot          (free_slot),
     .pending_found      (pending_found),

@@ -56,6 +56,7 @@ module tcc_slice_pipeline
   input  logic              slot_valid,
   input  logic [1:0]        slot_retry,
   input  logic              slot_failed,
+  input  logic              slot_parked,
   input  logic              free_found,
   input  logic [7:0]        free_slot,
   output slot_update_t      slot_update,
@@ -248,6 +249,7 @@ module tcc_slice_pipeline
   logic             p2_slot_valid;
   logic [1:0]       p2_slot_retry;
   logic             p2_slot_failed;
+  logic             p2_slot_parked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,6 +283,7 @@ module tcc_slice_pipeline
     p2_slot_valid <= (slot_changed && p3_write_valid) ? p3_new_valid : slot_valid;
     p2_slot_retry <= (slot_changed && p3_write_retry) ? p3_new_retry : slot_retry;
     p2_slot_failed <= !(slot_changed && p3_write_timer) && slot_failed;
+    p2_slot_parked <= (slot_changed && p3_write_parked) ? p3_new_parked : slot_parked;
   end
 
   // Forward contexts by set and way
@@ -407,7 +410,7 @@ module tcc_slice_pipeline
   assign response_miss = is_response && !replay_error && !live && !hit;
   assign response_fetch = response_miss && p2_free_any && way_available && p2_slot_valid && p2_dest_match;
   assign response_drop = response_error || (response_hit && !response_retire) || (response_miss && !response_fetch);
-  assign response_mark = (response_park && p2_slot_valid) || response_fetch;
+  assign response_mark = (response_park && p2_slot_valid && p2_dest_match) || response_fetch;
 
   // Pass 2 goes on only if the slot still holds the row read by pass 1
   assign lookup_go = is_lookup && p2_slot_valid && p2_dest_match && p2_seq_match;
@@ -424,8 +427,10 @@ module tcc_slice_pipeline
 
   // A good fill of an MSHR that pass 2 allocated finishes that pass 2 on the filled context, with the row
   // read at the slot kept in the MSHR. Left to a later pass 2, the context could be evicted by another due
-  // slot's fetch first, and such slots could evict each other's contexts for ever.
-  assign fill_lookup = is_fill && !fill_error && p2_held && p2_slot_valid && p2_dest_match;
+  // slot's fetch first, and such slots could evict each other's contexts for ever. A slot whose own response
+  // is parked on that MSHR is left to the replay of the response, which retires it; if the replay drops the
+  // response, the MSHR free makes the slot due again.
+  assign fill_lookup = is_fill && !fill_error && p2_held && p2_slot_valid && p2_dest_match && !p2_slot_parked;
   assign fill_timeout = fill_lookup && p2_slot_retry >= cfg_retry_limit;
   assign fill_reissue = fill_lookup && !fill_timeout;
 
@@ -630,7 +635,7 @@ module tcc_slice_pipeline
       p3_park_kind <= p2.kind.response;
       p3_write_valid <= request_issue || response_retire || lookup_timeout || fill_timeout || lookup_fill_error;
       p3_new_valid <= request_issue;
-      p3_write_parked <= request_issue || response_mark || (p2.kind.response && p2.replay);
+      p3_write_parked <= request_issue || response_mark || (p2.kind.response && p2.replay && p2_dest_match);
       p3_new_parked <= response_mark;
       p3_write_retry <= request_issue || lookup_reissue || fill_reissue;
       p3_new_retry <= request_issue ? 2'd0 : p2_slot_retry + 2'd1;

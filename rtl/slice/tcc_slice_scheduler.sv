@@ -49,6 +49,8 @@ module tcc_slice_scheduler
   input  logic [3:0]  check_pinned,
   input  logic        mshr_free_any,
   input  logic        mshr_free_two,
+  output logic [19:0] request_dest,
+  input  logic        request_filled,
 
   // Operation entering P1
   output logic        start,
@@ -124,7 +126,13 @@ module tcc_slice_scheduler
   assign unpinned = ~check_pinned;
   assign free_ok = in_flight ? mshr_free_two : mshr_free_any;
   assign way_ok = (in_flight && in_flight_set == check_set) ? |(unpinned & (unpinned - 4'd1)) : |unpinned;
-  assign request_clear_next = request_valid && !request_take && free_ok && way_ok;
+  assign request_clear_next = request_valid && !request_take && free_ok && way_ok && !request_filled;
+
+  // Hold the request head while its destination's MSHR has its fill or error and is replaying. A park takes
+  // longer from its start to its replay than the request spacing of a stream to one destination, so without
+  // the hold each new request of the stream would park on the same MSHR and keep it live. The hold is one cycle
+  // old: a request that starts in the cycle the entry fills parks, as it would without the hold.
+  assign request_dest = request_data[77:58];
 
   // Track recent starts
   always_ff @(posedge clk) begin

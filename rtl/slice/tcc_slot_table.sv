@@ -25,6 +25,7 @@ module tcc_slot_table
   output logic         read_valid,
   output logic [1:0]   read_retry,
   output logic         read_failed,
+  output logic         read_parked,
 
   // Lowest free and lowest due slot, one cycle old
   output logic         free_found,
@@ -196,10 +197,12 @@ module tcc_slot_table
     assign read_valid = in_range && valid[read_slot[SLOT_BITS-1:0]];
     assign read_retry = in_range ? retry[read_slot[SLOT_BITS-1:0]] : 2'd0;
     assign read_failed = in_range && timer[read_slot[SLOT_BITS-1:0]][3];
+    assign read_parked = in_range && parked[read_slot[SLOT_BITS-1:0]];
   end else begin : g_full
     assign read_valid = valid[read_slot];
     assign read_retry = retry[read_slot];
     assign read_failed = timer[read_slot][3];
+    assign read_parked = parked[read_slot];
   end
 
   // synopsys translate_off

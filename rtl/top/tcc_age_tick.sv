@@ -15,9 +15,11 @@ module tcc_age_tick (
   logic        low_zero;
   logic        restart;
 
-  // Retime the configured interval onto clk with its reload value, and note a change
+  // Retime the configured interval onto clk with its reload value, and note a change. The retimed interval
+  // is 0 in reset, so the first edge after the release sees a change and loads the counter, whatever the
+  // configuration register held while both resets were applied.
   always_ff @(posedge clk) begin
-    interval_q <= interval;
+    interval_q <= rst_n ? interval : 20'd0;
     reload_q   <= interval - 20'd1;
     changed_q  <= (interval_q != interval);
   end
