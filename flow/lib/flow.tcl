@@ -414,6 +414,20 @@ proc flow_place {name} {
 
   flow_note "global placement"
   global_placement -timing_driven -virtual_cts -density $place(density)
+
+  # Move each listed cell onto its partner, so the later placement steps start it there
+  if {[info exists place(beside)]} {
+    set block [ord::get_db_block]
+    foreach {cell_name partner_name} $place(beside) {
+      set cell [$block findInst $cell_name]
+      set partner [$block findInst $partner_name]
+      if {$cell eq "NULL" || $partner eq "NULL"} {
+        error "place(beside): no cell $cell_name or $partner_name"
+      }
+      $cell setLocation {*}[$partner getLocation]
+      flow_note "moved $cell_name onto $partner_name"
+    }
+  }
   scan_stitch
   scan_enable_tree
   if {[info exists place(port_buffer)]} {

@@ -84,6 +84,10 @@ set pdn(mesh_pitch_um) 5.4
 set place(density) 0.60
 set place(repair_setup) 1
 set place(port_buffer) BUFx2_ASAP7_75t_L
+# The csr clock mux's select inverter drives only the mux. Left to the placer it sat 113 um away, by the scan_mode
+# buffers, and its 1x drive reached 320.2 ps of slew at SS in the ECO revision's sign-off, where the layout tool's timer
+# read 54 ps.
+set place(beside) {u_clock_reset.u_csr_clock_mux.u_select_inv u_clock_reset.u_csr_clock_mux.u_mux}
 
 # Clock tree
 # The skew limit is the top's own share of the 100 ps through the hierarchy, since the slices add about 40 ps inside.
