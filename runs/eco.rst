@@ -52,6 +52,15 @@ entry cannot tighten it. ``make check-eco-budget`` holds the 650 ps instead
 and fails on the base's constraints (``FAIL 180 ports under 650 ps``). The
 item is listed in ``signoff/pending``.
 
+The trial was made again with sign-off 1.6d, on the ECO of commit f7e60ca,
+with a ``fab_*`` entry of 0.65 ns for inputs and outputs added to a copy of
+the configuration and the base's constraints given::
+
+    signoff run signoff/tcc_top_eco_try.toml --only sdc -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 843 s
+
+The 650 ps budget is still not enforced, so the row stays.
+
 make signoff run 3
 ------------------
 
