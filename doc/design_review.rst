@@ -10,7 +10,7 @@ still open. TCC-R22 to TCC-R26 come from a review, in the same way, of the
 change to refetch failures and to fills for reissue passes. TCC-R22 records
 the change itself. TCC-R27 to TCC-R30 come from the review of the fixes for
 TCC-R23, TCC-R25 and TCC-R26, and were fixed before that change was
-committed. TCC-R24 is open. Testbench runs are named by
+committed. Testbench runs are named by
 their ``test=`` plusarg, and the runs of the memory latency list by their
 number in ``make bench-latency``. The Murphi models run with ``make model``.
 
@@ -261,11 +261,14 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        FILL_ERROR (cycle 787) where the test expects OK. The sign-off bench
        runs the case one cycle later and passes.
      - Medium
-     - Open. The test must wait until the evicting fetches have filled before
-       it sends the response, and check that the response was held, or else
-       accept FILL_ERROR when the error fell on the refetch.
-     - ``test=axi_errors`` run outside the sign-off, with and without a random
-       start state.
+     - The test now sets up the hold that the interface promises. It stops
+       aging, waits until the four evicting requests have issued, holds
+       their responses, checks that the destination was written back, sends
+       the response and fails unless the response's own fetch follows within
+       300 cycles. A test that accepted FILL_ERROR would pass without ever
+       holding a response for a failing fetch.
+     - ``test=axi_errors`` (held response case), also from random start
+       states.
    * - TCC-R25
      - ``test=ordering`` from memory latency 20 (bench-latency runs 26 to 33),
        refetch after the eviction race. Request 0x0030 to dest 0x058A5 (slice

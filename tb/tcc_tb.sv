@@ -936,11 +936,67 @@ module tcc_tb;
     memory.read_latency_max = 40;
   endtask
 
+  // Count the stream requests sent before the checked window. One request parks per 8 cycles of the fetch, which
+  // takes about 30 cycles beyond the memory latency, and those beyond the credits complete RETRY, so the host holds
+  // the stream until their resends have issued. After the fill the slice takes a request every 4 cycles, in turn
+  // with the responses, against a new one every 8. A parked request costs at most two starts (RETRY and resend), so
+  // the backlog drains in 16 cycles per parked request, while two more requests per parked request are sent.
+  function automatic int stream_settle();
+    int fetch;
+    int parked;
+    fetch = (memory.timing_forced() ? memory.slowest() : memory.read_latency_max) + 30;
+    parked = (fetch + 7) / 8;
+    return (3 * parked > 32) ? 3 * parked : 32;
+  endfunction
+
+  // Check the last 32 requests of the stream: each sent straight on by the host, never refused, and on fab_tx_
+  // within 10 cycles of its acceptance
+  task automatic check_stream(logic [15:0] tags[$], longint unsigned sent_cycles[$]);
+    longint unsigned latency;
+    longint unsigned most;
+    longint unsigned waited;
+    longint unsigned waited_most;
+    int              first;
+    int              held;
+    int              slow;
+    first = tags.size() - 32;
+    most = 0;
+    waited_most = 0;
+    held = 0;
+    slow = 0;
+    for (int index = first; index < tags.size(); index++) begin
+      waited = host.accept_cycle_of[tags[index]] - sent_cycles[index];
+      if (waited > waited_most) waited_most = waited;
+      if (waited > 2) held++;
+      if (fabric.issues(tags[index]) == 0 || host.completions(tags[index]) != 1) begin
+        slow++;
+        continue;
+      end
+      latency = fabric.tx_cycle_of[tags[index]] - host.accept_cycle_of[tags[index]];
+      if (latency > most) most = latency;
+      if (latency > 10) slow++;
+    end
+    $display("cycle %0d: stream requests %0d to %0d waited at most %0d cycles in the host and took at most %0d cycles",
+             cycle, first, tags.size() - 1, waited_most, most);
+
+    // Fail a window that the backlog still reaches, since it is not steady
+    if (held > 0) begin
+      fail({$sformatf("stream of %0d requests not settled: ", tags.size()),
+            $sformatf("%0d of the requests %0d to %0d waited in the host (at most %0d cycles)", held, first,
+                      tags.size() - 1, waited_most)});
+    end
+    if (slow > 0) begin
+      fail($sformatf("%0d of the stream requests %0d to %0d were refused or took over 10 cycles (at most %0d)", slow,
+                     first, tags.size() - 1, most));
+    end
+  endtask
+
   task automatic test_miss();
     logic [19:0] dests[$];
     logic [15:0] tags[$];
     logic [19:0] dest;
-    int          stream_extra;
+    longint unsigned sent_cycles[$];
+    int          stream_length;
     watchdog = patience(40000);
     configure(64, 2, 3, TABLE_BASE);
     memory.read_latency_min = 20;
@@ -994,38 +1050,27 @@ module tcc_tb;
     memory.read_latency_min = 40;
     memory.read_latency_max = 40;
 
-    // A stream to one uncached destination every 8 cycles. A slower memory parks more of the stream, so the stream
-    // is made longer by the requests sent during the extra fetch time, and its last 32 are checked.
+    // A stream to one uncached destination every 8 cycles. Each request is queued when it is due, because the host
+    // queue stops at a request that is not due yet, and resends queued behind the whole stream would wait for its end.
     $display("cycle %0d: stream every 8 cycles", cycle);
     dest = dest_of(3, 77, 9);
     fabric.delay_min = 20;
     fabric.delay_max = 20;
     tags.delete();
-    stream_extra = memory.timing_forced() ? (memory.slowest() + 7) / 8 : 0;
-    for (int index = 0; index < 64 + stream_extra; index++) tags.push_back(host.send(dest, 4'h1, cycle + 8 * index));
-    drain(3000, "stream");
-    begin
-      longint unsigned latency;
-      longint unsigned most;
-      int              slow;
-      most = 0;
-      slow = 0;
-      for (int index = 32 + stream_extra; index < 64 + stream_extra; index++) begin
-        if (fabric.issues(tags[index]) == 0) begin
-          slow++;
-          continue;
-        end
-        latency = fabric.tx_cycle_of[tags[index]] - host.accept_cycle_of[tags[index]];
-        if (latency > most) most = latency;
-        if (latency > 10) slow++;
-      end
-      $display("cycle %0d: stream requests %0d to %0d took at most %0d cycles", cycle, 32 + stream_extra,
-               63 + stream_extra, most);
-      if (slow > 0) begin
-        fail($sformatf("%0d of the stream requests %0d to %0d were refused or took over 10 cycles (at most %0d)", slow,
-                       32 + stream_extra, 63 + stream_extra, most));
-      end
+    sent_cycles.delete();
+
+    // Stop aging while the stream drains. The RETRY completions of a slow fetch hold the responses back for longer
+    // than two ticks of 64 cycles, and the reissues that follow supersede them, which drags the drain out.
+    csr_write(CSR_AGE_TICK, 32'd0);
+    stream_length = stream_settle() + 32;
+    for (int index = 0; index < stream_length; index++) begin
+      tags.push_back(host.send(dest));
+      sent_cycles.push_back(cycle);
+      wait_cycles(8);
     end
+    drain(3000, "stream");
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
+    check_stream(tags, sent_cycles);
 
     // Replay order per destination, with a response held behind the fetch
     $display("cycle %0d: replay order", cycle);
@@ -1166,6 +1211,59 @@ module tcc_tb;
       for (int other = 1; other <= 13; other++) void'(host.send(dest_of(2, 70 + round, other)));
       drain(2000, "refetch after evicted slot");
     end
+
+    // A due slot whose own response is held for its refetch, at retry limits 0 and 2. The fill must leave the slot
+    // to the replay of that response, so it completes OK on its one issue. The model also accepts the TIMEOUT that
+    // follows when the fill times out or reissues the slot instead, so the status and seq are checked here.
+    $display("cycle %0d: own response held for the refetch of a due slot", cycle);
+    for (int round = 0; round < 2; round++) begin
+      int retry_limit;
+      int fetches_before;
+      int waited;
+      int latency_min;
+      int latency_max;
+      retry_limit = 2 * round;
+      csr_write(CSR_LIMITS, {26'd0, 2'(retry_limit), shadow_limits[3:0]});
+      model.set_retry_limit(retry_limit, retry_limit);
+      dest = dest_of(3, 75 + round, 1);
+      memory_store.provide(dest, 2, 24'h00_0100);
+
+      // Issue with aging stopped, lose every response and evict the context
+      csr_write(CSR_AGE_TICK, 32'd0);
+      tag = host.send(dest);
+      fabric.lose[tag] = 100;
+      await_issue(tag, 1, first);
+      evict(dest, "own response held for the refetch");
+
+      // Resume aging with 200-cycle fetches, then answer the first issue 10 cycles after the refetch's AR
+      latency_min = memory.read_latency_min;
+      latency_max = memory.read_latency_max;
+      memory.pinned = 1'b1;
+      memory.read_latency_min = 200;
+      memory.read_latency_max = 200;
+      fetches_before = memory.fetches_of[dest];
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      waited = 0;
+      while (memory.fetches_of[dest] == fetches_before && waited < patience(1000)) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (memory.fetches_of[dest] == fetches_before) fail($sformatf("dest %05h: the due slot was not refetched", dest));
+      fabric.respond(fabric.answer(first), cycle + 10);
+      await_completion(tag, 1, done, 2000);
+      expect_status(tag, STATUS_OK, $sformatf("due slot with its response held for the refetch, retry limit %0d",
+                                              retry_limit));
+      if (done.seq !== first.seq || fabric.issues(tag) != 1) begin
+        fail($sformatf("retry limit %0d: host_tag %04h has seq %06h after %0d transmit words, not %06h after one",
+                       retry_limit, tag, done.seq, fabric.issues(tag), first.seq));
+      end
+      memory.pinned = 1'b0;
+      memory.read_latency_min = latency_min;
+      memory.read_latency_max = latency_max;
+      drain(2000, "own response held for the refetch");
+    end
+    csr_write(CSR_LIMITS, shadow_limits);
+    model.set_retry_limit(shadow_limits[5:4], shadow_limits[5:4]);
 
     // Response with the wrong dest_id and to a free slot
     $display("cycle %0d: responses that match no slot", cycle);
@@ -1435,17 +1533,46 @@ module tcc_tb;
       drain(1000, "after a fetch error");
     end
 
-    // A response held for a failing fetch is dropped and recovered by the reissue
+    // A response held for a failing fetch is dropped and recovered by the reissue. Aging is stopped until the
+    // response has been held, because a slot that falls due uncached refetches, and the error would then fall on
+    // that refetch and complete the request FILL_ERROR.
     $display("cycle %0d: response held for a failing fetch", cycle);
     dest = dest_of(2, 45, 1);
+    csr_write(CSR_AGE_TICK, 32'd0);
     fabric.auto_respond = 1'b0;
     tag = host.send(dest);
     await_issue(tag, 1, word);
+    tags.delete();
+    for (int other = 2; other <= 5; other++) tags.push_back(host.send(dest_of(2, 45, other)));
+
+    // Wait until the evicting fetches have filled, since a response that finds every way pinned is dropped at once.
+    // Their own responses wait, so that no miss of theirs takes a way first.
+    foreach (tags[index]) begin
+      transmit_t evicting;
+      await_issue(tags[index], 1, evicting);
+    end
+    if (!memory_store.written_last.exists(dest)) fail($sformatf("held response set-up: dest %05h not evicted", dest));
+
+    // Send the response and check that it was held, which its own fetch of the context shows
+    begin
+      int fetches_before;
+      int waited;
+      fetches_before = memory.fetches_of[dest];
+      memory.read_error[dest] = 2'b10;
+      fabric.respond(fabric.answer(word), cycle);
+      waited = 0;
+      while (memory.fetches_of[dest] == fetches_before && waited < patience(300)) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (memory.fetches_of[dest] == fetches_before) begin
+        fail($sformatf("response to dest %05h was not held: no fetch within %0d cycles", dest, waited));
+        memory.read_error.delete(dest);
+      end
+    end
     fabric.auto_respond = 1'b1;
-    for (int other = 2; other <= 5; other++) void'(host.send(dest_of(2, 45, other)));
-    wait_cycles(40);
-    memory.read_error[dest] = 2'b10;
-    fabric.respond(fabric.answer(word), cycle);
+    foreach (tags[index]) reply(tags[index], 3);
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
     await_completion(tag, 1, done, 2000);
     expect_status(tag, STATUS_OK, "request whose response met a fetch error");
     drain(1000, "held response");
