@@ -248,8 +248,9 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        at the MSHR free if the replay drops the response. The case is in the
        Ordering and collisions table of the interface.
      - ``test=reissue`` (own response held for the refetch of a due slot, at
-       retry limits 0 and 2, with the status and seq checked by the test,
-       since the reference model accepts the TIMEOUT).
+       retry limits 0 and 2), and in every run the reference model, which
+       fails a reissue or TIMEOUT of a slot whose response was taken during
+       a good fetch of its destination.
    * - TCC-R24
      - ``test=axi_errors``, held response case, run outside the sign-off from
        an unknown and from a random start state. Request 0x0009 to dest
@@ -323,8 +324,9 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        clears it on its replay. A destination has at most one live MSHR, so
        at the fill the flag is set exactly when the slot's own response is
        held on that MSHR.
-     - A directed case run on a copy of the testbench. No run of the
-       testbench covers it yet.
+     - ``test=reissue`` (late response of the previous request held on
+       another fetch, at retry limits 0 and 2), also failed there by the
+       reference model.
    * - TCC-R28
      - The head hold covered only FILLED, so the livelock of TCC-R26 remained
        after a failed fetch. Read latency 1, the first fetch answered
@@ -335,8 +337,8 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
      - The head waits while the MSHR is in any state but FETCH. In the same
        case requests 0 to 2 complete FILL_ERROR and the other 61 complete OK
        after a second fetch.
-     - A directed case run on a copy of the testbench. No run of the
-       testbench covers it yet.
+     - ``test=axi_errors`` (stream behind a failed fetch, 32 requests at
+       read latency 1).
    * - TCC-R29
      - A hold of the response head as well made ``fab_rsp_`` wait for
        ``fab_tx_``. With ``fab_tx_ready`` low, a FILLED MSHR keeps request
@@ -348,8 +350,8 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
      - Medium
      - Responses are not held. With requests held, the responses that park
        on such an MSHR are bounded by the destination's outstanding issues.
-     - A directed case run on a copy of the testbench. No run of the
-       testbench covers it yet.
+     - ``test=miss`` (responses while replays wait for ``fab_tx_``, at most
+       20 cycles after ``host_cpl_ready`` rises).
    * - TCC-R30
      - The specification still said that a good fill for pass 2 always
        finishes that pass, and did not list the hold among the reasons a

@@ -255,6 +255,13 @@ package tcc_tb_pkg;
     endfunction
   endclass
 
+  // One fetch of a destination, from its AR to its R transfer
+  typedef struct {
+    longint unsigned address_cycle;
+    longint unsigned fill_cycle;
+    logic [1:0]      resp;
+  } fetch_t;
+
   // Issue whose credit is checked once late returns have had time to arrive
   typedef struct {
     logic [19:0]     dest;
@@ -269,11 +276,17 @@ package tcc_tb_pkg;
     tcc_request      live[logic [15:0]];
     tcc_response     responses[logic [9:0]][$];
     credit_check_t   credit_checks[$];
+    fetch_t          open_fetches[logic [19:0]][$];
+    fetch_t          fills[logic [19:0]][$];
 
     // Configuration as the core uses it
     int retry_limit_low  = 2;
     int retry_limit_high = 2;
     int credit_window    = 64;
+
+    // A response taken this many cycles or more before the R transfer of an open fetch of its destination has
+    // reached the slice before the fill
+    int hold_window      = 100;
 
     // Counts per slice since the last core reset
     int new_issues[4];
@@ -324,6 +337,8 @@ package tcc_tb_pkg;
       live.delete();
       responses.delete();
       credit_checks.delete();
+      open_fetches.delete();
+      fills.delete();
       clear_counts();
     endfunction
 
@@ -427,6 +442,7 @@ package tcc_tb_pkg;
         if (word.msg_info !== '0) begin
           fail($sformatf("reissue of host_tag %04h carries msg_info %h, not zero", word.host_tag, word.msg_info));
         end
+        check_held_response(request, "reissued");
         request.reissues++;
         if (request.reissues > retry_limit_high) begin
           fail($sformatf("host_tag %04h reissued %0d times, retry limit %0d", word.host_tag, request.reissues,
@@ -497,6 +513,7 @@ package tcc_tb_pkg;
             fail($sformatf("TIMEOUT for host_tag %04h after %0d reissues, retry limit %0d", word.host_tag,
                            request.reissues, retry_limit_low));
           end
+          check_held_response(request, "timed out");
           finish_issued(state, request, slice);
           timeouts[slice]++;
         end
@@ -564,6 +581,31 @@ package tcc_tb_pkg;
       end
       fail($sformatf("completion for host_tag %04h status %0d seq %06h answers no response sent to slot %03h",
                      word.host_tag, word.status, word.seq, request.slot_id));
+    endfunction
+
+    // A response to the slot's last issue that was taken while a good fetch of its destination was open, and well
+    // before that fetch's R transfer, was held for the fetch. Its replay after the fill retires the slot with its
+    // own status, and a due slot waiting for that fetch is neither reissued nor timed out by the fill.
+    function void check_held_response(tcc_request request, string outcome);
+      tcc_response sent[$];
+      fetch_t      fetched[$];
+      if (!responses.exists(request.slot_id) || !fills.exists(request.desc.dest)) return;
+      sent = responses[request.slot_id];
+      fetched = fills[request.desc.dest];
+      foreach (sent[index]) begin
+        if (sent[index].used || sent[index].word.seq != request.seq || sent[index].word.dest != request.desc.dest
+            || sent[index].send_cycle < request.last_issue_cycle) continue;
+        foreach (fetched[fill]) begin
+          if (fetched[fill].resp == 2'b00 && fetched[fill].address_cycle <= sent[index].send_cycle
+              && sent[index].send_cycle + longint'(hold_window) <= fetched[fill].fill_cycle) begin
+            fail($sformatf({"host_tag %04h %s with seq %06h, but its response for that seq was taken at cycle %0d ",
+                            "during the fetch of dest %05h (AR at cycle %0d, R at %0d) and must retire the slot"},
+                           request.desc.host_tag, outcome, request.seq, sent[index].send_cycle, request.desc.dest,
+                           fetched[fill].address_cycle, fetched[fill].fill_cycle));
+            return;
+          end
+        end
+      end
     endfunction
 
     // FILL_ERROR of an issued request: its slot fell due uncached and the refetch failed. The slot is freed with
@@ -655,6 +697,11 @@ package tcc_tb_pkg;
     // Memory model events
     function void observe_fetch(logic [19:0] dest, logic [1:0] resp);
       tcc_destination state;
+      fetch_t         fetch;
+      fetch.address_cycle = cycle;
+      fetch.fill_cycle = 0;
+      fetch.resp = resp;
+      open_fetches[dest].push_back(fetch);
       fetches[slice_of(dest)]++;
       if (resp != 2'b00) begin
         state = destination(dest);
@@ -662,6 +709,22 @@ package tcc_tb_pkg;
         state.fetch_error_cycle = cycle;
         fetch_error_count++;
       end
+    endfunction
+
+    // R transfer of the oldest open fetch of a destination
+    function void observe_fill(logic [19:0] dest);
+      fetch_t fetch;
+      if (!open_fetches.exists(dest) || open_fetches[dest].size() == 0) begin
+        fail($sformatf("R transfer for dest %05h, which has no fetch open", dest));
+        return;
+      end
+      fetch = open_fetches[dest].pop_front();
+      fetch.fill_cycle = cycle;
+      fills[dest].push_back(fetch);
+    endfunction
+
+    function int fill_count(logic [19:0] dest);
+      return fills.exists(dest) ? fills[dest].size() : 0;
     endfunction
 
     function void observe_write_error(logic [19:0] dest);

@@ -191,6 +191,16 @@ module tcc_tb;
     end
   end
 
+  // Report each R transfer to the model with the destination of its read ID
+  logic [19:0] fetch_dest_of_id[16];
+
+  always @(posedge clk) begin
+    if (rst_n && memory.enable) begin
+      if (m_axi_rvalid && m_axi_rready) model.observe_fill(fetch_dest_of_id[m_axi_rid]);
+      if (m_axi_arvalid && m_axi_arready) fetch_dest_of_id[m_axi_arid] = m_axi_araddr[22:3];
+    end
+  end
+
   // Reset checks
 
   bit port_checks = 1'b0;
@@ -449,6 +459,33 @@ module tcc_tb;
       end
     end
     if (outcome == OUTCOME_NONE) fail($sformatf("host_tag %04h has no outcome", tag));
+  endtask
+
+  // Wait for the next AR transfer of a destination
+  task automatic await_fetch(logic [19:0] dest, int fetches_before, string what, input int limit = 1000);
+    int waited;
+    waited = 0;
+    limit = patience(limit);
+    while ((memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0) == fetches_before && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("%s: dest %05h was not fetched within %0d cycles", what, dest, limit));
+  endtask
+
+  // Wait for the R transfer of the next fetch of a destination and return its cycle
+  task automatic await_fill(logic [19:0] dest, int fills_before, string what, output longint unsigned fill_cycle,
+                            input int limit = 1000);
+    int waited;
+    waited = 0;
+    limit = patience(limit);
+    while (model.fill_count(dest) == fills_before && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    fill_cycle = cycle;
+    if (waited >= limit) fail($sformatf("%s: no R transfer for dest %05h within %0d cycles", what, dest, limit));
+    else fill_cycle = model.fills[dest][fills_before].fill_cycle;
   endtask
 
   function automatic void expect_status(logic [15:0] tag, logic [3:0] status, string what);
@@ -1097,6 +1134,80 @@ module tcc_tb;
       drain(3000, "response held behind a fetch");
     end
 
+    // Responses of slice 1 while fab_tx_ready is low and a filled MSHR of slice 0 still has requests to replay.
+    // Responses need no transmit word, so they must complete soon after host_cpl_ready rises again.
+    // Completions held by host_cpl_ready keep responses to that MSHR's destination at the head of slice 0 for a
+    // while first. Aging is stopped, since a reissue would supersede the responses that the case sends.
+    $display("cycle %0d: responses while replays wait for fab_tx_", cycle);
+    begin
+      logic [15:0]     nearby[$];
+      logic [15:0]     others[$];
+      longint unsigned filled;
+      int              fills_before;
+      int              waited;
+      int              done_count;
+      csr_write(CSR_AGE_TICK, 32'd0);
+      fabric.auto_respond = 1'b0;
+      for (int index = 0; index < 4; index++) others.push_back(host.send(dest_of(1, 20, 3)));
+      for (int index = 0; index < 5; index++) nearby.push_back(host.send(dest_of(0, 31, 2)));
+      foreach (others[index]) begin
+        transmit_t word;
+        await_issue(others[index], 1, word);
+      end
+      foreach (nearby[index]) begin
+        transmit_t word;
+        await_issue(nearby[index], 1, word);
+      end
+
+      // Eight requests park on a 100-cycle fetch and are replayed with the transmit link stopped
+      dest = dest_of(0, 30, 7);
+      memory.pinned = 1'b1;
+      memory.read_latency_min = 100;
+      memory.read_latency_max = 100;
+      fabric.tx_ready_percent = 0;
+      fills_before = model.fill_count(dest);
+      for (int index = 0; index < 8; index++) void'(host.send(dest));
+      await_fill(dest, fills_before, "replays held by fab_tx_", filled);
+      wait_cycles(40);
+
+      // Fill slice 0's completion path, then send responses to free slots of slice 0 and those of slice 1
+      host.cpl_ready_percent = 0;
+      foreach (nearby[index]) reply(nearby[index]);
+      wait_cycles(40);
+      for (int index = 0; index < 6; index++) begin
+        response_t stray;
+        stray.dest = dest;
+        stray.slot_id = {2'd0, 8'(200 + index)};
+        stray.seq = 24'h000001;
+        stray.status = 8'd0;
+        stray.reserved = 2'b00;
+        fabric.respond(stray, cycle);
+      end
+      foreach (others[index]) reply(others[index], 1);
+      wait_cycles(40);
+
+      // Let the completions go with fab_tx_ready still low
+      host.cpl_ready_percent = 100;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        done_count = 0;
+        foreach (others[index]) done_count += host.completions(others[index]);
+      end while (done_count < 4 && waited < 500);
+      $display("cycle %0d: %0d of 4 responses of slice 1 completed %0d cycles after host_cpl_ready rose, R at %0d",
+               cycle, done_count, waited, filled);
+      if (done_count < 4 || waited > 20) begin
+        fail($sformatf("%0d of 4 responses of slice 1 completed %0d cycles after host_cpl_ready rose, limit 20",
+                       done_count, waited));
+      end
+      fabric.auto_respond = 1'b1;
+      fabric.tx_ready_percent = 100;
+      memory.pinned = 1'b0;
+      drain(3000, "responses while replays wait for fab_tx_");
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+    end
+
     // MC-2: two requests to one uncached destination, started two cycles apart on one slice
     $display("cycle %0d: two misses to one destination (MC-2)", cycle);
     memory.read_latency_min = 40;
@@ -1213,13 +1324,11 @@ module tcc_tb;
     end
 
     // A due slot whose own response is held for its refetch, at retry limits 0 and 2. The fill must leave the slot
-    // to the replay of that response, so it completes OK on its one issue. The model also accepts the TIMEOUT that
-    // follows when the fill times out or reissues the slot instead, so the status and seq are checked here.
+    // to the replay of that response, so it completes OK on its one issue.
     $display("cycle %0d: own response held for the refetch of a due slot", cycle);
     for (int round = 0; round < 2; round++) begin
       int retry_limit;
       int fetches_before;
-      int waited;
       int latency_min;
       int latency_max;
       retry_limit = 2 * round;
@@ -1243,12 +1352,7 @@ module tcc_tb;
       memory.read_latency_max = 200;
       fetches_before = memory.fetches_of[dest];
       csr_write(CSR_AGE_TICK, shadow_age_tick);
-      waited = 0;
-      while (memory.fetches_of[dest] == fetches_before && waited < patience(1000)) begin
-        @(posedge clk);
-        waited++;
-      end
-      if (memory.fetches_of[dest] == fetches_before) fail($sformatf("dest %05h: the due slot was not refetched", dest));
+      await_fetch(dest, fetches_before, "refetch of the due slot");
       fabric.respond(fabric.answer(first), cycle + 10);
       await_completion(tag, 1, done, 2000);
       expect_status(tag, STATUS_OK, $sformatf("due slot with its response held for the refetch, retry limit %0d",
@@ -1261,6 +1365,78 @@ module tcc_tb;
       memory.read_latency_min = latency_min;
       memory.read_latency_max = latency_max;
       drain(2000, "own response held for the refetch");
+    end
+
+    // The same with a late response of the slot's previous request, to another destination, held on a fetch that
+    // fills first. Its replay must not take the hold off the slot.
+    $display("cycle %0d: late response of the previous request held on another fetch", cycle);
+    for (int round = 0; round < 2; round++) begin
+      logic [19:0] previous_dest;
+      logic [15:0] previous;
+      transmit_t   late;
+      int          retry_limit;
+      int          fetches_before;
+      int          fills_before;
+      int          latency_min;
+      int          latency_max;
+      retry_limit = 2 * round;
+      csr_write(CSR_LIMITS, {26'd0, 2'(retry_limit), shadow_limits[3:0]});
+      model.set_retry_limit(retry_limit, retry_limit);
+      previous_dest = dest_of(0, 40 + round, 1);
+      dest = dest_of(0, 90 + round, 1);
+
+      // The previous request retires the slot, which is then taken by a request whose responses are lost
+      csr_write(CSR_AGE_TICK, 32'd0);
+      previous = host.send(previous_dest);
+      await_completion(previous, 1, done);
+      late = fabric.tx_of[previous];
+      tag = host.send(dest);
+      fabric.lose[tag] = 100;
+      await_issue(tag, 1, first);
+      if (first.slot_id !== late.slot_id) begin
+        fail($sformatf("late response set-up: host_tag %04h took slot %03h, not %03h", tag, first.slot_id,
+                       late.slot_id));
+      end
+      evict(previous_dest, "late response of the previous request");
+      evict(dest, "late response of the previous request");
+
+      // Resume aging with 300-cycle fetches and answer the first issue 10 cycles after the refetch's AR
+      latency_min = memory.read_latency_min;
+      latency_max = memory.read_latency_max;
+      memory.pinned = 1'b1;
+      memory.read_latency_min = 300;
+      memory.read_latency_max = 300;
+      fetches_before = memory.fetches_of[dest];
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      await_fetch(dest, fetches_before, "refetch of the due slot");
+      fabric.respond(fabric.answer(first), cycle + 10);
+      wait_cycles(30);
+
+      // Fetch the previous destination in 40 cycles and send the late response during that fetch
+      memory.pinned = 1'b0;
+      memory.read_latency_min = 40;
+      memory.read_latency_max = 40;
+      fetches_before = memory.fetches_of[previous_dest];
+      fills_before = model.fill_count(previous_dest);
+      void'(host.send(previous_dest));
+      await_fetch(previous_dest, fetches_before, "fetch for the late response");
+      fabric.respond(fabric.answer(late), cycle + 2);
+      memory.read_latency_min = latency_min;
+      memory.read_latency_max = latency_max;
+
+      await_completion(tag, 1, done, 2000);
+      if (!memory.timing_forced() && (model.fill_count(previous_dest) == fills_before
+          || model.fills[previous_dest][fills_before].fill_cycle > model.fills[dest][$].fill_cycle)) begin
+        fail($sformatf("late response set-up: dest %05h did not fill before dest %05h", previous_dest, dest));
+      end
+      expect_status(tag, STATUS_OK, $sformatf("due slot beside a late response, retry limit %0d", retry_limit));
+      if (done.seq !== first.seq || fabric.issues(tag) != 1) begin
+        fail($sformatf("retry limit %0d: host_tag %04h has seq %06h after %0d transmit words, not %06h after one",
+                       retry_limit, tag, done.seq, fabric.issues(tag), first.seq));
+      end
+      $display("cycle %0d: retry limit %0d: host_tag %04h completed status %0d seq %06h", cycle, retry_limit, tag,
+               done.status, done.seq);
+      drain(2000, "late response of the previous request");
     end
     csr_write(CSR_LIMITS, shadow_limits);
     model.set_retry_limit(shadow_limits[5:4], shadow_limits[5:4]);
@@ -1755,6 +1931,52 @@ module tcc_tb;
     memory.read_latency_min = 10;
     memory.read_latency_max = 30;
     csr_write(CSR_AGE_TICK, shadow_age_tick);
+
+    // A stream every 8 cycles to one destination whose first fetch fails, at read latency 1. A request that reaches
+    // the slice after the failed R transfer waits until the held requests have been replayed and then fetches
+    // again, so only the requests taken up to 16 cycles after that transfer may complete FILL_ERROR.
+    $display("cycle %0d: stream behind a failed fetch", cycle);
+    begin
+      logic [15:0]     stream[$];
+      longint unsigned failed_fill;
+      longint unsigned last_error;
+      int              fetches_before;
+      int              errors;
+      int              late;
+      dest = dest_of(2, 64, 5);
+      memory.read_latency_min = 0;
+      memory.read_latency_max = 0;
+      memory.read_error[dest] = 2'b10;
+      fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+      for (int index = 0; index < 32; index++) stream.push_back(host.send(dest, 4'h1, cycle + 8 * index));
+      await_fill(dest, model.fill_count(dest), "stream behind a failed fetch", failed_fill);
+      drain(3000, "stream behind a failed fetch");
+      errors = 0;
+      late = 0;
+      last_error = 0;
+      foreach (stream[index]) begin
+        logic [3:0] status;
+        status = host.completion_of.exists(stream[index]) ? host.completion_of[stream[index]].status : 4'hF;
+        if (status === STATUS_FILL_ERROR) begin
+          errors++;
+          last_error = host.accept_cycle_of[stream[index]];
+        end
+        if (host.accept_cycle_of[stream[index]] >= failed_fill + 16 && status !== STATUS_OK) late++;
+      end
+      $display("cycle %0d: stream behind a failed fetch: R transfer at cycle %0d, %0d of 32 FILL_ERROR%s, %0d fetches",
+               cycle, failed_fill, errors, (errors > 0) ? $sformatf(" (the last taken at cycle %0d)", last_error) : "",
+               memory.fetches_of[dest] - fetches_before);
+      if (late > 0) begin
+        fail($sformatf("stream behind a failed fetch: %0d requests taken 16 cycles or more after the R transfer %s",
+                       late, "did not complete OK"));
+      end
+      if (memory.fetches_of[dest] - fetches_before != 2) begin
+        fail($sformatf("stream behind a failed fetch: dest %05h fetched %0d times, expected twice", dest,
+                       memory.fetches_of[dest] - fetches_before));
+      end
+      memory.read_latency_min = 10;
+      memory.read_latency_max = 30;
+    end
 
     // Due slots whose refetch fails
     refetch_failures();
