@@ -92,3 +92,32 @@ Fixes that followed: the test that kills the slot-62 wake mutant (commit
 (slice ``--only size,routing,design --record`` and ``--only
 placement,structure --record``, top ``--only placement,routing,slack
 --record``).
+
+Run 4, commit 5637c73
+---------------------
+
+The first pass on the RTL frozen at 7fce5de (the fixes of review rows
+TCC-R23 and TCC-R25 to TCC-R29). It was stopped during synthesis, because the
+recorded figures of both levels still came from the RTL of 61b9667 and no
+figure of the ECO revision was recorded, so every whole run would have failed
+its record check. The figures were recorded first on a layout of the same
+RTL and scripts (a scratch build at 8 threads, whose stage checksums equal
+those of the commit), and committed before run 5:
+
+* slice: ``--only bench,design,size,structure,placement,routing,slack,power,constrained,exceptions --record``
+  (setup +0.117 ns, hold +0.015 ns, cell area 4,499.6 um2, power 35.6 mW);
+* top: the same list, with the bench and synthesis figures in one run and
+  the layout figures in a second run once its final layout was written (setup
+  +0.195 ns, hold +0.010 ns, cell area 9,994.4 um2). The top's power was
+  not renewed. An ``--only`` run without the slice's own run under
+  ``build/signoff`` counts no power for the four slices (19.8 mW against
+  162.5 mW with them, which is 19.8 mW plus four times the slice's 35.6 to
+  35.8 mW), so the recorded 162.5 mW stands;
+* ECO revision: ``--only bench,design,size,structure,placement,routing,slack,power,constrained,exceptions,frozen,goals --record``
+  (setup +0.097 ns, hold +0.010 ns, 1.16% of cells changed). Its power,
+  19.8 mW, also leaves out the slices. A slice report from ``--only
+  bench,power`` did not change that, and with ``levels`` added the check
+  answered ``no run of its own has judged this GDS``: only a whole slice run
+  gives the slices' power to the top. The ECO's power is therefore recorded
+  without the slices, and its whole run in ``make signoff`` is expected to
+  fail its record on that figure alone.
