@@ -47,7 +47,7 @@ tcc_top-eco,hold_slack_ns,0.009864
 tcc_top-eco,max_delays_ns,1.25
 tcc_top-eco,multicycles,3
 tcc_top-eco,period_ns,1.25
-tcc_top-eco,power_mw,19.7895
+tcc_top-eco,power_mw,162.321
 tcc_top-eco,setup_slack_ns,0.097486
 tcc_top-eco,synth_cells,40187
 tcc_top-eco,timed_endpoints,66163
