@@ -201,6 +201,78 @@ module tcc_tb;
     end
   end
 
+  // Reissue age
+  // Follow AGE_TICK and the age limit from the AXI4-Lite writes. A slot falls due after limit ticks, so a reissue
+  // comes at least (limit - 1) * AGE_TICK cycles after the acceptance of its request, and never with aging stopped.
+  // A response to the slot can make it due at once, when its replay drops it, so a request whose slot saw a
+  // response or whose aging changed after its acceptance is not checked. The changes reach the core within 16 cycles.
+  logic [19:0]     aging_tick         = RESET_AGE_TICK[19:0];
+  logic [3:0]      aging_limit        = RESET_LIMITS[3:0];
+  longint unsigned aging_change_cycle = 0;
+  longint unsigned response_cycle[1024] = '{default: 0};
+  logic            write_address_seen = 1'b0;
+  logic            write_data_seen    = 1'b0;
+  logic [11:0]     write_address;
+  logic [31:0]     write_data;
+  logic [3:0]      write_strobes;
+
+  function automatic logic [31:0] merge_strobes(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobes);
+    for (int lane = 0; lane < 4; lane++) if (strobes[lane]) old_value[8 * lane +: 8] = data[8 * lane +: 8];
+    return old_value;
+  endfunction
+
+  function automatic void check_reissue_age(transmit_t word);
+    tcc_request      request;
+    longint unsigned interval;
+    longint unsigned least;
+    if (!word.reissue || !model.live.exists(word.host_tag)) return;
+    request = model.live[word.host_tag];
+    if (response_cycle[word.slot_id] >= request.accept_cycle) return;
+    if (aging_change_cycle + 16 >= request.accept_cycle) return;
+    interval = cycle - request.accept_cycle;
+    least = (aging_limit <= 1) ? 0 : longint'(aging_limit - 1) * longint'(aging_tick);
+    if (aging_tick == 0 || interval < least) begin
+      fail($sformatf("host_tag %04h reissued in slot %03h %0d cycles after its acceptance, AGE_TICK %0d and limit %0d",
+                     word.host_tag, word.slot_id, interval, aging_tick, aging_limit));
+    end
+  endfunction
+
+  always @(posedge s_axil_aclk) begin
+    if (!csr_rst_n) begin
+      aging_tick = RESET_AGE_TICK[19:0];
+      aging_limit = RESET_LIMITS[3:0];
+      aging_change_cycle = cycle;
+      write_address_seen = 1'b0;
+      write_data_seen = 1'b0;
+    end else begin
+      if (s_axil_awvalid && s_axil_awready) begin
+        write_address = s_axil_awaddr;
+        write_address_seen = 1'b1;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        write_data = s_axil_wdata;
+        write_strobes = s_axil_wstrb;
+        write_data_seen = 1'b1;
+      end
+      if (write_address_seen && write_data_seen) begin
+        if (write_address[11:2] == CSR_AGE_TICK[11:2]) begin
+          aging_tick = merge_strobes(32'(aging_tick), write_data, write_strobes) & 32'h000F_FFFF;
+          aging_change_cycle = cycle;
+        end else if (write_address[11:2] == CSR_LIMITS[11:2]) begin
+          aging_limit = merge_strobes(32'(aging_limit), write_data, write_strobes) & 32'h0000_000F;
+          aging_change_cycle = cycle;
+        end
+        write_address_seen = 1'b0;
+        write_data_seen = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fab_rsp_valid && fab_rsp_ready) response_cycle[fab_rsp_data[43:34]] = cycle;
+    if (active && rst_n && fab_tx_valid && fab_tx_ready) check_reissue_age(transmit_t'(fab_tx_data));
+  end
+
   // Reset checks
 
   bit port_checks = 1'b0;
@@ -1323,6 +1395,66 @@ module tcc_tb;
       drain(2000, "refetch after evicted slot");
     end
 
+    // A refetch on MSHR 0 for due slot 1, with slot 0 holding a younger request to the same destination. The fill
+    // finishes the reissue of its own slot only, so slot 0 must keep its one transmit word until it falls due. The
+    // eviction must end before slot 1 falls due, so the case needs the memory's own timing.
+    if (!memory.timing_forced()) begin
+      logic [19:0] other_dest;
+      logic [19:0] due_dest;
+      logic [15:0] filler;
+      logic [15:0] young_tag;
+      logic [15:0] due_tag;
+      transmit_t   young_word;
+      transmit_t   due_word;
+      int          fetches_before;
+      $display("cycle %0d: refetch of slot 1 beside a younger slot 0", cycle);
+      other_dest = dest_of(0, 60, 1);
+      due_dest = dest_of(0, 61, 1);
+      memory_store.provide(due_dest, 8, 24'h00_0200);
+      warm_one(other_dest, "refetch beside a younger slot");
+      warm_one(due_dest, "refetch beside a younger slot");
+
+      // Age at 200 cycles and limit 4. Slot 1 is issued first, and slot 0 again two ticks later.
+      csr_write(CSR_LIMITS, {26'd0, 2'd2, 4'd4});
+      csr_write(CSR_AGE_TICK, 32'd200);
+      fabric.auto_respond = 1'b0;
+      filler = host.send(other_dest);
+      due_tag = host.send(due_dest);
+      fabric.lose[due_tag] = 100;
+      await_issue(filler, 1, young_word);
+      await_issue(due_tag, 1, due_word);
+      reply(filler, 2);
+      fabric.auto_respond = 1'b1;
+      serve(filler);
+      wait_cycles(500 - 20);
+      young_tag = host.send(due_dest);
+      fabric.lose[young_tag] = 100;
+      await_issue(young_tag, 1, young_word);
+      if (young_word.slot_id !== 10'h000 || due_word.slot_id !== 10'h001) begin
+        fail($sformatf("refetch beside a younger slot: slots %03h and %03h taken, expected 000 and 001",
+                       young_word.slot_id, due_word.slot_id));
+      end
+
+      // Slot 1 falls due uncached, refetches and is reissued after the fill
+      fetches_before = memory.fetches_of[due_dest];
+      evict(due_dest, "refetch beside a younger slot");
+      await_fetch(due_dest, fetches_before, "refetch beside a younger slot", 1500);
+      await_issue(due_tag, 2, due_word, 1500);
+      wait_cycles(40);
+      if (fabric.issues(young_tag) != 1) begin
+        fail($sformatf("host_tag %04h in slot 000 reissued with the fill for slot 001", young_tag));
+      end
+      fabric.lose[young_tag] = 0;
+      fabric.lose[due_tag] = 0;
+      reply(young_tag, 2);
+      reply(due_tag, 2);
+      serve(young_tag);
+      serve(due_tag);
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      csr_write(CSR_LIMITS, shadow_limits);
+      drain(2000, "refetch beside a younger slot");
+    end
+
     // A due slot whose own response is held for its refetch, at retry limits 0 and 2. The fill must leave the slot
     // to the replay of that response, so it completes OK on its one issue.
     $display("cycle %0d: own response held for the refetch of a due slot", cycle);
@@ -1477,7 +1609,60 @@ module tcc_tb;
     serve(tag);
     csr_write(CSR_AGE_TICK, shadow_age_tick);
     drain(1000, "aging stopped");
+    reissue_rate();
     check_counters("reissue");
+  endtask
+
+  // Sixteen slots of slice 3 fall due on one tick with their context cached. Both reissue engine entries must
+  // work, which gives one reissue every four cycles on average.
+  task automatic reissue_rate();
+    logic [19:0]     dest;
+    logic [15:0]     tags[$];
+    transmit_t       word;
+    int              start_count;
+    int              waited;
+    longint unsigned first_cycle;
+    longint unsigned span;
+    $display("cycle %0d: reissue rate", cycle);
+    dest = dest_of(3, 62, 1);
+    memory_store.provide(dest, 20, 24'h00_0300);
+    warm_one(dest, "reissue rate");
+
+    // Issue 16 requests with aging stopped and limit 1, then start aging
+    csr_write(CSR_AGE_TICK, 32'd0);
+    csr_write(CSR_LIMITS, {26'd0, shadow_limits[5:4], 4'd1});
+    fabric.auto_respond = 1'b0;
+    for (int index = 0; index < 16; index++) tags.push_back(host.send(dest));
+    foreach (tags[index]) await_issue(tags[index], 1, word);
+    start_count = model.reissues[3];
+    csr_write(CSR_AGE_TICK, 32'd64);
+
+    // Time the 16 reissues from the first
+    waited = 0;
+    while (model.reissues[3] == start_count && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    first_cycle = cycle;
+    while (model.reissues[3] < start_count + 16 && waited < 800) begin
+      @(posedge clk);
+      waited++;
+    end
+    span = cycle - first_cycle;
+    if (model.reissues[3] < start_count + 16) begin
+      fail($sformatf("reissue rate: %0d of 16 reissues within %0d cycles", model.reissues[3] - start_count, waited));
+    end else if (span > 16 * 4 + 8) begin
+      fail($sformatf("reissue rate: 16 reissues of slice 3 took %0d cycles", span));
+    end
+    $display("cycle %0d: reissue rate: 16 reissues in %0d cycles", cycle, span);
+
+    // Answer every request and restore the aging
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
+    csr_write(CSR_LIMITS, shadow_limits);
+    foreach (tags[index]) reply(tags[index], index);
+    fabric.auto_respond = 1'b1;
+    foreach (tags[index]) serve(tags[index]);
+    drain(1000, "reissue rate");
   endtask
 
   // Resend every request in a list in order and return the one that issued, or 0
@@ -1839,14 +2024,31 @@ module tcc_tb;
           fail($sformatf("round %0d: %0d write-backs open with B held, expected 16", round, memory.writes_open));
         end
 
-        // Send a request to every destination whose write-back is open
+        // Send a request to every destination whose write-back is open. Rounds 1 and 3 send them 10 cycles apart in
+        // the order in which the B transfers will be released, by write ID, so that every fetch waits at the head of
+        // the fetch queue for its own B. Round 1 goes down from ID 15, and round 3 takes IDs 0, 1, 4, 5 and so on
+        // before 2, 3, 6, 7, so that an ID freed by another ID's B is taken again before its own B.
         victims.delete();
-        foreach (memory.writes_pending[pending]) if (memory.writes_pending[pending] > 0) victims.push_back(pending);
+        if (round % 2 == 1) begin
+          for (int step = 0; step < 16; step++) begin
+            logic [3:0] id;
+            id = (round == 1) ? 4'(15 - step) : {step[2:1], step[3], step[0]};
+            foreach (memory.writes[index]) begin
+              if (memory.writes[index].id == id) victims.push_back(memory.writes[index].dest);
+            end
+          end
+          if (victims.size() != 16) begin
+            fail($sformatf("round %0d: %0d write IDs open, expected 16", round, victims.size()));
+          end
+        end else begin
+          foreach (memory.writes_pending[pending]) if (memory.writes_pending[pending] > 0) victims.push_back(pending);
+        end
         fetched_before.delete();
         foreach (victims[index]) begin
           fetched_before[victims[index]] = memory.fetches_of.exists(victims[index]) ? memory.fetches_of[victims[index]]
                                            : 0;
           void'(host.send(victims[index]));
+          if (round % 2 == 1) wait_cycles(10);
         end
         wait_cycles(150);
         foreach (victims[index]) begin
@@ -1856,10 +2058,15 @@ module tcc_tb;
         end
 
         // Release their B transfers one at a time, then expect every fetch
-        memory.make_writes_due();
+        if (round % 2 == 0) memory.make_writes_due();
         for (int release_index = 0; release_index < 16; release_index++) begin
           int responses_before;
           responses_before = memory.write_response_count;
+          if (round % 2 == 1) begin
+            foreach (memory.writes[index]) begin
+              if (memory.writes[index].dest == victims[release_index]) memory.writes[index].due = cycle;
+            end
+          end
           memory.writes_to_release = 1;
           waited = 0;
           while (memory.write_response_count == responses_before && waited < 100) begin
@@ -2453,7 +2660,7 @@ module tcc_tb;
     int          waited;
     int          open;
     watchdog = patience(40000);
-    configure(0, 2, 2, TABLE_BASE);
+    configure(0, 8, 2, TABLE_BASE);
     host.auto_resend = 1'b0;
     for (int slice = 0; slice < 4; slice++) begin
       for (int entry = 0; entry < 32; entry++) begin
@@ -2503,6 +2710,10 @@ module tcc_tb;
     for (int slice = 0; slice < 4; slice++) begin
       for (int set = 0; set < 2; set++) memory.read_error_always[dest_of(slice, 110 + set, 7)] = 2'b10;
     end
+    // Age with limit 2 from here. The slots were filled at limit 8, which sets timer bit 3 of every slot, so that a
+    // slot taken as due or failed for that bit alone shows up as an early reissue or a FILL_ERROR.
+    shadow_limits = {26'd0, 2'd2, 4'd2};
+    csr_write(CSR_LIMITS, shadow_limits);
     csr_write(CSR_AGE_TICK, 32'd8);
     waited = 0;
     do begin
@@ -2533,6 +2744,8 @@ module tcc_tb;
       end
     end
     csr_write(CSR_AGE_TICK, 32'd0);
+    shadow_limits = {26'd0, 2'd2, 4'd8};
+    csr_write(CSR_LIMITS, shadow_limits);
     wait_cycles(8);
     check_counters("slot timeouts");
 
