@@ -10,14 +10,16 @@ its own 400 MHz AXI4-Lite clock. These notes say what you must provide
 around the block and which views you get. The behaviour at the ports is given
 in the Transport Context Cache Interface.
 
-The block exists in two revisions. The base revision is the one that has
-passed sign-off. The ECO revision moves the AXI4 fill port to the west edge
-and gives the fabric links a larger outside delay. Everything below applies to
-both revisions unless a table gives the two apart.
+The block exists in two revisions. The ECO revision moves the AXI4 fill port
+to the west edge and gives the fabric links a larger outside delay.
+Everything below applies to both revisions unless a table gives the two
+apart.
 
 Figures name the run that produced them. Runs are recorded with the project
-(see the run records), and "top whole sign-off run 2" and "slice whole
-sign-off run 5" are the runs that gave SIGNOFF PASS for the two levels.
+(see the run records). "make signoff run 5" is the run from a clean checkout
+in which the slice and the base revision gave SIGNOFF PASS, and in which the
+ECO revision failed only its record of the power figure (see Estimates and
+unchecked items).
 
 Outline and pins
 ----------------
@@ -65,16 +67,14 @@ shift it follows ``clk``.
 ================================= ============ =================================
 Clock figure                      Limit        Measured
 ================================= ============ =================================
-``clk`` insertion delay           595 ps       535.5 ps at SS, port to every
-                                               register (own clock check, top
-                                               routing run 6)
-``csr_clk`` insertion delay       714 ps       569.8 ps (same check), 530 ps
-                                               latency at SS (top whole
-                                               sign-off run 2)
-Skew through the hierarchy        100 ps       ``clk`` 86.5 ps, ``csr_clk``
-                                               6.7 ps (same check)
-Clock-pin slew at TT              60 ps        34.7 ps (top whole sign-off
-                                               run 2)
+``clk`` insertion delay           595 ps       467.1 to 537.5 ps at SS, port to
+                                               every register (own clock check,
+                                               make signoff run 5)
+``csr_clk`` insertion delay       714 ps       656.1 to 665.0 ps (same check)
+Skew through the hierarchy        100 ps       ``clk`` 70.4 ps, ``csr_clk``
+                                               8.9 ps (same check)
+Clock-pin slew at TT              60 ps        38.9 ps (top whole sign-off
+                                               run, make signoff run 5)
 ================================= ============ =================================
 
 The Liberty views carry the insertion delay of each corner in their clock
@@ -136,24 +136,19 @@ Every link output comes straight from a register next to its pin, and every
 input goes straight into one, through a buffer. The block meets these budgets
 with the margins below.
 
-==================================== ============================ ==============================
+==================================== ============================ ============================
 Figure                               Base revision                ECO revision
-==================================== ============================ ==============================
-Setup WNS, func SS / TT / FF         +0.149 / +0.283 / +0.356 ns  Target: 0 or more at every
-                                     (top whole sign-off run 2)   corner. Pending: the ECO
-                                                                  revision's sign-off run.
-Hold WNS, func SS / TT / FF          +0.027 / +0.019 / +0.008 ns  Target: 0 or more at every
-                                     (top whole sign-off run 2)   corner. Pending: the ECO
-                                                                  revision's sign-off run.
-Shift setup SS / hold FF             +4.768 / +0.007 ns           Target: 0 or more. Pending:
-                                     (top whole sign-off run 2)   the ECO revision's sign-off
-                                                                  run.
-Flat, setup SS / hold FF             +0.134 / +0.008 ns through   Target: 0 or more. Pending:
-                                     the slices (own flat timing  the ECO revision's flat
-                                     check, top routing run 6)    timing check.
-Port skew                            27.8 ps (top whole sign-off  Pending: the ECO revision's
-                                     run 2)                       sign-off run.
-==================================== ============================ ==============================
+==================================== ============================ ============================
+Setup WNS, func SS / TT / FF         +0.195 / +0.329 / +0.398 ns  +0.097 / +0.228 / +0.303 ns
+Hold WNS, func SS / TT / FF          +0.031 / +0.019 / +0.010 ns  +0.031 / +0.019 / +0.010 ns
+Shift setup SS / hold FF             +4.686 / +0.010 ns           +4.685 / +0.010 ns
+Flat, setup SS / hold FF             +0.187 / +0.005 ns           +0.087 / +0.007 ns
+Port skew                            41.6 ps                      43.4 ps
+==================================== ============================ ============================
+
+The figures are from the whole sign-off runs of make signoff run 5, and the
+flat figures from the own flat timing check in the same run, through the
+slices' netlists and parasitics.
 
 AXI4 fill port
 --------------
@@ -226,15 +221,18 @@ rail is shared out between the levels, because their drops add.
 =============================== ========== =====================================
 Share                           Limit      Measured
 =============================== ========== =====================================
-Top, bumps to slice pins        2%         VDD 1.39%, VSS 1.50% (top whole
-                                           sign-off run 2)
-Inside each slice               1%         0.31% (slice whole sign-off run 5)
-Sum through the hierarchy       3%         1.82% (own drop check, top routing
-                                           run 6)
+Top, bumps to slice pins        2%         VDD 1.774%, VSS 1.970% (own drop
+                                           check, make signoff run 5)
+Inside each slice               1%         VDD 0.238%, VSS 0.232% (same
+                                           check)
+Sum through the hierarchy       3%         1.970% worst, at the top's own
+                                           cells, and 1.556% worst at a slice
+                                           (same check)
 =============================== ========== =====================================
 
-Power at the workload run is 162.5 mW, 143.1 mW of it in the slices (top whole
-sign-off run 2), counting 3 mW for each of the 26 SRAM macros. If your package
+Power at the workload run is 162.3 mW, 142.5 mW of it in the slices (top whole
+sign-off run, make signoff run 5), counting 3 mW for each of the 26 SRAM
+macros. If your package
 feeds the block more sparsely than the bump array above, the drop analysis
 must be run again.
 
@@ -362,8 +360,11 @@ Estimates and unchecked items
   the SPEF and the shift constraints.
 * The sign-off's antenna check had no item to judge (top whole sign-off run
   2), so antenna rules across the block's edge are unchecked.
-* The ECO revision's figures are pending until its sign-off run. Its targets
-  are those of the base revision, with the fabric link budget above.
+* The ECO revision's whole sign-off run in make signoff run 5 passed every
+  check but its record, whose power figure had been taken in a partial run
+  that counts no power for the slices (19.8 against 162.3 mW). ECOPOWER
+* The sign-off command does not hold the ECO revision's fabric budget of
+  650 ps, because a locked 500 ps entry binds. An own check holds it.
 
 ECO revision
 ------------

@@ -245,3 +245,13 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - 0
      - slice 61.3% routed, top 74.2%, die 98,670 um2
+   * - `make-signoff <make-signoff.rst>`_ 5
+     - both and ECO
+     - 0436188
+     - whole sign-off (slice PASS, top PASS, ECO FAIL: record of power)
+     - slice +0.117, top +0.195, ECO +0.097
+     - 0
+     - slice +0.015, top +0.010, ECO +0.010 (FF)
+     - 0
+     - 0
+     - slice 61.4% routed, top 74.2%, die 98,670 um2

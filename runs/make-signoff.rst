@@ -121,3 +121,49 @@ those of the commit), and committed before run 5:
   gives the slices' power to the top. The ECO's power is therefore recorded
   without the slices, and its whole run in ``make signoff`` is expected to
   fail its record on that figure alone.
+
+Run 5, commit 0436188
+---------------------
+
+The first pass with records taken on the RTL of 7fce5de. The build step
+passed in 954 s. The slice and the base top gave SIGNOFF PASS. The ECO
+revision's whole run failed only its record, on the power figure that run 4's
+notes expected::
+
+    SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  record       20 of 21 items passed
+            fail power_mw: 162.32, recorded as 19.79 (within 0.396)
+    SIGNOFF FAIL tcc_top-eco (not signed off): 30 passed; failed: record
+
+============================ ============================================
+Step                         Result
+============================ ============================================
+build                        passed, 954 s
+signoff-run-tcc_slice        SIGNOFF PASS, 29 passed, 940 s
+signoff-run-tcc_top          SIGNOFF PASS, 30 passed, 2,355 s
+signoff-run-tcc_top_eco      SIGNOFF FAIL, 30 passed, failed record
+                             (power), 2,689 s
+check-floorplan-slice-final  FAILED, utilization 61.4%
+bench-latency                passed, 38 of 38 runs
+every other own check        passed (floorplan of the top, scan, reset,
+                             Vt, clock, flat timing, drop, self-tests,
+                             equivalence of both routed tops, check-eco
+                             with the ECO's flat timing and clock)
+total                        10,615 s
+============================ ============================================
+
+Figures: slice setup +0.117 ns SS, hold +0.015 ns FF, 29,145 cells in
+synthesis, power 35.6 mW; top setup +0.195 ns SS, hold +0.010 ns FF, flat
+through the slices +0.187 / +0.005 ns, power 162.3 mW, clk 467.1 to 537.5 ps
+(skew 70.4 ps), csr_clk 656.1 to 665.0 ps, drop 1.970% worst (VSS at the
+top's cells); ECO setup +0.097 ns SS, hold +0.010 ns FF, flat +0.087 /
++0.007 ns, 649 of 65,800 cells changed (0.99%), every clock figure within
+2.3 ps of the base, every fabric port at 650 ps or more. Mutants: slice
+90% and 75% (control), top 93.3% and 70% (control). The reports' excerpts are
+in ``excerpts/*_make_signoff_run5.txt``.
+
+The ECO's power was then recorded in the clone with ``--only
+bench,levels,power --record`` (162.3 mW, commit 8486979), and the ECO's whole
+sign-off run was made again on the same build (its result is added below
+when it ends).

@@ -37,3 +37,66 @@ the slice a pin check of the MSHR file, the free-slot candidate of a slot being
 written, and timer and wait-state bits of single slots. The write ID case is
 caught only when the paired B response comes back first in some round, which
 the testbench leaves to its random order.
+
+Third run, make signoff run 5
+-----------------------------
+
+On the RTL frozen at 7fce5de, with the tests of commit 3485fba, inside the
+whole sign-off runs of ``make signoff`` run 5 (commit 0436188).
+
+=====================  ==================
+Bar                    Third run
+=====================  ==================
+Top, all modules       28 of 30 (93.3%)
+Top, control logic     14 of 20 (70%)
+Slice, all modules     27 of 30 (90%), 2 proved equivalent
+Slice, control logic   15 of 20 (75%)
+=====================  ==================
+
+Both levels pass their bars, the top's control bar with nothing to spare.
+The draw changes with the RTL, so the survivors are new places. At the top:
+a write-back entry's gate enable and a give-back ID compare
+(rtl/top/tcc_writeback_engine.sv:82, rtl/top/tcc_id_pool.sv:35), the
+WAIT_MSHR compare of the pending candidates (rtl/slice/tcc_slot_table.sv:155,
+twice), the owner load of MSHR entry 0 (rtl/slice/tcc_mshr_file.sv:171), the
+reissue engine entry handed from P2 to P3
+(rtl/slice/tcc_slice_pipeline.sv:617), the wake of slot 130 stuck at 1 and
+the MSHR state on allocation (rtl/slice/tcc_mshr_file.sv:147). At the slice:
+a pinned-way bit of the MSHR file, the free-slot candidate of a slot being
+written, a timer bit of slot 69 and five wake and wait-state conditions of
+single slots (rtl/slice/tcc_slot_table.sv:91 to 111).
+
+Commit 73f573f adds tests aimed at the third run's top survivors, each seen
+to fail on a copy of the RTL with the mutant applied by hand (in the
+simulator; 95 and 103 also in the sign-off's Verilator build) and to pass
+without it. The mutation check then ran again in CI on that commit (the
+sign-off command's own draw and simulator): top 29 of 30 (96.7%) and control
+17 of 20 (85%), slice unchanged at 27 of 30 and 15 of 20. Of the top's
+survivors, 3 and 98 still survive there, so the kills below that the
+sign-off's run did not confirm are 3 and 98.
+
+===========  ===================================================================
+Survivor     Result
+===========  ===================================================================
+95, 103      killed in ``test=slots`` (slot 200 of slice 3): a FILL_ERROR for a
+             request whose destination had no failed fetch
+98           killed in ``test=reissue``: the new reissue-age check sees slot 0
+             reissued 326 cycles after acceptance at AGE_TICK 200, limit 4
+104          killed in ``test=reissue``: 16 reissues of slice 3 took 112
+             cycles against at most 72
+26           killed in ``test=axi_errors``: an AW reuses write ID 6 before its B
+3            killed in ``test=axi_errors`` (fixed B order, round 3): a fetch
+             issued while its write-back has no B
+108          equivalent: ``MSHR_FETCH`` is 0, so the stuck-at-0 value is the
+             value assigned
+107          not killed: slot 130 of slice 2 waking at once only delays a
+             reissue after a stale parked response is dropped, which needs
+             slots 0 to 129 of slice 2 busy; no test yet
+===========  ===================================================================
+
+The slice draw's survivors have no new test yet. Survivor 2 only makes way 1
+look pinned, so a request waits longer but is never wrong; a bound on the
+hit latency with the other three ways pinned would catch it. Survivor 24
+removes an exclusion between two allocations two cycles apart, which may be
+equivalent because requests do not allocate that close together (not
+shown). The other six sit in the wait and wake logic of single high slots.
