@@ -362,8 +362,9 @@ Estimates and unchecked items
   2), so antenna rules across the block's edge are unchecked.
 * The ECO revision's whole sign-off run in make signoff run 5 passed every
   check but its record, whose power figure had been taken in a partial run
-  that counts no power for the slices (19.8 against 162.3 mW). The figure
-  is now recorded from a run with the slices (162.3 mW).
+  that counts no power for the slices (19.8 against 162.3 mW). With the
+  figure recorded from a run with the slices, a whole run of the ECO
+  revision on the same build gave SIGNOFF PASS.
 * The sign-off command does not hold the ECO revision's fabric budget of
   650 ps, because a locked 500 ps entry binds. An own check holds it.
 

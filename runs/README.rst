@@ -248,7 +248,7 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
    * - `make-signoff <make-signoff.rst>`_ 5
      - both and ECO
      - 0436188
-     - whole sign-off (slice PASS, top PASS, ECO FAIL: record of power)
+     - whole sign-off (slice PASS, top PASS, ECO FAIL: record of power; ECO PASS on the same build after its power was recorded)
      - slice +0.117, top +0.195, ECO +0.097
      - 0
      - slice +0.015, top +0.010, ECO +0.010 (FF)

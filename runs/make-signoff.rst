@@ -165,5 +165,10 @@ in ``excerpts/*_make_signoff_run5.txt``.
 
 The ECO's power was then recorded in the clone with ``--only
 bench,levels,power --record`` (162.3 mW, commit 8486979), and the ECO's whole
-sign-off run was made again on the same build (its result is added below
-when it ends).
+sign-off run was made again on the same build (commit 8486979, ``signoff run
+signoff/tcc_top_eco.toml --out ...`` in the clone)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tcc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its excerpt is ``excerpts/tcc_top_eco_signoff_after_run5.txt``.
