@@ -61,6 +61,17 @@ the configuration and the base's constraints given::
 
 The 650 ps budget is still not enforced, so the row stays.
 
+It was tried once more with the same version on the ECO of ``make signoff``
+run 5 (commit 8486979), in two copies of the configuration run side by side.
+One adds the ``fab_*`` entry as above, the other an entry of 0.65 ns for each
+of the six fabric ports by name. Both passed on the base's constraints, and
+the check's ``unmatched`` item counted no entry that binds nothing::
+
+    signoff run signoff/tcc_top_eco_trya.toml --only sdc -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 760 s
+    signoff run signoff/tcc_top_eco_tryb.toml --only sdc -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 758 s
+
 make signoff run 3
 ------------------
 
