@@ -747,6 +747,14 @@ Edge   Hit request                             Response
 9      ``fab_tx_`` handshake                   ``host_cpl_`` handshake
 ====== ======================================= =======================================
 
+Two paths through the fill port are bounded as well. A miss to a set with a
+free way must send its AR transfer within 40 cycles of the request's
+handshake, even while the other ways are pinned by slow fetches, and a good
+fill that finishes a reissue's pass 2 must send the transmit word within 12
+cycles of its R transfer. The testbench measured 15 and 9 cycles
+(``test=miss`` and ``test=reissue``). The bounds leave room for a busy
+scheduler, but not for a wait on a pinned way or a restart with pass 1.
+
 Throughput
 ~~~~~~~~~~
 

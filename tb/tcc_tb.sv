@@ -1155,6 +1155,35 @@ module tcc_tb;
     void'(host.send(dest));
     void'(host.send(dest));
     drain(3000, "every way pinned");
+
+    // Three ways of a new set pinned by 300-cycle fetches and one way free. Two fast fills take ways 0 and 1, and
+    // three slow ones pin ways 2, 3 and 0. A miss to the set must start at once on the free way, so its fetch must
+    // leave within 40 cycles of its acceptance.
+    begin
+      logic [15:0] late;
+      int          fetches_before;
+      memory.read_latency_min = 10;
+      memory.read_latency_max = 10;
+      for (int tag = 1; tag <= 2; tag++) warm_one(dest_of(2, 132, tag), "three ways pinned");
+      memory.read_latency_min = 300;
+      memory.read_latency_max = 300;
+      for (int tag = 3; tag <= 5; tag++) begin
+        void'(host.send(dest_of(2, 132, tag)));
+        wait_cycles(10);
+      end
+      dest = dest_of(2, 132, 6);
+      fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+      late = host.send(dest);
+      await_fetch(dest, fetches_before, "three ways pinned", 600);
+      if (!host.accept_cycle_of.exists(late) || cycle > host.accept_cycle_of[late] + 40) begin
+        fail($sformatf("three ways pinned: miss to the free way fetched %0d cycles after its acceptance",
+                       host.accept_cycle_of.exists(late) ? cycle - host.accept_cycle_of[late] : 0));
+      end else begin
+        $display("cycle %0d: three ways pinned: miss to the free way fetched %0d cycles after its acceptance", cycle,
+                 cycle - host.accept_cycle_of[late]);
+      end
+      drain(3000, "three ways pinned");
+    end
     memory.pinned = 1'b0;
     memory.read_latency_min = 40;
     memory.read_latency_max = 40;
@@ -1407,6 +1436,7 @@ module tcc_tb;
       transmit_t   young_word;
       transmit_t   due_word;
       int          fetches_before;
+      int          fills_before;
       $display("cycle %0d: refetch of slot 1 beside a younger slot 0", cycle);
       other_dest = dest_of(0, 60, 1);
       due_dest = dest_of(0, 61, 1);
@@ -1435,11 +1465,22 @@ module tcc_tb;
                        young_word.slot_id, due_word.slot_id));
       end
 
-      // Slot 1 falls due uncached, refetches and is reissued after the fill
+      // Slot 1 falls due uncached, refetches and is reissued by the fill itself, which takes the path of a hit from
+      // the R transfer on, so its transmit word must leave within 12 cycles. A restart with pass 1 takes longer.
       fetches_before = memory.fetches_of[due_dest];
+      fills_before = model.fill_count(due_dest);
       evict(due_dest, "refetch beside a younger slot");
       await_fetch(due_dest, fetches_before, "refetch beside a younger slot", 1500);
       await_issue(due_tag, 2, due_word, 1500);
+      if (model.fill_count(due_dest) <= fills_before) begin
+        fail("refetch beside a younger slot: reissue before the R transfer of its refetch");
+      end else if (fabric.tx_cycle_of[due_tag] > model.fills[due_dest][fills_before].fill_cycle + 12) begin
+        fail($sformatf("refetch beside a younger slot: slot 001 reissued %0d cycles after the R transfer of its fetch",
+                       fabric.tx_cycle_of[due_tag] - model.fills[due_dest][fills_before].fill_cycle));
+      end else begin
+        $display("cycle %0d: refetch beside a younger slot: slot 001 reissued %0d cycles after the R transfer", cycle,
+                 fabric.tx_cycle_of[due_tag] - model.fills[due_dest][fills_before].fill_cycle);
+      end
       wait_cycles(40);
       if (fabric.issues(young_tag) != 1) begin
         fail($sformatf("host_tag %04h in slot 000 reissued with the fill for slot 001", young_tag));
@@ -2097,6 +2138,46 @@ module tcc_tb;
         $display("cycle %0d: round %0d, 16 B transfers released, %0d write-backs open", cycle, round,
                  memory.writes_open);
       end
+
+      // Walk the write IDs. With one ID free, request the destination of one open write-back at a time, lowest ID
+      // first, so that its fetch is alone at the head of the queue. The fetch must wait there until that B is
+      // released 60 cycles later, while the request's own eviction takes the free ID.
+      begin
+        bit tested[16];
+        int walked;
+        int chosen;
+        int highest;
+        highest = -1;
+        foreach (memory.writes[index]) begin
+          if (highest < 0 || memory.writes[index].id > memory.writes[highest].id) highest = index;
+        end
+        if (highest >= 0) release_write(memory.writes[highest].dest, "write ID walk");
+        walked = 0;
+        for (int step = 0; step < 20 && walked < 16; step++) begin
+          logic [19:0] victim;
+          logic [3:0]  id;
+          int          fetches_before;
+          chosen = -1;
+          foreach (memory.writes[index]) begin
+            if (!tested[memory.writes[index].id]
+                && (chosen < 0 || memory.writes[index].id < memory.writes[chosen].id)) chosen = index;
+          end
+          if (chosen < 0) break;
+          victim = memory.writes[chosen].dest;
+          id = memory.writes[chosen].id;
+          fetches_before = memory.fetches_of.exists(victim) ? memory.fetches_of[victim] : 0;
+          void'(host.send(victim));
+          wait_cycles(60);
+          if ((memory.fetches_of.exists(victim) ? memory.fetches_of[victim] : 0) != fetches_before) begin
+            fail($sformatf("write ID walk: dest %05h fetched before the B of its write-back on ID %0d", victim, id));
+          end
+          release_write(victim, "write ID walk");
+          await_fetch(victim, fetches_before, "write ID walk", 200);
+          tested[id] = 1'b1;
+          walked++;
+        end
+        $display("cycle %0d: write ID walk, %0d of 16 IDs held a fetch until their B", cycle, walked);
+      end
       memory.write_latency_min = 6;
       memory.write_latency_max = 6;
       memory.make_writes_due();
@@ -2188,6 +2269,21 @@ module tcc_tb;
     // Due slots whose refetch fails
     refetch_failures();
     check_counters("axi_errors");
+  endtask
+
+  // Release the held B of one write-back and wait for its transfer
+  task automatic release_write(logic [19:0] dest, string where);
+    int responses_before;
+    int waited;
+    responses_before = memory.write_response_count;
+    foreach (memory.writes[index]) if (memory.writes[index].dest == dest) memory.writes[index].due = cycle;
+    memory.writes_to_release = 1;
+    waited = 0;
+    while (memory.write_response_count == responses_before && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory.write_response_count == responses_before) fail($sformatf("%s: B for dest %05h not taken", where, dest));
   endtask
 
   // Evict a destination with rounds of four answered requests to other tags of its set
@@ -2598,18 +2694,22 @@ module tcc_tb;
     check_counters("csr after reissue timing");
   endtask
 
-  // Send requests to every slot of every slice, with requests interleaved over the slices, and check that each
-  // slice gives out slots 0 to 255 exactly once
+  // Send requests to every slot of the first slices, and check that each slice gives out slots 0 to 255 exactly
+  // once. Requests go to the slices in pairs, so that every slot is taken two cycles after the slot below it and the
+  // slot that P3 allocates must be kept out of the free slots.
   logic [19:0] slot_dests[4][32];
 
-  task automatic fill_slots(output logic [15:0] tags[$], input string where);
+  task automatic fill_slots(output logic [15:0] tags[$], input string where, input int slices = 4);
     int waited;
     int missing;
     bit used[4][256];
     tags.delete();
     for (int request = 0; request < 8; request++) begin
-      for (int entry = 0; entry < 32; entry++) begin
-        for (int slice = 0; slice < 4; slice++) tags.push_back(host.send(slot_dests[slice][entry]));
+      for (int entry = 0; entry < 32; entry += 2) begin
+        for (int slice = 0; slice < slices; slice++) begin
+          tags.push_back(host.send(slot_dests[slice][entry]));
+          tags.push_back(host.send(slot_dests[slice][entry + 1]));
+        end
       end
     end
     waited = 0;
@@ -2619,7 +2719,7 @@ module tcc_tb;
       wait_cycles(4);
       waited += 4;
     end while (missing > 0 && waited < 4000);
-    if (missing > 0) fail($sformatf("%s: %0d of 1024 requests not issued", where, missing));
+    if (missing > 0) fail($sformatf("%s: %0d of %0d requests not issued", where, missing, tags.size()));
     foreach (tags[index]) begin
       transmit_t word;
       if (fabric.issues(tags[index]) == 0) continue;
@@ -2629,12 +2729,12 @@ module tcc_tb;
       end
       used[word.slot_id[9:8]][word.slot_id[7:0]] = 1'b1;
     end
-    for (int slice = 0; slice < 4; slice++) begin
+    for (int slice = 0; slice < slices; slice++) begin
       missing = 0;
       for (int slot = 0; slot < 256; slot++) if (!used[slice][slot]) missing++;
       if (missing > 0) fail($sformatf("%s: %0d slots of slice %0d not given out", where, missing, slice));
     end
-    $display("cycle %0d: %s: 1024 slots taken", cycle, where);
+    $display("cycle %0d: %s: %0d slots taken", cycle, where, tags.size());
   endtask
 
   // With every slot taken, a request that has credits must get RETRY
@@ -2749,16 +2849,98 @@ module tcc_tb;
     wait_cycles(8);
     check_counters("slot timeouts");
 
-    // Every slot and every credit back: fill again, then answer everything
+    // Every slot and every credit back: fill again, then answer everything. The fill runs at age limit 3 between
+    // the first two ticks of a 600-cycle AGE_TICK, which restarts the tick counter, so no slot may fall due before
+    // aging stops again, and a slot whose age counts down wrongly shows up as an early reissue.
+    shadow_limits = {26'd0, 2'd2, 4'd3};
+    csr_write(CSR_LIMITS, shadow_limits);
+    csr_write(CSR_AGE_TICK, 32'd600);
     fill_slots(tags, "after the timeouts");
+    csr_write(CSR_AGE_TICK, 32'd0);
+    shadow_limits = {26'd0, 2'd2, 4'd8};
+    csr_write(CSR_LIMITS, shadow_limits);
+    foreach (tags[index]) begin
+      if (fabric.issues(tags[index]) != 1) fail($sformatf("host_tag %04h reissued before its third tick", tags[index]));
+    end
     foreach (tags[index]) reply(tags[index], index / 2);
     fabric.auto_respond = 1'b1;
     drain(4000, "answers to every slot");
     foreach (tags[index]) expect_status(tags[index], STATUS_OK, "answered request");
     check_counters("slots");
 
+    // High slots waiting for one MSHR and for any MSHR
+    slot_waits();
+
     // The reset pins act directly in scan mode
     scan_reset();
+  endtask
+
+  // Slices 0 and 1 full, every slot due at once with retry limit 0, and a few destinations evicted, with their
+  // fetches taking 1,300 cycles. On slice 0 the destinations of slots 0 to 7 take every MSHR, so the slots of
+  // slot 9's destination wait for any MSHR and must wake on the first free. On slice 1 slots 1, 14, 17 and 30 fetch
+  // on MSHRs 0 to 3 and their higher slots wait for them. The fetch of slot 1's destination fails first, which must
+  // mark only the slots that wait for MSHR 0.
+  task automatic slot_waits();
+    int          evicted[2][$];
+    logic [19:0] failing;
+    logic [15:0] tags[$];
+    logic [15:0] evictors[$];
+    completion_t done;
+    int          waited;
+    int          open;
+    $display("cycle %0d: high slots waiting for MSHRs", cycle);
+    evicted[0] = '{0, 1, 2, 3, 4, 5, 6, 7, 9};
+    evicted[1] = '{1, 14, 17, 30};
+    configure(0, 2, 0, TABLE_BASE);
+    fabric.auto_respond = 1'b0;
+    fill_slots(tags, "before the MSHR waits", 2);
+
+    // Evict the chosen destinations with four requests on each of their sets, which all get RETRY
+    for (int slice = 0; slice < 2; slice++) begin
+      foreach (evicted[slice][index]) begin
+        for (int tag = 11; tag <= 14; tag++) begin
+          evictors.push_back(host.send(dest_of(slice, 40 + evicted[slice][index], tag)));
+        end
+      end
+    end
+    foreach (evictors[index]) await_completion(evictors[index], 1, done, 3000);
+    foreach (evictors[index]) expect_status(evictors[index], STATUS_RETRY, "eviction with every slot taken");
+    for (int slice = 0; slice < 2; slice++) begin
+      foreach (evicted[slice][index]) begin
+        if (!memory_store.written_last.exists(slot_dests[slice][evicted[slice][index]])) begin
+          fail($sformatf("dest %05h was not evicted before the MSHR waits", slot_dests[slice][evicted[slice][index]]));
+        end
+      end
+    end
+
+    // Age every slot at once and fail the fetch of slot 1's destination on slice 1
+    failing = slot_dests[1][1];
+    memory.read_error_always[failing] = 2'b10;
+    memory.read_latency_min = 1300;
+    memory.read_latency_max = 1300;
+    shadow_age_tick = 32'd8;
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
+    wait_cycles(1200);
+    memory.read_latency_min = 6;
+    memory.read_latency_max = 6;
+    waited = 0;
+    do begin
+      open = 0;
+      foreach (tags[index]) if (host.completions(tags[index]) == 0) open++;
+      wait_cycles(8);
+      waited += 8;
+    end while (open > 0 && waited < 3000);
+    if (open > 0) fail($sformatf("%0d of 512 requests waiting for MSHRs have no completion", open));
+    foreach (tags[index]) begin
+      transmit_t word;
+      word = fabric.tx_of[tags[index]];
+      expect_status(tags[index], (word.dest == failing) ? STATUS_FILL_ERROR : STATUS_TIMEOUT,
+                    "request waiting for an MSHR");
+    end
+    memory.read_error_always.delete(failing);
+    fabric.auto_respond = 1'b1;
+    configure(0, 8, 2, TABLE_BASE);
+    drain(2000, "high slots waiting for MSHRs");
   endtask
 
   // Reset both domains with scan_mode 1 and scan_en 0, where csr_clk runs at the clk rate and the reset pins
