@@ -255,3 +255,13 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - 0
      - slice 61.4% routed, top 74.2%, die 98,670 um2
+   * - `make-signoff <make-signoff.rst>`_ 5, release runs
+     - both
+     - 8486979 (design of 0436188)
+     - whole sign-off with ``--release`` (slice PASS, top PASS)
+     - slice +0.117, top +0.195
+     - 0
+     - slice +0.015, top +0.010 (FF)
+     - 0
+     - 0
+     - as run 5

@@ -172,3 +172,23 @@ signoff/tcc_top_eco.toml --out ...`` in the clone)::
     SIGNOFF PASS tcc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Its excerpt is ``excerpts/tcc_top_eco_signoff_after_run5.txt``.
+
+Release runs on the build of run 5
+----------------------------------
+
+The release bars were then run on the same build, in the clone at commit
+8486979 (the design of 0436188 with the ECO's power record), one level at a
+time with 6 jobs::
+
+    signoff run signoff/tcc_slice.toml --release -j 6
+    SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/tcc_top.toml --release -j 6
+    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals that of run 5 (slice setup +0.117 ns SS, hold +0.015 ns
+FF, power 35.6 mW; top setup +0.195 ns, hold +0.010 ns, power 162.3 mW), and
+the mutants are those of run 5's tests. The slice's utilization is an own
+check and is not among the sign-off command's checks, so the release verdict
+leaves it out. The ECO revision was not run with ``--release``. The excerpts
+are ``excerpts/tcc_slice_release_run.txt`` and
+``excerpts/tcc_top_release_run.txt``.

@@ -100,3 +100,67 @@ hit latency with the other three ways pinned would catch it. Survivor 24
 removes an exclusion between two allocations two cycles apart, which may be
 equivalent because requests do not allocate that close together (not
 shown). The other six sit in the wait and wake logic of single high slots.
+
+Fourth run, tests of commit 0b4e4bc
+-----------------------------------
+
+The survivors of the third run each got a test in commit 0b4e4bc. A mutant
+inside a generate loop changes one instance only (the slot named), so each
+test brings the named slot into the state that the mutant spoils. Each new
+check was seen to fail in the sign-off's mutated Verilator build with its
+mutant switched on and to pass with none. The sign-off's own mutation check
+was then run with ``--only mutants`` on that tree, one level at a time.
+
+=====================  ==================
+Bar                    Fourth run
+=====================  ==================
+Top, all modules       30 of 30 (100%)
+Top, control logic     18 of 20 (90%)
+Slice, all modules     29 of 30 (96.7%)
+Slice, control logic   20 of 20 (100%)
+=====================  ==================
+
+==================  ==============================================================
+Survivor            Test that kills it and its message with the mutant
+==================  ==============================================================
+top 3               ``axi_errors``, a walk over the write IDs that requests the
+                    destination of one open write-back at a time: ``fetch of dest
+                    01363 issued while its write-back has no B response``
+top 98              ``reissue``, the fill that finishes pass 2 must reissue
+                    within the specification's bound: ``slot 001 reissued 18
+                    cycles after the R transfer of its fetch`` (9 without)
+slice 2             ``miss``, three ways pinned by 300-cycle fetches and way 1
+                    free: ``miss to the free way fetched 312 cycles after its
+                    acceptance`` (15 without)
+slice 24            ``slots``, requests sent to each slice in pairs, so that
+                    slot 150 is taken two cycles after slot 149: ``slot 096
+                    given out twice``
+slice 92, 93, 103   ``slots``, high slots waiting for their own MSHRs while a
+                    fetch on another MSHR fails: a FILL_ERROR for a request
+                    whose destination had no failed fetch after its last issue
+slice 102           ``slots``, slot 169 waiting for any MSHR: ``1 of 512
+                    requests waiting for MSHRs have no completion``
+slice 104           ``slots``, a fill at age limit 3 between two ticks of a
+                    600-cycle AGE_TICK: slot 105 reissued 188 cycles after its
+                    acceptance
+==================  ==============================================================
+
+Survivor 24 was first thought equivalent. A simulation of two slices side by
+side, the original and the mutant, showed otherwise: slot 150 is given out
+twice when two requests are started two cycles apart with slots 0 to 149
+taken. The earlier ``slots`` test sent the requests over the four slices in
+turn, so each slice started one only every four cycles.
+
+Why 3 and 98 survived the sign-off's run after commit 73f573f: the sign-off
+starts every run with ``+verilator+rand+reset+1``, so a register that the
+mutant never loads holds a random value, not X. For 98 the stale owner of
+MSHR 0 read as slot 255, and the fill then finished no pass 2; slot 1 was
+reissued through a new pass 1 and pass 2, with the same outcome 9 cycles
+later. For 3 the fetch behind write ID 11 reached the head of its queue 35
+cycles after its own B, so the broken entry was never compared while its B
+was open. The earlier kills in the other simulator came from X spreading.
+
+Left: slice 31 (slot 69, a wait state bit lost when a response writes the
+slot while the reissue engine holds it), top 107 (slot 130 of slice 2 woken
+while it waits, which shows only if a stale parked response is dropped at its
+replay) and top 108 (equivalent).
