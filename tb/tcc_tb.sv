@@ -2868,11 +2868,102 @@ module tcc_tb;
     foreach (tags[index]) expect_status(tags[index], STATUS_OK, "answered request");
     check_counters("slots");
 
+    // A stale response held for a high slot's refetch
+    stale_held_response();
+
     // High slots waiting for one MSHR and for any MSHR
     slot_waits();
 
     // The reset pins act directly in scan mode
     scan_reset();
+  endtask
+
+  // Slots 0 to 129 of slice 2 taken and slot 130 reissued once, then its context evicted. Its second age-out
+  // refetches on MSHR 1 behind a slow fetch on MSHR 0, and the response to its first issue arrives during that fetch
+  // and is held. The replay drops the response, so the slot must fall due again when the MSHR is freed. Aging is
+  // stopped by then, so nothing else can bring the reissue.
+  task automatic stale_held_response();
+    logic [15:0]     taken[$];
+    logic [15:0]     tag;
+    logic [15:0]     slow;
+    logic [19:0]     dest;
+    logic [19:0]     slow_dest;
+    transmit_t       first;
+    transmit_t       word;
+    int              fetches_before;
+    int              fills_before;
+    int              waited;
+    longint unsigned fill_cycle;
+    $display("cycle %0d: stale response held for the refetch of slot 130 of slice 2", cycle);
+    fabric.auto_respond = 1'b0;
+
+    // Take slots 0 to 129 at age limit 15 with aging stopped
+    shadow_limits = {26'd0, 2'd2, 4'd15};
+    csr_write(CSR_LIMITS, shadow_limits);
+    for (int index = 0; index < 130; index++) taken.push_back(host.send(slot_dests[2][index / 8]));
+    foreach (taken[index]) await_issue(taken[index], 1, word, 1000);
+
+    // Issue slot 130 at age limit 2 and age it out once
+    shadow_limits = {26'd0, 2'd2, 4'd2};
+    csr_write(CSR_LIMITS, shadow_limits);
+    dest = slot_dests[2][17];
+    tag = host.send(dest);
+    await_issue(tag, 1, first, 500);
+    if (first.slot_id !== {2'd2, 8'd130}) begin
+      fail($sformatf("host_tag %04h took slot_id %03h, expected 282", tag, first.slot_id));
+    end
+    csr_write(CSR_AGE_TICK, 32'd32);
+    await_issue(tag, 2, word, 200);
+    csr_write(CSR_AGE_TICK, 32'd0);
+
+    // Evict its context and start a slow fetch on MSHR 0
+    fabric.auto_respond = 1'b1;
+    evict(dest, "stale held response");
+    fabric.auto_respond = 1'b0;
+    memory.read_latency_min = 200;
+    memory.read_latency_max = 200;
+    slow_dest = dest_of(2, 70, 21);
+    fetches_before = memory.fetches_of.exists(slow_dest) ? memory.fetches_of[slow_dest] : 0;
+    slow = host.send(slow_dest);
+    await_fetch(slow_dest, fetches_before, "slow fetch on MSHR 0", 200);
+
+    // Age slot 130 out again, so that its pass 2 refetches, then stop aging
+    fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+    fills_before = model.fill_count(dest);
+    csr_write(CSR_AGE_TICK, 32'd32);
+    await_fetch(dest, fetches_before, "refetch for slot 130", 200);
+    csr_write(CSR_AGE_TICK, 32'd0);
+    memory.read_latency_min = 6;
+    memory.read_latency_max = 6;
+
+    // Answer the first issue during the refetch
+    if (fabric.issues(tag) != 2) fail($sformatf("host_tag %04h sent %0d times before its refetch, expected 2", tag,
+                                                fabric.issues(tag)));
+    fabric.respond(fabric.answer(first), cycle + 2);
+    await_fill(dest, fills_before, "refetch for slot 130", fill_cycle, 400);
+    waited = 0;
+    while (fabric.issues(tag) < 3 && waited < patience(200)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fabric.issues(tag) < 3) begin
+      fail($sformatf("slot 282 not reissued within %0d cycles of its refetch's R transfer after a stale held response",
+                     cycle - fill_cycle));
+    end else begin
+      $display("cycle %0d: slot 282 reissued %0d cycles after its refetch's R transfer", cycle,
+               fabric.tx_cycle_of[tag] - fill_cycle);
+    end
+
+    // Answer every request and restore the limits
+    if (fabric.issues(tag) >= 3) reply(tag, 2);
+    await_issue(slow, 1, word, 500);
+    reply(slow, 2);
+    foreach (taken[index]) reply(taken[index], index / 2);
+    fabric.auto_respond = 1'b1;
+    shadow_limits = {26'd0, 2'd2, 4'd8};
+    csr_write(CSR_LIMITS, shadow_limits);
+    drain(3000, "stale held response");
+    expect_status(tag, STATUS_OK, "slot 282 after a stale held response");
   endtask
 
   // Slices 0 and 1 full, every slot due at once with retry limit 0, and a few destinations evicted, with their
