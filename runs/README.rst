@@ -256,12 +256,12 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - slice 61.4% routed, top 74.2%, die 98,670 um2
    * - `make-signoff <make-signoff.rst>`_ 5, release runs
-     - both
-     - 8486979 (design of 0436188)
-     - whole sign-off with ``--release`` (slice PASS, top PASS)
-     - slice +0.117, top +0.195
+     - both and ECO
+     - 8486979 (design of 0436188); ECO with the tests of 0b4e4bc
+     - whole sign-off with ``--release`` (slice PASS, top PASS, ECO PASS)
+     - slice +0.117, top +0.195, ECO +0.097
      - 0
-     - slice +0.015, top +0.010 (FF)
+     - slice +0.015, top +0.010, ECO +0.010 (FF)
      - 0
      - 0
      - as run 5

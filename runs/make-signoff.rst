@@ -189,6 +189,15 @@ Every figure equals that of run 5 (slice setup +0.117 ns SS, hold +0.015 ns
 FF, power 35.6 mW; top setup +0.195 ns, hold +0.010 ns, power 162.3 mW), and
 the mutants are those of run 5's tests. The slice's utilization is an own
 check and is not among the sign-off command's checks, so the release verdict
-leaves it out. The ECO revision was not run with ``--release``. The excerpts
-are ``excerpts/tcc_slice_release_run.txt`` and
+leaves it out. The excerpts are ``excerpts/tcc_slice_release_run.txt`` and
 ``excerpts/tcc_top_release_run.txt``.
+
+The ECO revision followed on the same build, with the clone moved on to commit
+0b4e4bc, whose new tests change no layout::
+
+    signoff run signoff/tcc_top_eco.toml --release -j 6
+    SIGNOFF PASS tcc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Setup +0.097 ns SS and hold +0.010 ns FF as before, coverage 99.8% of lines
+and 97.6% of branches, mutants 100% and 90% (control). Its excerpt is
+``excerpts/tcc_top_eco_release_run.txt``.

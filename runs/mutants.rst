@@ -160,7 +160,49 @@ later. For 3 the fetch behind write ID 11 reached the head of its queue 35
 cycles after its own B, so the broken entry was never compared while its B
 was open. The earlier kills in the other simulator came from X spreading.
 
-Left: slice 31 (slot 69, a wait state bit lost when a response writes the
-slot while the reissue engine holds it), top 107 (slot 130 of slice 2 woken
-while it waits, which shows only if a stale parked response is dropped at its
-replay) and top 108 (equivalent).
+Commit f514323 adds a test for top survivor 107 to ``test=slots``. Slots 0
+to 129 of slice 2 are taken, slot 130 is reissued once and refetches on MSHR 1
+behind a slow fetch on MSHR 0, and the response to its first issue arrives
+during that refetch, is held and is dropped as stale at its replay. With aging
+stopped only the MSHR's free can make the slot due. With the mutant the slot
+loses its wait state but keeps the MSHR number in its timer::
+
+    BENCH FAIL slot 282 not reissued within 201 cycles of its refetch's R transfer after a stale held response
+
+Without it the slot is reissued 24 cycles after the R transfer. The sign-off's
+mutation check on that tree gave top 30 of 30 (100%) and control 19 of 20
+(95%), and the slice unchanged at 96.7% and 100%.
+
+=====================  ==================
+Bar                    Fifth run
+=====================  ==================
+Top, all modules       30 of 30 (100%)
+Top, control logic     19 of 20 (95%)
+Slice, all modules     29 of 30 (96.7%)
+Slice, control logic   20 of 20 (100%)
+=====================  ==================
+
+Two survivors are left, each without a test, for these reasons:
+
+* Slice 31 (slot 69). The mutant clears bit 1 of the wait state when a
+  response writes the slot without a wake, which matters only while the
+  reissue engine holds the slot or while it waits for any MSHR. A response
+  that retires a held slot then returns it to the free slots one or two
+  cycles early. The scheduler starts no operation one or three cycles after
+  another, and pass 2 wins over a request, so a request that takes the slot
+  reaches P3 only after pass 1's cancel or pass 2 has written the slot, and no
+  early reissue follows. At the ports the only change is which free slot one
+  request gets, or an issue where RETRY was due with slot 69 the last free
+  slot. The interface lets a matching response free its slot at once, so the
+  choice is legal there, and telling the two apart needs the cycle at which
+  pass 1 started. A parked or replayed response is rewritten by pass 2. For a
+  slot that waits for any MSHR, a response can park in a race with an MSHR's
+  free, and the mutant then makes the slot due a cycle or two earlier, which
+  no bound in the documents separates. This is an argument from the RTL, not a
+  proof.
+* Top 108 (slice 2). The mutant takes away the reset of an MSHR's state, which
+  then starts from its power-on value. Every read of an MSHR's state is
+  qualified by its valid bit or by the replay of an MSHR that was allocated,
+  and allocation writes the fetch state, so the value written in reset is
+  never read. The sign-off's proof did not decide it within its time; this too
+  is an argument from the RTL.
