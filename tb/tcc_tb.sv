@@ -1024,20 +1024,26 @@ module tcc_tb;
     $display("cycle %0d: park stress: %0d requests appended during the replays", cycle, host.accepted_count - base);
     csr_write(CSR_AGE_TICK, shadow_age_tick);
 
-    // The park reservations are all back: 192 requests parked behind 16 slow fetches are taken without a stall
+    // The park reservations are all back: 240 requests to 16 destinations behind 1,000-cycle fetches fill
+    // u_park_req to its 224 entries, and the rest must wait for the first fill
     $display("cycle %0d: park space after the stress", cycle);
-    memory.read_latency_min = 800;
-    memory.read_latency_max = 800;
+    memory.read_latency_min = 1000;
+    memory.read_latency_max = 1000;
     base = host.accepted_count;
     last_fill = int'(memory.last_read_cycle);
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int set = 0; set < 4; set++) begin
-        for (int round = 0; round < 12; round++) void'(host.send(dest_of(slice, 230 + set, 11), 4'(round)));
+    for (int round = 0; round < 15; round++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int set = 0; set < 4; set++) void'(host.send(dest_of(slice, 230 + set, 11), 4'(round)));
       end
     end
-    while (host.accepted_count - base < 192 && int'(memory.last_read_cycle) == last_fill) @(posedge clk);
-    if (host.accepted_count - base < 192) begin
-      fail($sformatf("only %0d of 192 parked requests were taken before the first fill", host.accepted_count - base));
+    while (host.accepted_count - base < 240 && int'(memory.last_read_cycle) == last_fill) @(posedge clk);
+    $display("cycle %0d: park space: %0d of 240 requests taken before the first fill", cycle,
+             host.accepted_count - base);
+    if (host.accepted_count - base < 224) begin
+      fail($sformatf("only %0d of 224 parked requests were taken before the first fill", host.accepted_count - base));
+    end else if (host.accepted_count - base > 226) begin
+      fail($sformatf("%0d requests taken before the first fill, beyond the 224 park entries and the input skid buffer",
+                     host.accepted_count - base));
     end
     drain(4000, "park space");
     memory.pinned = 1'b0;
