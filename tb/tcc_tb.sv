@@ -2994,7 +2994,7 @@ module tcc_tb;
 
     // Evict the chosen destinations with four requests on each of their sets, which all get RETRY
     for (int slice = 0; slice < 2; slice++) begin
-      foreach (evicted[slice][index]) begin
+      for (int index = 0; index < evicted[slice].size(); index++) begin
         for (int tag = 11; tag <= 14; tag++) begin
           evictors.push_back(host.send(dest_of(slice, 40 + evicted[slice][index], tag)));
         end
@@ -3003,7 +3003,7 @@ module tcc_tb;
     foreach (evictors[index]) await_completion(evictors[index], 1, done, 3000);
     foreach (evictors[index]) expect_status(evictors[index], STATUS_RETRY, "eviction with every slot taken");
     for (int slice = 0; slice < 2; slice++) begin
-      foreach (evicted[slice][index]) begin
+      for (int index = 0; index < evicted[slice].size(); index++) begin
         if (!memory_store.written_last.exists(slot_dests[slice][evicted[slice][index]])) begin
           fail($sformatf("dest %05h was not evicted before the MSHR waits", slot_dests[slice][evicted[slice][index]]));
         end
