@@ -201,3 +201,13 @@ The ECO revision followed on the same build, with the clone moved on to commit
 Setup +0.097 ns SS and hold +0.010 ns FF as before, coverage 99.8% of lines
 and 97.6% of branches, mutants 100% and 90% (control). Its excerpt is
 ``excerpts/tcc_top_eco_release_run.txt``.
+
+Memory latency runs on the new tests
+------------------------------------
+
+``make bench-latency`` (4 at a time) was run again once the survivor tests
+had landed. On commit 79d83e4 every one of the 38 runs failed, although each
+log held BENCH PASS: two new ``foreach`` loops over a queue of a fixed index
+raised the simulator's warning count, and its summary of the warnings came
+after BENCH PASS, where the target looks for that line. Commit a3c31be writes
+them as plain loops, and all 38 runs then passed.

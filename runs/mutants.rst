@@ -182,6 +182,16 @@ Slice, all modules     29 of 30 (96.7%)
 Slice, control logic   20 of 20 (100%)
 =====================  ==================
 
+Commit 79d83e4 makes the park space case of ``test=miss`` fill the request
+park list to its limit, which the runs had reached only by chance. CI on that
+commit (the sign-off command's bench, coverage and mutation checks with an
+empty build) gave the same bars as the fifth run: slice 96.7% and 100%
+(control), top 100% and 95% (control), with line and branch coverage of
+100% and 96.1% at the slice and 100% and 97.8% at the top. Gate-level
+simulation of both levels' routed netlists passed every run on those tests
+(``--only gatesim``, 24 of 24 items at each level). CI on commit a3c31be,
+which only rewrites two loops of the testbench, gave the same figures.
+
 Two survivors are left, each without a test, for these reasons:
 
 * Slice 31 (slot 69). The mutant clears bit 1 of the wait state when a
