@@ -10,8 +10,8 @@ still open. TCC-R22 to TCC-R26 come from a review, in the same way, of the
 change to refetch failures and to fills for reissue passes. TCC-R22 records
 the change itself. TCC-R27 to TCC-R30 come from the review of the fixes for
 TCC-R23, TCC-R25 and TCC-R26, and were fixed before that change was
-committed. Testbench runs are named by
-their ``test=`` plusarg, and the runs of the memory latency list by their
+committed. TCC-R31 comes from a synthesis warning. Testbench runs are named
+by their ``test=`` plusarg, and the runs of the memory latency list by their
 number in ``make bench-latency``. The Murphi models run with ``make model``.
 
 .. list-table::
@@ -360,3 +360,24 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
      - Sections Start spacing, Fill and Reissue and timeout of the
        specification updated with the RTL.
      - Reading of the documents against the RTL.
+   * - TCC-R31
+     - Synthesis warns that the divider flop clocks registers that read
+       registers of the same edge. At a shared edge of ``clk`` and
+       ``csr_clk``, a ``csr_clk`` register takes the new value of a ``clk``
+       register in zero-delay simulation and the old one in hardware, where
+       ``csr_clk`` arrives later. A value that must be stable across the edge
+       would then act one ``clk`` cycle apart in the two, and a passing
+       simulation would not show that the hardware works.
+     - Medium
+     - No RTL change. Each transfer between the clocks was traced to its
+       source register and the phase it changes on (Transport Context Cache
+       Specification, section Transfers between the clocks).
+       ``csr_port_release`` and ``csr_domain_rst_n`` change only on ``clk``
+       edges where ``csr_clk`` does not rise. A counter read can differ by
+       one count, which the Transport Context Cache Interface allows for a
+       read in traffic. ``csr_port_gate_n`` reaches no ``csr_clk`` register
+       of the block.
+     - An argument from the RTL, the constraints and the testbench, not a
+       test. ``gate_opens_on_csr_edge`` and ``gate_closes_before_quiet_edge``
+       check the gate's edges in simulation. No assertion checks that the
+       release and the domain reset are stable on shared edges.

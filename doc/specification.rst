@@ -88,6 +88,91 @@ Mode         Clocks                         Held by case analysis
                                             ``scan_en`` = 1
 ============ ============================== ==============================
 
+Transfers between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``func`` each rising edge of ``csr_clk`` is made by a ``clk`` edge, called
+a shared edge below, and ``csr_clk`` falls on the ``clk`` edge in between. At
+a shared edge the hardware takes the old value of a ``clk`` register into a
+``csr_clk`` register, because ``csr_clk`` arrives later through the divider
+flop and the mux and the paths are repaired for hold. A zero-delay simulation
+updates the divider flop together with the other ``clk`` registers, so
+``csr_clk`` rises after them and its registers take the new value. Synthesis
+warns about this difference.
+
+The table lists the values that cross, traced from the RTL. ``release_q``
+and the divider's ``phase_q`` leave reset on the same edge, called edge 1
+here (C1 in the Transport Context Cache Interface, section Resets). From then
+on ``csr_clk`` rises on the odd edges. E1 is the first ``clk`` edge after
+``csr_rst_n`` falls. The registered reset falls on E1, and ``release_q`` and
+``phase_q`` are cleared on E2, where ``csr_clk`` falls or stays low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - Source
+     - Changes on
+     - Destination
+     - Why it is safe
+   * - ``low_q`` and ``high_q`` of each event counter (``event_count``)
+     - Any ``clk`` edge with an event
+     - ``r_data_q``, on the edge after the AR handshake
+     - Harmless. Both halves move on the same edge, so either side of it
+       gives a whole count, and the two differ by one at most. The Transport
+       Context Cache Interface, section Registers, allows any value between
+       the counts before the AR handshake and at the R handshake.
+   * - ``count_q`` of each AXI error counter (``fill_error_count``,
+       ``writeback_error_count``)
+     - Any ``clk`` edge with an error
+     - ``config_value_q``, on the AR handshake
+     - Harmless, for the same reason.
+   * - ``release_q[1]`` (``csr_port_release``)
+     - Rises on edge 2 and clears on E2. ``csr_clk`` does not rise on
+       either.
+     - ``port_open_q``
+     - Stable.
+   * - ``release_q[3]`` (``csr_domain_rst_n``)
+     - Rises on edge 4 and clears on E2. ``csr_clk`` does not rise on
+       either.
+     - Synchronous reset of the slave and the configuration registers, and
+       the enables of their clock gates
+     - Stable. Edges 1 and 3 see it low, so the domain is reset on C1 and
+       C2.
+   * - ``release_q[0]`` and the registered reset (``csr_port_gate_n``)
+     - Opens on edge 1, a shared edge. Closes on E1 at either phase
+     - No register of the block. It gates the ``s_axil_`` ready and valid
+       outputs, which the master samples.
+     - Harmless. The slave's handshakes use ``port_open_q`` alone. The gate
+       is timed to the outputs over two ``clk`` periods with its hold check
+       at the launching edge, so the master sees the gate closed at C1, and
+       open at E1 if ``csr_clk`` rises there, as section Resets of the
+       interface states.
+   * - ``age_interval_q``, ``limits_q``, ``base_low_q`` and ``base_high_q``
+       on ``csr_clk``
+     - A shared edge, on a write and on C1 and C2
+     - ``interval_q``, ``reload_q`` and ``changed_q`` of the age tick,
+       ``core_limits``, the skid registers of the fetch and write-back
+       engines, all on ``clk``
+     - Harmless. A ``clk`` register samples before ``csr_clk`` rises, in
+       simulation as in hardware, so both take the old value. One edge later
+       would do no harm either. The interface gives AGE_TICK and LIMITS 4
+       ``clk`` cycles to reach the core, and CTX_BASE is written only with
+       no fetch or write-back outstanding.
+
+The other inputs of ``tcc_csr`` do not come from ``clk``. The master drives
+the ``s_axil_`` inputs from ``s_axil_aclk``, and ``scan_en`` is 0 in
+``func``. In ``shift`` the mux passes ``clk`` with no flop in the path, so the
+difference does not arise.
+
+Zero-delay simulation takes the new value at a shared edge where the
+hardware takes the old one. Inside the block this changes only a counter read
+in traffic, by one count. The testbench results still stand because no check
+depends on that count. The testbench compares the counters with its model
+only on an idle block or while the core reset holds them at 0, and its
+AXI4-Lite master samples the outputs on the falling ``clk`` edge before each
+``s_axil_aclk`` edge, which gives the old value as in hardware.
+
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
 
