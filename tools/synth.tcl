@@ -12,7 +12,7 @@ read_liberty $::env(SYNTH_LIBS)
 
 # Bar cells the layout cannot use
 # DFFHQx4 and the falling-edge flops have no scan twin, and the flops with a reset have none either.
-set_dont_use -quiet {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* ASYNC_DFF*}
+set_dont_use -quiet {SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* ASYNC_DFF*}
 
 # Read the macros last, since the first library sets the units
 read_liberty $::env(SYNTH_MACRO_LIBS)
@@ -47,8 +47,8 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
-# Build
-synthesize -stages $out/stages
+# Build at high effort, which maps for area where the slack allows
+synthesize -effort high -stages $out/stages
 
 # Write the netlist and the records
 write_netlist $out/$design.v
