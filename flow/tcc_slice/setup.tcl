@@ -6,7 +6,7 @@ set design(name) tcc_slice
 # Libraries
 set libs(vt) {R L}
 set libs(macros) {fakeram_256x64}
-set libs(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*}
+set libs(dont_use) {DFFHQx4* DFFLQx4* SDFL* ICG*}
 set libs(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Constraints

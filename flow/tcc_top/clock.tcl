@@ -45,7 +45,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 flow_free_scan_controls
 
-estimate_parasitics -placement
+# Repair on global routes
+# The bands carry long nets that detour round closed layers, and on placement estimates they read several hundred ps
+# faster than once routed, so setup repair after routing sped up thousands of paths and broke their hold again.
+global_route
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $clock(setup_margin)
 flow_repair_hold $clock(hold_margin)

@@ -6,13 +6,16 @@ set design(name) tcc_top
 # Libraries
 set libs(vt) {R L}
 set libs(macros) {fakeram_256x128 tcc_slice}
-set libs(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*}
+set libs(dont_use) {DFFHQx4* DFFLQx4* SDFL* ICG*}
 set libs(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Constraints
 set constraints(free_ports) {scan_en}
 # The enable spans the die, so its freed setup is timed over the 8 clk cycles of the 10 ns shift clock
 set constraints(free_setup_cycles) 8
+# Nets among the slices get no buffers against switching neighbours, which no limit or sign-off check asks for. Those
+# cures took about 7,000 buffers, and the layout tool's timing still counts the delay that neighbours add.
+set constraints(noise_repair) 0
 
 # Floorplan
 set floorplan(site) asap7sc7p5t
@@ -23,7 +26,8 @@ set floorplan(north_band_um) 30.78
 set floorplan(south_band_um) 16.2
 set floorplan(slice_pitch_um) 108.864
 set floorplan(west_density) 0.52
-set floorplan(west_column_um) {}
+# The outline is fixed at 497.88 x 198.18 um, so the west column keeps the width that the first frozen RTL gave it
+set floorplan(west_column_um) 64.584
 set floorplan(grid_x_um) 1.728
 set floorplan(grid_y_um) 8.64
 
