@@ -81,13 +81,27 @@ $(BUILD)/synth/tcc_slice/tcc_slice.v: $(BUILD)/synth/tcc_slice/done
 $(BUILD)/synth/tcc_top/tcc_top.v: $(BUILD)/synth/tcc_top/done
 
 # Testbench at both levels, with the mutants where BENCH_CHECKS names them
+# The two levels run side by side, each with its own jobs and log, since the mutants of each take most of the time.
 BENCH_CHECKS ?= lock,design,bench
+BENCH_JOBS_tcc_slice ?= 5
+BENCH_JOBS_tcc_top ?= 8
 bench:
-	@failed=""; \
+	@mkdir -p $(BUILD)/signoff
+	@for level in $(LEVELS); do \
+	    rm -f $(BUILD)/signoff/$$level.bench.status; \
+	    case $$level in tcc_slice) jobs=$(BENCH_JOBS_tcc_slice) ;; *) jobs=$(BENCH_JOBS_tcc_top) ;; esac; \
+	    echo "bench: $$level ($(BENCH_CHECKS)) with $$jobs jobs, log in $(BUILD)/signoff/$$level.bench.log"; \
+	    { status=0; \
+	      $(SIGNOFF) run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$$level.bench -j $$jobs \
+	        > $(BUILD)/signoff/$$level.bench.log 2>&1 || status=$$?; \
+	      echo $$status > $(BUILD)/signoff/$$level.bench.status; } & \
+	done; \
+	wait; \
+	failed=""; \
 	for level in $(LEVELS); do \
-	    echo "bench: $$level ($(BENCH_CHECKS))"; \
-	    $(SIGNOFF) run signoff/$$level.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$$level.bench \
-	        -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	    echo "bench: $$level"; cat $(BUILD)/signoff/$$level.bench.log; \
+	    status=$$(cat $(BUILD)/signoff/$$level.bench.status 2>/dev/null || echo missing); \
+	    [ "$$status" = 0 ] || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench: failed at$$failed"; exit 1; fi
 
@@ -195,4 +209,4 @@ ci-views: abstract-slice
 ci-early: early
 
 ci-bench:
-	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_JOBS=8
+	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,coverage,mutants
