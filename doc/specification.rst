@@ -912,6 +912,21 @@ Top, channel wire and queue logic 40% of 1,250 ps  500 ps
 Slice, port register and logic    60% less 30 ps   720 ps
 ================================= ================ ================
 
+The slice's inputs keep a minimum delay of 0 from the same mean arrival, so
+the slice pads its own input paths for hold. A larger minimum delay would
+have to follow from what the top launches into them. Each slice input is
+driven by a top register, with at most a gate between, and the fastest of
+these registers gives about 30 ps from clock to output at the fast corner.
+Its clock edge can come before the slice's mean arrival by as much as the
+skew through the hierarchy, whose budget is 100 ps (section Clocking), so the
+earliest change can precede the mean arrival by 70 ps. No positive minimum
+delay follows, and the constraint stays at 0. In the routed top of release
+1.0 at the fast corner, the worst hold path of each input group still left
+the data 8 ps (``replay_data``), 17 ps (``req_data``), 20 ps
+(``fill_context``) and 21 ps (``rsp_data``) after the clock at the slice's
+capturing register, but that is a property of one layout and not of the
+budget.
+
 Protocol model decisions
 ------------------------
 

@@ -211,3 +211,23 @@ log held BENCH PASS: two new ``foreach`` loops over a queue of a fixed index
 raised the simulator's warning count, and its summary of the warnings came
 after BENCH PASS, where the target looks for that line. Commit a3c31be writes
 them as plain loops, and all 38 runs then passed.
+
+Acceptance run of release 1.0, commit 3db4487
+---------------------------------------------
+
+A clean checkout of 3db4487, with no locked copies beside it and an empty
+home folder, ran ``make signoff THREADS=8 SIGNOFF_JOBS=8`` in 8,921 s. Every
+figure equals that of run 5 and the release runs. The lock check had nothing
+to compare there, which is why each level counts one check fewer::
+
+    signoff: step build passed in 865 s
+    SIGNOFF PASS tcc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tcc_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    FAIL utilization: 61.4% of a 14276.7 um2 core, target 56% within 3 points
+    signoff: failed steps: check-floorplan-slice-final
+
+Slice setup +0.117 ns SS, hold +0.015 ns FF, 35.6 mW; top +0.195 / +0.010
+ns, 162.3 mW; ECO +0.097 / +0.010 ns with 1.16% of cells changed; flat top
++186.9 / +4.6 ps; clk 467.1 to 537.5 ps. Every other own check passed. This
+run is the acceptance run of release 1.0.
