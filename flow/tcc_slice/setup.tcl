@@ -6,7 +6,8 @@ set design(name) tcc_slice
 # Libraries
 set libs(vt) {R L}
 set libs(macros) {fakeram_256x64}
-set libs(dont_use) {DFFHQx4* DFFLQx4* SDFL* ICG*}
+# The delay cells serve hold repair alone, which frees them for its own call
+set libs(dont_use) {HB*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*}
 set libs(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Constraints
