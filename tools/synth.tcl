@@ -11,8 +11,10 @@ set_thread_count $threads
 read_liberty $::env(SYNTH_LIBS)
 
 # Bar cells the layout cannot use
-# DFFHQx4 and the falling-edge flops have no scan twin, and the flops with a reset have none either.
-set_dont_use -quiet {SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* ASYNC_DFF*}
+# DFFHQx4 and the falling-edge flops have no scan twin, and the flops with a reset have none either. OAI31xp67's A1 pin
+# lies on its east edge, and a wire to it broke M2's end-of-line keep-out against the next cell in the sign-off's
+# routing check of the slice.
+set_dont_use -quiet {OAI31xp67_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* ASYNC_DFF*}
 
 # Read the macros last, since the first library sets the units
 read_liberty $::env(SYNTH_MACRO_LIBS)
