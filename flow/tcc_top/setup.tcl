@@ -6,8 +6,9 @@ set design(name) tcc_top
 # Libraries
 set libs(vt) {R L}
 set libs(macros) {fakeram_256x128 tcc_slice}
-# The delay cells serve hold repair alone, which frees them for its own call
-set libs(dont_use) {HB*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*}
+# The delay cells serve hold repair alone, which frees them for its own call. OAI31xp67 has its A1 pin on its east
+# edge, where a wire to it broke M2's end-of-line keep-out in the sign-off's routing check of the slice.
+set libs(dont_use) {HB*_ASAP7* OAI31xp67_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*}
 set libs(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Constraints
