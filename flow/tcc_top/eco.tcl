@@ -193,6 +193,66 @@ proc legalize_changes {block start_state} {
 legalize_changes $block $start_state
 check_placement -verbose
 
+# Nets that a repair may change: the given ones, every net of the cells on the fabric ports' nets, and the inputs of
+# each given net's driver
+# A moved port buffer can leave a long wire behind a small cell, which only a larger cell before it can drive.
+proc repair_nets {block nets} {
+  foreach bterm [$block getBTerms] {
+    if {![string match fab_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      foreach inner [[$iterm getInst] getITerms] {
+        set net [$inner getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      foreach inner [$driver getITerms] {
+        set inner_net [$inner getNet]
+        if {[$inner isInputSignal] && $inner_net ne "NULL" && [$inner_net getSigType] eq "SIGNAL"} {
+          dict set nets [$inner_net getName] $inner_net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Set dont_touch on every cell off the given nets, so a repair cannot spread over the die
+# A repair of the whole design took 5,700 cells in the first trial, on global-route estimates.
+proc hold_others {block nets} {
+  set free [dict create]
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      dict set free [[$iterm getInst] getName] 1
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && ![dict exists $free [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  flow_note "repair: [dict size $free] cells on [dict size $nets] nets free, [llength $held] held"
+  return $held
+}
+
+proc release {held} {
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Take the wires off every net whose pins changed or moved
 proc touched_nets {block start_state} {
   set nets [dict create]
@@ -213,6 +273,18 @@ proc touched_nets {block start_state} {
   }
   return $nets
 }
+
+# Repair the moved paths on placement estimates before they are routed
+# The moved pins leave long wires behind cells that were sized for short ones, and the repair after routing takes on
+# only misses of about a tenth of the period.
+set held [hold_others $block [repair_nets $block [touched_nets $block $start_state]]]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+release $held
+legalize_changes $block $start_state
+check_placement -verbose
+
 set rerouted [touched_nets $block $start_state]
 foreach net $port_nets {
   dict set rerouted [$net getName] $net
@@ -236,38 +308,10 @@ detailed_route -output_drc $flow_out/6_final.drc.rpt \
 extract_parasitics -for_timing -ext_model_file $flow_platform/rcx_patterns.rules
 flow_note [format "detailed route: setup WNS %.3f ns, hold WNS %.3f ns" [expr {[sta::worst_slack -max] / 1000.0}] \
   [expr {[sta::worst_slack -min] / 1000.0}]]
-set repair_nets $rerouted
-foreach bterm [$block getBTerms] {
-  if {![string match fab_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    foreach inner [[$iterm getInst] getITerms] {
-      set net [$inner getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set repair_nets [$net getName] $net
-      }
-    }
-  }
-}
-set repair_cells [dict create]
-dict for {name net} $repair_nets {
-  foreach iterm [$net getITerms] {
-    dict set repair_cells [[$iterm getInst] getName] 1
-  }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![dict exists $repair_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-flow_note "repair: [dict size $repair_cells] cells on [dict size $repair_nets] nets free, [llength $held] held"
+set repair_nets [repair_nets $block $rerouted]
+set held [hold_others $block $repair_nets]
 flow_hook routed
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
+release $held
 
 # Fill the rows again
 set fillers {}
