@@ -114,6 +114,7 @@ VIEWS_BAD_CASES := \
   plain:'1i source /opt/signoff/sdc.tcl' \
   unmatched:'s/get_ports {age_tick}/get_ports {age_tock}/' \
   constrained:'/^set_output_delay/d' \
+  constrained:'$$a set_case_analysis 0 [get_pins {u_request_port/D}]' \
   budget:'0,/-max -add_delay/s/^set_input_delay 500\.0000/set_input_delay 450.0000/'
 
 views-selftest: $(VIEWS_OUT)/tcc_slice/manifest.txt

@@ -87,6 +87,12 @@ foreach entry $recorded {
       continue
     }
     set_case_analysis {
+      foreach token [regexp -all -inline {object[0-9]+} [lindex $arguments end]] {
+        lassign [dict get $objects $token] kind names
+        if {$kind ne "get_ports"} {
+          check_fail constrained "case analysis on $kind $names, where the file may name ports alone"
+        }
+      }
       lappend held {*}$targets
       continue
     }
@@ -202,13 +208,17 @@ if {[llength $gates] > 0} {
 
 # Report endpoints without a check, ports without a delay and the like
 # A reset input bounded by set_max_delay, a clock's own port and the endpoints that CHECK_UNTIMED names for the mode
-# are left out. Every other item fails.
+# are left out. Every other item fails. The gates' enables are the only pins whose case value can differ from the
+# file's, since the file holds ports alone, so that warning is kept out of the report: with over 1,000 gates the
+# timer's message limit cut its list short.
+suppress_message STA 1521
 with_output_to_variable report {check_setup -verbose}
+unsuppress_message STA 1521
 set heading ""
 set listed 0
 set open {}
 foreach line [concat [split $report "\n"] end] {
-  if {$line eq "" || [regexp {STA-1521\].*differs from constraint value of 0 on pin \S+/SE\.$} $line]} {
+  if {$line eq ""} {
     continue
   }
   if {![string match " *" $line]} {
