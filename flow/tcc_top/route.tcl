@@ -19,7 +19,7 @@ global_route -congestion_report_file $flow_out/5_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
-flow_repair_hold $clock(hold_margin)
+flow_repair_hold $route(hold_margin)
 detailed_placement
 check_placement -verbose
 global_connect
