@@ -17,7 +17,7 @@ source $flow_platform/setRC.tcl
 # global_route stops on overflow, so detailed routing starts only from a route without it.
 global_route -congestion_report_file $flow_out/5_route.congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route(slew_margin)
 repair_timing -setup -setup_margin $route(setup_margin)
 flow_repair_hold $route(hold_margin)
 detailed_placement

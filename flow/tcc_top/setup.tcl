@@ -116,6 +116,9 @@ set route(max_layer) M7
 set route(clock_min_layer) M4
 # Detailed routes took 27 ps of setup from the global routes in the second routing run
 set route(setup_margin) 20
+# Slew is repaired on global routes with 10% of each limit in hand, since a 152 um wire on the east edge read 338 ps
+# at sign-off, over its 320 ps limit, where the layout tool's repair had left it just under.
+set route(slew_margin) 10
 # Hold is repaired on global routes only where it misses, since the tree stage's repair already kept 3 ps and the
 # layout tool's timing holds what switching neighbours take. At a margin of 0 or more the repair also pads ends that
 # meet hold narrowly: two ends that missed by 0.3 ps took 2,515 buffers. A margin just below 0 turns that off.
