@@ -193,20 +193,22 @@ proc legalize_changes {block start_state} {
 legalize_changes $block $start_state
 check_placement -verbose
 
-# Nets that a repair may change: the given ones, every net of the cells on the fabric ports' nets, and the inputs of
-# each given net's driver
-# A moved port buffer can leave a long wire behind a small cell, which only a larger cell before it can drive.
+# Nets that a repair may change: the given ones, the nets of every cell on the fabric ports' paths up to the first
+# register, and the inputs of each net's driver
+# The fabric ports lose 150 ps of their budget, and on the outputs gated by the core reset the miss lies in the reset's
+# buffers. A moved port buffer can leave a long wire behind a small cell, which only a larger cell before it can drive.
 proc repair_nets {block nets} {
-  foreach bterm [$block getBTerms] {
-    if {![string match fab_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+  set fabric [get_ports fab_*]
+  set cone [concat [get_fanin -to $fabric -flat -only_cells] [get_fanout -from $fabric -flat -only_cells]]
+  foreach cell $cone {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      foreach inner [[$iterm getInst] getITerms] {
-        set net [$inner getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set nets [$net getName] $net
-        }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+        dict set nets [$net getName] $net
       }
     }
   }
