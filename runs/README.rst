@@ -265,3 +265,33 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - 0
      - as run 5
+   * - `area-and-hold <area-and-hold.rst>`_, area recovery
+     - slice
+     - 1315d7f, in the working build folder
+     - whole sign-off (PASS, record written)
+     - +0.149
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 57.9% routed, cell area 4,009.4 um2
+   * - `area-and-hold <area-and-hold.rst>`_, area recovery
+     - top
+     - 1315d7f, in the working build folder
+     - whole sign-off (PASS, record written)
+     - +0.094
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 73.6%, 61,562 placed cells, cell area 9,338.4 um2
+   * - `area-and-hold <area-and-hold.rst>`_, area recovery
+     - ECO
+     - 1315d7f, in the working build folder
+     - whole sign-off stopped after 684 s (FAIL: frozen, lvs)
+     - +0.064 (on 0f34c29's base, slack check alone)
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 22 router violations, 5 shorts
+     - 73.6%

@@ -117,3 +117,167 @@ give back (``repair_timing -recover_power`` changed no cell at 0, 20 and
 
 Not run: the base was not traced by class, only by the cells at each chain's
 ends. Attempts 3 and 4 were not taken to the top.
+
+Area recovery for release 1.1
+=============================
+
+Release 1.0 routed the slice at 61.4% of its locked core and placed 65,800
+cells at the top, of which 7,465 were hold buffers and 6,618 design repair
+buffers. These runs trace each class to its cause. The trials ran on commit
+3db4487 with the named changes in scratch checkouts, at 4 threads (8 for the
+top's trials after the first), and the last rows are the build of the
+commit that the sign-off runs judged. Counts are the layout tool's, taps
+included, fillers and decaps left out, and areas are of the cells alone.
+
+Slice
+-----
+
+Synthesis and repair had barred every fractional-drive cell (``*xp*`` and
+``*x1p*``), which was the stock flow's list and not a fault seen here. Let in,
+they carried most of the slice's logic (4,243 OAI22xp33 and 4,205 INVxp33
+among them) and routed with no router violation. Synthesis at high effort
+gave 1,200 cells fewer again. Asking synthesis for area alone gave the
+balanced netlist back, and barring only the ``xp33`` cells gave 7,419 um2
+against 7,266.
+
+================================ ========= ======== ====== ====== ====== ======== ===
+Run                              Synthesis Area     Floor- Placed Routed WNS      DRC
+                                 cells     (um2)    plan                 (flow)
+================================ ========= ======== ====== ====== ====== ======== ===
+1.0 (make signoff run 5)         29,145    7,806.1  57.9%  59.5%  61.4%  +0.037   0
+Fractional-drive cells           28,149    7,313.9  54.5%  56.5%  58.4%  +0.058   0
+Same, high effort                26,949    7,266.6  54.1%  56.0%  58.0%  +0.084   0
+Build judged (OAI31xp67 barred)  26,947    7,265.7  54.1%  56.1%  57.9%  +0.045   0
+================================ ========= ======== ====== ====== ====== ======== ===
+
+Synthesis areas include the six SRAMs (4,213.4 um2). The sign-off's routing
+check of the first full build failed on three markers of M2's end-of-line
+keep-out, where a wire to the A1 pin of an OAI31xp67, on the cell's east
+edge, ended 27 nm from the next flop (``u_slot_table.g_slot[63]`` at 48.71,
+50.90 um). The router had reported none. OAI31xp67 is barred by name in
+synthesis and layout for that reason, and the next build passed the check.
+The delay cells HB1 to HB4, which the fractional-drive bar had kept out of
+every repair as a side effect, are kept out again by name: setup repair had
+used 1,033 of them as buffers at the top.
+
+The slice's input hold was looked at as well. A minimum input delay above 0
+would have to follow from what the top launches into the slice, and the
+specification's Port budgets section shows that it does not: the top's
+registers give about 30 ps from clock to output at FF, against a 100 ps skew
+budget through the hierarchy. In release 1.0's routed top the worst hold
+paths into the slice left 8 to 21 ps, which one layout gives and the budget
+does not, so the constraint stays at 0.
+
+Top
+---
+
+Most design repair at the top was not slew repair of nets that cross the
+slices. Of the routed nets of release 1.0, 36 run over a slice's inside, and
+the count of 1,663 was of nets into the slices as well. The layout tool's
+timing aim cures nets that switching neighbours may disturb, and among
+hardened blocks it asked every such net for edges under 71.5 ps (5,873 pins
+in the repair after global routing, 5,030 buffers). No limit or sign-off check
+asks for these cures, and the aim's timing still counts the delay that
+neighbours add, so the top's settings turn them off.
+
+The larger cause of the hold buffers was the repair after global routing. The
+tree stage repaired on placement estimates, on which the band nets between
+the west column and the slices read up to 430 ps faster than once routed.
+The repair after routing then resized over 4,000 cells, on paths that met as
+well, and hold was repaired a second time, 4,500 buffers on top of the tree
+stage's. The tree stage now repairs on global routes, and the later repair
+mends only the ends that miss hold, since at a margin of 0 or more it also
+padded ends that met (2,515 buffers for two ends 0.3 ps short).
+
+=========================================== ====== ====== ======= ======= ====== ========
+Run                                         Cells  Hold   Design  Setup   Util   WNS
+                                                   bufs   repair  repair  routed (flow)
+=========================================== ====== ====== ======= ======= ====== ========
+1.0 (make signoff run 5)                    65,800 7,465  6,618   4,634   74.2%  +0.031
+Fractional-drive cells                      69,919 10,594 7,957   6,060   74.1%  +0.030
+Same, no noise cures                        62,351 9,292  900     7,456   73.5%  +0.062
+Same, tree skew bound 25 ps in place of 40  62,788 9,188  1,202   7,419   73.6%  +0.075
+No noise cures, tree stage on global routes 60,284 6,739  1,242   7,529   73.4%  +0.098
+Same, delay cells kept for hold repair      62,930 9,246  1,228   7,732   73.6%  +0.091
+Same, OAI31xp67 barred (build of 7155449)   63,714 10,316 1,122   7,524   73.7%  +0.015
+Same, later repair mends misses alone       62,133 8,725  1,132   7,524   73.6%  +0.001
+(build of 2e07fa6)
+Same, 10% of each slew limit kept in hand   61,562 8,188  1,104   7,518   73.6%  +0.003
+(build of 1315d7f, judged)
+=========================================== ====== ====== ======= ======= ====== ========
+
+Setup repair after routing limited to few cells resized more cells, not
+fewer (4,899), and took 2,548 hold buffers in place of 1,901, so it was not
+kept. A tighter skew bound changed nothing. The first fractional-drive run of
+the top had a die 5.2 um narrower, because the west column was sized from
+the smaller netlist; the column is now fixed at the locked outline's width.
+The two runs with the delay cells free in every repair read fewer hold
+buffers, because setup repair had put 1,336 of them in as buffers, where they
+also padded hold. The hold count moves by a thousand or more between runs
+that differ only in the netlist's draw.
+
+Hold buffers of the judged build by the pin they pad, traced forward through
+each chain: flop D inputs 2,352, logic before a flop 2,362, scan inputs
+1,148 and SRAM inputs 174, in 4,970 chains. The shift chains fell from 1,818
+to 1,148. The rest pad functional paths between registers whose branches of
+the tree differ by up to the top's skew, and the tree stage's repair on global
+routes places most of them (6,599 of 8,188), which the later steps no longer
+undo. Hold and design repair buffers together fell from 14,083 to 9,292, a
+third, against the aim of half. The first whole sign-off run of the top
+failed its slew check on one wire on the east edge, 338 ps against 320 ps,
+which the layout tool's repair had left just under, so the repair after
+global routing now keeps 10% of each limit in hand.
+
+Sign-off of the judged build
+----------------------------
+
+The build of commit 1315d7f, at 8 threads in the working build folder and not
+from a clean checkout, was judged by whole sign-off runs with ``--record``. Excerpts are in
+``excerpts/*_area_build.txt``.
+
+=============================== ================ ================
+Figure                          Release 1.0      Build judged
+=============================== ================ ================
+Slice synthesis cells           29,145           26,947
+Slice cell area (sign-off)      4,499.6 um2      4,009.4 um2
+Slice utilization, routed       61.4%            57.9%
+Slice setup, hold               +0.117, +0.015   +0.149, +0.015 ns
+Slice power                     35.6 mW          35.5 mW
+Slice verdict                   PASS (29)        PASS (28, record written)
+Top synthesis cells             40,193           38,203
+Top placed cells                65,800           61,562
+Top cell area (sign-off)        9,994.4 um2      9,338.4 um2
+Top setup, hold                 +0.195, +0.010   +0.094, +0.004 ns
+Top power at the workload       162.3 mW         160.4 mW
+Top verdict                     PASS (30)        PASS (29, record written)
+clk through the hierarchy (SS)  467.1-537.5 ps   361.7-453.7 ps
+                                (skew 70.4)      (skew 92.0)
+=============================== ================ ================
+
+The margins left are small at the top: hold +3.7 ps at FF, and a clock skew
+of 92.0 ps against 100. The ECO revision's 150 ps more on the fabric budget
+and the typical-only SRAM views both spend margin, and the ECO revision of
+this build is not clean (next section).
+
+ECO revision on the judged build
+--------------------------------
+
+With the fractional-drive cells and no noise cures, the base's repair had
+left small cells on the fill port and reset paths. The ECO's moved pins then
+left long wires behind an INVxp33 (894 ps), a miss of 770 ps that the repair
+after routing does not take on, and the fabric outputs gated by the core
+reset missed the 650 ps budget by 53 ps in the reset's buffers. The ECO now
+repairs those paths on placement estimates before routing, with every cell on
+the fabric ports' paths free. Its sign-off timing then passed (setup
++0.064 ns, hold +0.004 ns, with the electrical check), but the changes (71
+added, 497 resized, 413 moved, 60 removed) left 22 spacing violations in the
+ECO's detailed route, and the ECO's whole sign-off run, stopped after 684 s,
+had failed two checks::
+
+    FAIL  frozen       3 of 4 items passed
+            fail clock_tree: 1 changes: clkbuf_leaf_23__16983_ (was BUFx4_ASAP7_75t_L ... at 20.682 156.6 R0, is ... at 20.088 156.87 MX)
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 5 shorts: net1402 to net1434, net11364 to net6642, ...
+
+The hand-off views of the ECO revision stopped on the same shorts. These are
+open.
