@@ -279,5 +279,12 @@ had failed two checks::
     FAIL  lvs          6 of 7 items passed
             fail shorts: 5 shorts: net1402 to net1434, net11364 to net6642, ...
 
-The hand-off views of the ECO revision stopped on the same shorts. These are
-open.
+The hand-off views of the ECO revision stopped on the same shorts. A second
+trial in a scratch checkout repaired only the moved nets and their drivers
+before routing (956 cells free), left the fabric paths to the repair after
+routing, and put back the 291 clock cells that the repair before routing had
+moved although they were set dont_touch. Its detailed route started at
+setup WNS -0.188 ns and the router's passes kept 10 to 11 violations, so it
+was stopped and nothing of it was kept. The ECO revision on this base is
+open. The likely way forward is a base that keeps more margin on the fill
+and fabric port paths, so that the ECO needs few changes, as in release 1.0.
