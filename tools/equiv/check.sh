@@ -33,7 +33,8 @@ python3 "$root/tools/equiv/remove_ports.py" "$netlist" "$work/in/net.v" scan_out
 
 # Drive each clock gate that the clock tree cloned from its original
 # The checker finds no partner for registers behind a clone, whose latch may power up unlike the original's. The
-# merge stops unless the clone's clock, enable and scan enable come from the original's nets through buffers.
+# merge stops unless the clone's clock, enable and scan enable come from the original's nets through buffers or
+# inverter pairs.
 python3 "$root/tools/equiv/merge_clock_gates.py" "$work/in/net.v" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 

@@ -18,18 +18,27 @@ def main():
     source, target = sys.argv[1:]
     text = open(source).read()
 
-    # Map each net to the net behind its buffers
+    # Map each net to the net behind its buffers and inverter pairs
     buffer_input = {}
+    inverter_input = {}
     for cell, _, body in ANY_CELL.findall(text):
         if re.match(r"(BUF|HB)", cell):
             pins = dict(PIN.findall(body))
             buffer_input[pins["Y"].strip()] = pins["A"].strip()
+        elif re.match(r"INV", cell):
+            pins = dict(PIN.findall(body))
+            inverter_input[pins["Y"].strip()] = pins["A"].strip()
 
     def source_of(net):
         seen = set()
-        while net in buffer_input and net not in seen:
+        while net not in seen:
             seen.add(net)
-            net = buffer_input[net]
+            if net in buffer_input:
+                net = buffer_input[net]
+            elif net in inverter_input and inverter_input[net] in inverter_input:
+                net = inverter_input[inverter_input[net]]
+            else:
+                break
         return net
 
     gates = {}
