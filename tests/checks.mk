@@ -33,7 +33,7 @@ SCAN_MAX_LENGTH ?= 1000
 .PHONY: check-vt check-vt-selftest check-clock check-clock-slice check-clock-top check-clock-selftest check-selftest
 
 check-selftest: check-scan-selftest check-reset-x-selftest check-vt-selftest check-clock-selftest \
-  check-flat-timing-selftest check-ir-selftest
+  check-flat-timing-selftest check-ir-selftest check-merge-selftest
 
 # Cell models for every threshold flavour
 # The kit models RVT alone, and the flavours differ only in their names. Each model file carries its own copy of the
@@ -145,6 +145,25 @@ check-vt-selftest:
 	 if [ $$status -eq 0 ] || ! grep -q '^check_vt: FAIL SLVT' $(CHECK_OUT)/selftest/vt.log; then \
 	   echo "selftest: check_vt did not fail the SLVT share"; exit 1; \
 	 fi; echo "selftest: check_vt failed the SLVT share"
+
+# Merge of cloned clock gates ahead of the equivalence proof
+# A clone behind an inverter pair is merged, and a clone whose enable is inverted must stop the merge.
+.PHONY: check-merge-selftest
+check-merge-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	@echo "selftest: tests/cases/merge_gates_pair.v must merge its clone"
+	@$(PYTHON) tools/equiv/merge_clock_gates.py tests/cases/merge_gates_pair.v $(CHECK_OUT)/selftest/merge_pair.v
+	@grep -q 'merged_clone_1_u_gate_u_icg' $(CHECK_OUT)/selftest/merge_pair.v \
+	  || { echo "selftest: merge_clock_gates left the clone behind the inverter pair"; exit 1; }
+	@echo "selftest: the same case with the clone on one inverter must stop the merge"
+	@sed 's/\.ENA(en_p)/.ENA(en_n)/' tests/cases/merge_gates_pair.v > $(CHECK_OUT)/selftest/merge_inverted_case.v
+	@status=0; $(PYTHON) tools/equiv/merge_clock_gates.py $(CHECK_OUT)/selftest/merge_inverted_case.v \
+	  $(CHECK_OUT)/selftest/merge_inverted.v > $(CHECK_OUT)/selftest/merge.log 2>&1 || status=$$?; \
+	 cat $(CHECK_OUT)/selftest/merge.log; \
+	 if [ $$status -eq 0 ] || ! grep -q '^merge_clock_gates: clone_1_u_gate_u_icg ENA reads en_n' \
+	   $(CHECK_OUT)/selftest/merge.log; then \
+	   echo "selftest: merge_clock_gates did not stop on the inverted enable"; exit 1; \
+	 fi; echo "selftest: merge_clock_gates stopped on the inverted enable"
 
 # Clock insertion and skew, flat over every level
 CLOCK_DEF_tcc_slice ?= $(BUILD)/tcc_slice/5_route.def
