@@ -41,20 +41,24 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Keep the clock tree as built: every clock net and the cell that drives it
-set clock_cells 0
+# The cells are also locked in place until the end. dont_touch alone kept their sizes but not their places, and a
+# legalization in the repairs moved one clock buffer on the base of 1315d7f.
+set clock_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr clock_cells
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
     }
   }
 }
-flow_note "clock tree: $clock_cells cells and their nets kept as they are"
+flow_note "clock tree: [llength $clock_cells] cells and their nets kept as they are"
 
 # Record every cell's master and place, to find what the ECO changes
 proc physical_only {master} {
@@ -314,6 +318,7 @@ set repair_nets [repair_nets $block $rerouted]
 set held [hold_others $block $repair_nets]
 flow_hook routed
 release $held
+flow_hook finish
 
 # Fill the rows again
 set fillers {}
@@ -353,6 +358,11 @@ dict for {name state} $start_state {
 }
 flow_note "changes: [dict get $counts added] added, [dict get $counts resized] resized,\
  [dict get $counts moved] moved, [dict get $counts removed] removed of [dict size $start_state] cells"
+
+# Unlock the tree's cells
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Write the final views beside the base's
 flow_save 6_final
