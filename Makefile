@@ -8,6 +8,8 @@ BUILD := build
 LEVELS := tcc_slice tcc_top
 SIGNOFF := signoff
 SIGNOFF_JOBS := 4
+# Options of each whole sign-off run, such as --release for a release
+SIGNOFF_FLAGS :=
 
 .DEFAULT_GOAL := all
 
@@ -139,7 +141,7 @@ signoff:
 # One whole sign-off run of a level, with its figures recorded
 # A static pattern, because make never applies an implicit rule to a phony target
 $(SIGNOFF_LEVEL_RUNS): signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 FORCE:
 

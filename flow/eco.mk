@@ -60,7 +60,7 @@ equiv-top-final: $(TOP_OUT)/6_final.def
 
 # Sign-off of the ECO revision
 signoff-run-tcc_top_eco: $(ECO_OUT)/6_final.gds
-	$(SIGNOFF) run signoff/tcc_top_eco.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tcc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Own checks of the ECO, then the base's checks on the ECO's files
 ECO_BASE_CHECKS := check-floorplan-top-eco check-scan-eco check-reset-x-eco check-vt-eco check-clock-eco \
