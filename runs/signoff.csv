@@ -37,18 +37,18 @@ tcc_top-eco,bench_hit_latency_cycles,9
 tcc_top-eco,bench_ops_per_kcycle,2000
 tcc_top-eco,bench_random_ops_per_kcycle,1651.8
 tcc_top-eco,bench_response_latency_cycles,8
-tcc_top-eco,cell_area_um2,10005.6
+tcc_top-eco,cell_area_um2,9342.16
 tcc_top-eco,core_area_um2,97171
 tcc_top-eco,die_area_um2,98669.9
-tcc_top-eco,eco_changed_cells_pct,1.15739
+tcc_top-eco,eco_changed_cells_pct,1.87466
 tcc_top-eco,excepted_endpoints,102
 tcc_top-eco,exceptions,9
-tcc_top-eco,hold_slack_ns,0.009864
+tcc_top-eco,hold_slack_ns,0.003663
 tcc_top-eco,max_delays_ns,1.25
 tcc_top-eco,multicycles,3
 tcc_top-eco,period_ns,1.25
-tcc_top-eco,power_mw,162.321
-tcc_top-eco,setup_slack_ns,0.097486
-tcc_top-eco,synth_cells,40187
-tcc_top-eco,timed_endpoints,66163
-tcc_top-eco,wire_length_um,805875
+tcc_top-eco,power_mw,160.376
+tcc_top-eco,setup_slack_ns,0.06651
+tcc_top-eco,synth_cells,38203
+tcc_top-eco,timed_endpoints,66085
+tcc_top-eco,wire_length_um,797822
