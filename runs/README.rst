@@ -295,3 +295,14 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - 22 router violations, 5 shorts
      - 73.6%
+   * - `area-and-hold <area-and-hold.rst>`_, ECO third trial
+     - ECO
+     - 90935bf on the base of 1315d7f, in the working build folder
+     - whole sign-off with ``--record`` (FAIL only on the stale pending rows
+       of frozen and LVS, which were then taken out)
+     - +0.067
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 73.6%, 1.87% of cells changed, cell area 9,342.2 um2

@@ -288,3 +288,49 @@ setup WNS -0.188 ns and the router's passes kept 10 to 11 violations, so it
 was stopped and nothing of it was kept. The ECO revision on this base is
 open. The likely way forward is a base that keeps more margin on the fill
 and fabric port paths, so that the ECO needs few changes, as in release 1.0.
+
+ECO revision, third trial
+-------------------------
+
+The router violations of the second trial all lay in one spot of about
+3 x 3 um at the north-west corner of slice 0 (x 63.3 to 66.0 um, y 166.2
+to 168.8 um), where the miss handler's FIFO and replay nets turn from the
+west column into the north band. The incremental global route left an
+overflow of 20 there. The moved clock buffer came from a legalization in the
+repairs: ``dont_touch`` keeps a cell's size, not its place. The ECO stage now
+locks every clock tree cell in place for the whole ECO and unlocks them before
+the database is saved, and after its repair on routed wires it calls the
+layout tool's mending of router markers (a hook in ``tools/``) and notes how
+many remain.
+
+On the base of 1315d7f (script of 90935bf, 8 threads), the legalization then
+placed the repaired cells differently, and the detailed route ended with no
+violation after 543 s. The mending found no marker. The repair on routed
+wires undid its only round for too little gain. The ECO changed 57 added,
+492 resized, 343 moved and 59 removed of 61,562 cells (own count). The
+sign-off's ``eco_changed_cells_pct`` read 1.87%, against a limit of 8%.
+
+Its whole sign-off run with ``--record``
+(``runs/excerpts/tcc_top_eco_area_build.txt``) passed 28 checks, DRC, routing, equivalence, the goals and the slack check
+among them, with setup +0.067 ns at SS, hold +0.004 ns at FF, 160.4 mW and a
+drop of 1.48%. It failed only on the pending rows of the two checks that now
+pass::
+
+    FAIL  frozen       4 of 5 items passed, 264 s
+            fail pending/*: nothing fails under the pending row tcc_top-eco:frozen: remove the row
+    FAIL  lvs          7 of 8 items passed, 689 s
+            fail pending/*: nothing fails under the pending row tcc_top-eco:lvs: remove the row
+
+Those rows were removed, and the run's record of the ECO revision was
+committed. The clean route does not show that the corner has room: it
+depends on where the legalization puts the repaired cells, and the second
+trial kept 10 to 11 violations at the same spot. If a later base leaves
+violations there, the ECO's log and the sign-off's LVS will show it.
+
+The routed top's own equivalence check failed on the same build because the
+top's repair after the tree had put an inverter pair ahead of the enables of
+five original clock gates, so their clones no longer read the same net. The
+merge of cloned gates now follows inverter pairs as well as buffers, and a
+self-test checks that a clone behind one inverter still stops it. The check
+then proved the routed top of 1315d7f equal to the RTL in 13 s.
+

@@ -72,6 +72,14 @@ the check's ``unmatched`` item counted no entry that binds nothing::
     signoff run signoff/tcc_top_eco_tryb.toml --only sdc -D sdc=constraints/tcc_top.sdc
     PASS  sdc          20 of 20 items passed, 758 s
 
+A sixth trial, still with version 1.6d, ran on the ECO revision of the base
+of 1315d7f, with the ``fab_*`` entry of 0.65 ns in a copy of the
+configuration and the base's constraints given. The ``input_delay`` items of
+both modes passed again::
+
+    signoff run eco_try.toml --only sdc -j 4 -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 777 s
+
 make signoff run 3
 ------------------
 
