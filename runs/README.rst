@@ -306,3 +306,14 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - 0
      - 73.6%, 1.87% of cells changed, cell area 9,342.2 um2
+   * - `make-signoff <make-signoff.rst>`_, release 1.1
+     - both and ECO
+     - 4df42c2 (RTL of 7fce5de), clean clone
+     - ``make signoff`` with ``--release`` at every level (slice PASS, top
+       PASS, ECO PASS; every own check passed)
+     - slice +0.149, top +0.094, ECO +0.067
+     - 0
+     - slice +0.015, top +0.004, ECO +0.004 (FF)
+     - 0
+     - 0
+     - slice 57.9% routed, top 73.6%, ECO 1.87% of cells changed

@@ -231,3 +231,49 @@ Slice setup +0.117 ns SS, hold +0.015 ns FF, 35.6 mW; top +0.195 / +0.010
 ns, 162.3 mW; ECO +0.097 / +0.010 ns with 1.16% of cells changed; flat top
 +186.9 / +4.6 ps; clk 467.1 to 537.5 ps. Every other own check passed. This
 run is the acceptance run of release 1.0.
+
+Release 1.1, commit 4df42c2
+---------------------------
+
+A clean clone of 4df42c2 (RTL of 7fce5de), with an empty home folder and the
+locked copies beside it, ran
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, so each
+level's whole sign-off run applied the release bars. It took 10,245 s, and
+every step passed::
+
+    signoff: step build passed in 1489 s
+    SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tcc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    bench-latency: 38 passed, 0 failed
+    signoff: total 10245 s
+    signoff: every level and check passed
+
+The top's and the ECO revision's final DEF equal, byte for byte, those of the
+working build of 1315d7f and the ECO trial recorded in ``area-and-hold.rst``,
+and every sign-off figure equals that build's.
+
+======================================= ===========================================
+Figure                                  Release 1.1
+======================================= ===========================================
+Slice setup, hold                       +0.149 ns SS, +0.015 ns FF
+Slice cell area, utilization routed     4,009.4 um2, 57.9%
+Slice power                             35.5 mW
+Top setup, hold                         +0.094 ns SS, +0.004 ns FF
+Top cell area, placed cells             9,338.4 um2, 61,562 (layout count)
+Top power at the workload               160.4 mW
+ECO setup, hold                         +0.067 ns SS, +0.004 ns FF
+ECO cells changed                       1.87% (sign-off), 951 of 61,562 (1.54%,
+                                        own count)
+ECO clock against the base              at most +3.1 ps (csr_clk at SS)
+ECO fabric ports                        180 at 650 ps or more (own check)
+Flat timing, top                        +101.9 ps setup SS, +3.7 ps hold FF
+Flat timing, ECO revision               +75.2 ps setup SS, +3.7 ps hold FF
+Clock, top                              clk 361.7 to 453.7 ps, skew 92.0 ps
+Drop, worst                             1.614% (top), 1.615% (ECO revision)
+======================================= ===========================================
+
+The excerpts are ``excerpts/tcc_slice_release_1_1.txt``,
+``excerpts/tcc_top_release_1_1.txt`` and
+``excerpts/tcc_top_eco_release_1_1.txt``. This run is the acceptance run of
+release 1.1.
