@@ -21,12 +21,14 @@ def main():
     # Map each net to the net behind its buffers and inverter pairs
     buffer_input = {}
     inverter_input = {}
+    # A spare cell's output is left open, so it joins no net
     for cell, _, body in ANY_CELL.findall(text):
+        pins = dict(PIN.findall(body))
+        if "Y" not in pins or not pins["Y"].strip():
+            continue
         if re.match(r"(BUF|HB)", cell):
-            pins = dict(PIN.findall(body))
             buffer_input[pins["Y"].strip()] = pins["A"].strip()
         elif re.match(r"INV", cell):
-            pins = dict(PIN.findall(body))
             inverter_input[pins["Y"].strip()] = pins["A"].strip()
 
     def source_of(net):
