@@ -120,7 +120,7 @@ SIGNOFF_BUILD := synth-slice synth-top equiv-slice equiv-slice-place equiv-top f
 SIGNOFF_LEVEL_RUNS := signoff-run-tcc_slice signoff-run-tcc_top
 SIGNOFF_CHECKS := bumps-top-check check-floorplan-slice-final check-floorplan-top-final check-scan-final \
   check-reset-x-final check-vt check-clock check-flat-timing check-ir check-selftest check-floorplan-selftest \
-  equiv-top-final equiv-top-eco check-eco check-eco-selftest views-selftest bench-latency
+  equiv-top-final equiv-top-eco check-eco check-eco-selftest views-selftest check-spares bench-latency
 .PHONY: $(SIGNOFF_LEVEL_RUNS)
 
 signoff:

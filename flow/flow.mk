@@ -42,7 +42,8 @@ $(eval $(call layout_stage,tcc_slice,4_cts,clock,$(SLICE_OUT)/3_place.odb $(SLIC
 $(eval $(call layout_stage,tcc_slice,5_route,route,$(SLICE_OUT)/4_cts.odb $(SLICE_SDC),$(SLICE_NETLIST),$(SLICE_SDC)))
 
 # The slice's views count as inputs of every stage of the top, since each stage times through them
-SLICE_VIEWS := $(SLICE_OUT)/tcc_slice.lef $(foreach corner,slow typical fast,$(SLICE_OUT)/tcc_slice_$(corner).lib)
+SLICE_VIEWS := $(SLICE_OUT)/tcc_slice.lef $(foreach corner,slow typical fast,$(SLICE_OUT)/tcc_slice_$(corner).lib) \
+  $(SLICE_OUT)/tcc_slice_clock.txt
 $(eval $(call layout_stage,tcc_top,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call layout_stage,tcc_top,2_pdn,pdn,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call layout_stage,tcc_top,3_place,place,$(TOP_OUT)/2_pdn.odb $(TOP_SDC) $(SLICE_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
@@ -161,7 +162,7 @@ $(SLICE_OUT)/tcc_slice.lef: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb flow/tcc_slice/ab
 	    || { tail -n 20 $(SLICE_OUT)/abstract_$$corner.log; exit 1; }; \
 	  grep '^flow: ' $(SLICE_OUT)/abstract_$$corner.log | tail -n 2; \
 	done
-$(filter %.lib,$(SLICE_VIEWS)): $(SLICE_OUT)/tcc_slice.lef ;
+$(filter %.lib %.txt,$(SLICE_VIEWS)): $(SLICE_OUT)/tcc_slice.lef ;
 
 # The early sign-off run judges the placed slice, taps included
 EARLY_INPUT_tcc_slice := $(SLICE_OUT)/3_place.def

@@ -61,16 +61,37 @@ set_propagated_clock [all_clocks]
 note "mode $mode with clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 
 # Refuse a design that is mostly without parasitics, since its wires would read as ideal
-# A few drivers stay unannotated in every layout (unloaded outputs, and nets that share a name with a cell).
-with_output_to_variable annotation {report_parasitic_annotation}
+# A few drivers stay unannotated in every layout (nets that share a name with a cell). Outputs that drive nothing,
+# such as those of the spare cells, have no wires to annotate and are counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "cannot read the parasitics report"
 }
+set open_outputs 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
+    set section [expr {$partly eq "" ? "unannotated" : "partial"}]
+    continue
+  }
+  if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> driver]} {
+    continue
+  }
+  set pin [get_pins -quiet $driver]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    incr open_outputs
+  }
+}
 set drivers [llength [get_pins -quiet -hierarchical -filter "direction == output"]]
-note "$unannotated of $drivers drivers without parasitics, $partial partially annotated"
-if {$drivers == 0 || $unannotated > 0.01 * $drivers} {
-  stop "more than 1% of the drivers have no parasitics"
+note "$unannotated of $drivers drivers without parasitics, $open_outputs of them driving nothing, $partial partially annotated"
+if {$drivers == 0 || $unannotated - $open_outputs > 0.01 * $drivers} {
+  stop "more than 1% of the drivers that drive a load have no parasitics"
 }
 
 # Take the worst and total negative slack of each check

@@ -11,6 +11,8 @@ from pathlib import Path
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|[(){}\[\]:;,.#=]")
 REPEATER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+SPARE_FLOP = re.compile(r"(?:^|[./])spare_(\d+)_\w+$")
+SPARE_TIE = re.compile(r"(?:^|[./])spare_(\d+)_lo$")
 
 # Each chain is compared over this many bits after it fills. A random pattern then cannot match at a wrong length.
 MATCH_BITS = 64
@@ -295,6 +297,20 @@ class Level:
         return self.pin_nets.get((instance, "Y"))
 
 
+def spare_flops(level, names):
+    """Flops of the spare sets among those off the chains."""
+    spares = set()
+    for name in names:
+        flop = SPARE_FLOP.search(name)
+        if not flop:
+            continue
+        net = level.pin_nets.get((name, "SI"))
+        tie = SPARE_TIE.search(net) if net else None
+        if net in ("1'b0", "1'b1") or (tie and tie.group(1) == flop.group(1)):
+            spares.add(name)
+    return spares
+
+
 def trace_chains(level, child_chains, max_length):
     """Follow every chain from scan_in to scan_out through the netlist."""
     module = level.module
@@ -458,6 +474,7 @@ def main():
         # Trace the chains, the blocks' first
         child_chains = {}
         child_flops = {}
+        child_spares = {}
         for name, module in modules.items():
             if name != arguments.top and "scan_in" in module.directions:
                 child = Level(module, modules, lef_cells)
@@ -465,8 +482,12 @@ def main():
                 child_flops[name] = len(child.flops)
                 note(f"{name}: {len(child.flops)} scan flops, {len(child_chains[name])} chains traced")
                 on_chains = {member for chain in child_chains[name].values() for member in chain["members"]}
-                if set(child.flops) - on_chains:
-                    failures.append(f"{name}: {len(set(child.flops) - on_chains)} scan flops on no chain")
+                off_chains = set(child.flops) - on_chains
+                spares = spare_flops(child, off_chains)
+                child_spares[name] = len(spares)
+                note(f"{name}: {len(spares)} spare flops, left off the chains")
+                if off_chains - spares:
+                    failures.append(f"{name}: {len(off_chains - spares)} scan flops on no chain")
         level = Level(top, modules, lef_cells)
         chains = trace_chains(level, child_chains, arguments.max_length)
         flops = len(level.flops) + sum(child_flops.get(cell, 0) for cell in level.children.values())
@@ -474,6 +495,12 @@ def main():
         note(f"{arguments.top}: {flops} scan flops, {on_chains} on {len(chains)} traced chains")
         own_members = {member for chain in chains.values() for member in chain["members"] if "/" not in member}
         off_chains = sorted(set(level.flops) - own_members)
+
+        # Count the spare sets' flops apart, since their scan inputs are tied and they belong on no chain
+        spares = spare_flops(level, off_chains)
+        spare_count = len(spares) + sum(child_spares.get(cell, 0) for cell in level.children.values())
+        note(f"{arguments.top}: {spare_count} spare flops, left off the chains")
+        off_chains = [name for name in off_chains if name not in spares]
         if off_chains:
             failures.append(f"{len(off_chains)} scan flops on no chain, first {off_chains[0]}")
 

@@ -33,7 +33,7 @@ SCAN_MAX_LENGTH ?= 1000
 .PHONY: check-vt check-vt-selftest check-clock check-clock-slice check-clock-top check-clock-selftest check-selftest
 
 check-selftest: check-scan-selftest check-reset-x-selftest check-vt-selftest check-clock-selftest \
-  check-flat-timing-selftest check-ir-selftest check-merge-selftest
+  check-flat-timing-selftest check-ir-selftest check-merge-selftest check-spares-selftest
 
 # Cell models for every threshold flavour
 # The kit models RVT alone, and the flavours differ only in their names. Each model file carries its own copy of the
@@ -76,7 +76,8 @@ check-scan-top: $(CHECK_CELL_MODELS)
 	  $(addprefix --models ,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)) \
 	  --max-length $(SCAN_MAX_LENGTH) --simulator $(CHECK_SIMULATOR) --work $(CHECK_OUT)/scan/tcc_top
 
-# The bad netlist must fail on chains 1 and 2, and chain 0 must still pass
+# The bad netlist must fail on chains 1 and 2, and chain 0 must still pass. The flops of spare sets, with their scan
+# inputs tied, pass off the chains, but one whose scan input is not tied must fail.
 check-scan-selftest: $(CHECK_CELL_MODELS)
 	@mkdir -p $(CHECK_OUT)/selftest
 	@echo "selftest: tests/cases/check_scan_broken_chain.v must fail chains 1 and 2"
@@ -90,6 +91,27 @@ check-scan-selftest: $(CHECK_CELL_MODELS)
 	    || ! grep -Eq '^ +0 .* PASS$$' $(CHECK_OUT)/selftest/scan.log; then \
 	   echo "selftest: check_scan did not single out the broken chains"; exit 1; \
 	 fi; echo "selftest: check_scan failed the broken chains"
+	@echo "selftest: tests/cases/spares_scan.v must pass with its spare flops off the chains"
+	@status=0; $(CHECK_RUN) scripts/check_scan.py --top spares_scan_case \
+	  --netlist tests/cases/spares_scan.v $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --models $(CHECK_CELL_MODELS) --simulator $(CHECK_SIMULATOR) --work $(CHECK_OUT)/selftest/spares_scan \
+	  > $(CHECK_OUT)/selftest/spares_scan.log 2>&1 || status=$$?; \
+	 cat $(CHECK_OUT)/selftest/spares_scan.log; \
+	 if [ $$status -ne 0 ] || ! grep -q '^check_scan: spares_scan_case: 3 spare flops, left off the chains$$' \
+	    $(CHECK_OUT)/selftest/spares_scan.log; then \
+	   echo "selftest: check_scan did not leave the spare flops off the chains"; exit 1; \
+	 fi; echo "selftest: check_scan left the spare flops off the chains"
+	@echo "selftest: the same netlist with the scan input of spare_001_flop untied must fail on that flop"
+	@sed 's/\.SI(spare_001_lo)/.SI(d_in)/' tests/cases/spares_scan.v > $(CHECK_OUT)/selftest/spares_scan_untied.v
+	@status=0; $(CHECK_RUN) scripts/check_scan.py --top spares_scan_case \
+	  --netlist $(CHECK_OUT)/selftest/spares_scan_untied.v $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --models $(CHECK_CELL_MODELS) --simulator $(CHECK_SIMULATOR) --work $(CHECK_OUT)/selftest/spares_scan_untied \
+	  > $(CHECK_OUT)/selftest/spares_scan_untied.log 2>&1 || status=$$?; \
+	 cat $(CHECK_OUT)/selftest/spares_scan_untied.log; \
+	 if [ $$status -eq 0 ] || ! grep -q '^check_scan: FAIL 1 scan flops on no chain, first spare_001_flop$$' \
+	    $(CHECK_OUT)/selftest/spares_scan_untied.log; then \
+	   echo "selftest: check_scan did not fail the untied spare flop"; exit 1; \
+	 fi; echo "selftest: check_scan failed the untied spare flop"
 
 # Reset from X: $(call check_reset_x,TOP,WORK,SOURCES)
 # Ready and valid outputs must be known from the first clk edge after the resets fall. The top's forwarded AXI4-Lite
@@ -145,6 +167,90 @@ check-vt-selftest:
 	 if [ $$status -eq 0 ] || ! grep -q '^check_vt: FAIL SLVT' $(CHECK_OUT)/selftest/vt.log; then \
 	   echo "selftest: check_vt did not fail the SLVT share"; exit 1; \
 	 fi; echo "selftest: check_vt failed the SLVT share"
+
+# Spare cells of the final layouts
+# The tables in doc/ are written here and never by hand; check-spares fails where a final layout's sets lack a kind,
+# reach other logic, leave part of the rows too far from a set or no longer match the committed table. The ECO
+# revision is held to the same sets as its base.
+SPARES_DEF_tcc_slice ?= $(BUILD)/tcc_slice/6_final.def
+SPARES_DEF_tcc_top ?= $(BUILD)/tcc_top/6_final.def
+SPARES_DEF_tcc_top_eco ?= $(BUILD)/tcc_top_eco/6_final.def
+SPARES_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)
+.PHONY: spares-tables check-spares
+spares_table = $(PYTHON) scripts/report_spares.py --def $(SPARES_DEF_$(1)) --level $(2) \
+  $(addprefix --lef ,$(SPARES_LEFS) $(if $(filter tcc_slice,$(1)),,$(SLICE_ABSTRACT_LEF))) --table $(3)
+
+spares-tables:
+	$(call spares_table,tcc_slice,tcc_slice,doc/spares_tcc_slice.rst)
+	$(call spares_table,tcc_top,tcc_top,doc/spares_tcc_top.rst)
+
+check-spares:
+	@mkdir -p $(CHECK_OUT)/spares
+	@for level in tcc_slice tcc_top; do \
+	  case $$level in tcc_slice) def=$(SPARES_DEF_tcc_slice) ;; *) def=$(SPARES_DEF_tcc_top) ;; esac; \
+	  lefs="$(SPARES_LEFS)"; [ $$level = tcc_slice ] || lefs="$$lefs $(SLICE_ABSTRACT_LEF)"; \
+	  $(PYTHON) scripts/report_spares.py --def $$def --level $$level $$(printf -- '--lef %s ' $$lefs) \
+	    --table $(CHECK_OUT)/spares/$$level.rst || exit 1; \
+	  cmp -s $(CHECK_OUT)/spares/$$level.rst doc/spares_$$level.rst \
+	    || { echo "spares: doc/spares_$$level.rst does not match $$def, run make spares-tables"; exit 1; }; \
+	  echo "spares: doc/spares_$$level.rst matches $$def"; \
+	done
+	@$(PYTHON) scripts/report_spares.py --def $(SPARES_DEF_tcc_top_eco) --level tcc_top \
+	  $(addprefix --lef ,$(SPARES_LEFS) $(SLICE_ABSTRACT_LEF)) --table $(CHECK_OUT)/spares/tcc_top_eco.rst
+	@diff <(tail -n +2 $(CHECK_OUT)/spares/tcc_top.rst) <(tail -n +2 $(CHECK_OUT)/spares/tcc_top_eco.rst) \
+	  || { echo "spares: the ECO revision's sets differ from its base's"; exit 1; }
+	@echo "spares: the ECO revision keeps its base's sets"
+
+# Spare sets of a layout
+# The report reads a level's placed or final DEF with every LEF that its components use, the slice's abstract
+# included at the top, and writes the table for the integration notes:
+#   python3 scripts/report_spares.py --def build/tcc_slice/6_final.def --level tcc_slice \
+#     --lef <each of CHECK_CELL_LEFS and CHECK_SRAM_LEFS> --table build/tcc_slice/spares.rst
+# The macro halo and the distance limits are 2.16, 25 and 30 um unless --halo-um, --within-um and --max-um are given.
+SPARES_SELFTEST := $(CHECK_OUT)/selftest/spares
+SPARES_CASE_LEFS := $(CHECK_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+.PHONY: check-spares-selftest
+
+# Report on a case: $(call spares_report,DEF,NAME,LEFS)
+# NAME gets a log and a table in SPARES_SELFTEST.
+spares_report = $(PYTHON) scripts/report_spares.py --def $(1) $(addprefix --lef ,$(3)) --level spares_case \
+  --table $(SPARES_SELFTEST)/$(2).rst > $(SPARES_SELFTEST)/$(2).log 2>&1
+
+# Case that must fail on its fault and leave no table: $(call spares_must_fail,DEF,NAME,LEFS,PATTERN,FAULT)
+# A stale table is put in its place first, which the report must remove.
+spares_must_fail = echo "selftest: $(1) must fail: $(5)"; \
+  touch $(SPARES_SELFTEST)/$(2).rst; \
+  status=0; $(call spares_report,$(1),$(2),$(3)) || status=$$?; \
+  grep '^report_spares: FAIL' $(SPARES_SELFTEST)/$(2).log || tail -n 5 $(SPARES_SELFTEST)/$(2).log; \
+  if [ $$status -eq 0 ] || ! grep -q '$(strip $(4))' $(SPARES_SELFTEST)/$(2).log \
+     || [ -e $(SPARES_SELFTEST)/$(2).rst ]; then \
+    echo "selftest: report_spares did not fail $(2) on its fault"; exit 1; \
+  fi; echo "selftest: report_spares failed $(2)"
+
+# Four whole sets must pass with their table, and each broken case must fail on its own fault
+check-spares-selftest:
+	@rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST)
+	@echo "selftest: tests/cases/spares_good.def must pass and write its table"
+	@status=0; $(call spares_report,tests/cases/spares_good.def,good,$(SPARES_CASE_LEFS)) || status=$$?; \
+	 cat $(SPARES_SELFTEST)/good.log; \
+	 if [ $$status -ne 0 ] || ! grep -q '^report_spares: PASS spares_case: 4 spare sets' $(SPARES_SELFTEST)/good.log \
+	    || ! grep -q '^\.\. Generated by scripts/report_spares.py from tests/cases/spares_good.def$$' \
+	      $(SPARES_SELFTEST)/good.rst; then \
+	   echo "selftest: report_spares did not pass the whole sets"; exit 1; \
+	 fi; cat $(SPARES_SELFTEST)/good.rst; echo "selftest: report_spares passed the whole sets"
+	@$(call spares_must_fail,tests/cases/spares_missing_kind.def,missing_kind,$(SPARES_CASE_LEFS),\
+	  ^report_spares: FAIL set 002 lacks xor2$$,a set without its XOR gate)
+	@$(call spares_must_fail,tests/cases/spares_output_used.def,output_used,$(SPARES_CASE_LEFS),\
+	  ^report_spares: FAIL output spare_001_nand2 Y is on net eco_0$$,a spare output on a net)
+	@$(call spares_must_fail,tests/cases/spares_tie_leak.def,tie_leak,$(SPARES_CASE_LEFS),\
+	  ^report_spares: FAIL tie net spare_003_lo reaches u_flop_0 SE$$,a tie net reaching other logic)
+	@$(call spares_must_fail,tests/cases/spares_sparse.def,sparse,$(SPARES_CASE_LEFS),\
+	  ^report_spares: FAIL worst distance to a set 44.0 um at .* is above 30 um,a core too far from its one set)
+	@sed '/^END NETS/,$$d' tests/cases/spares_good.def > $(SPARES_SELFTEST)/cut_short.def
+	@$(call spares_must_fail,$(SPARES_SELFTEST)/cut_short.def,cut_short,$(SPARES_CASE_LEFS),\
+	  ^report_spares: FAIL .*cut_short.def ends inside its NETS section$$,a DEF cut short)
+	@$(call spares_must_fail,tests/cases/spares_good.def,no_macro_lef,$(CHECK_CELL_LEFS),\
+	  ^report_spares: FAIL 1 components of 1 masters have no LEF macro,a macro without its LEF)
 
 # Merge of cloned clock gates ahead of the equivalence proof
 # A clone behind an inverter pair is merged, and a clone whose enable is inverted must stop the merge.
@@ -336,6 +442,18 @@ check-flat-timing-selftest:
 	    $(FLAT_SELFTEST)/missing.log; then \
 	   echo "selftest: check_flat_timing did not fail the missing file"; exit 1; \
 	 fi; echo "selftest: check_flat_timing failed the missing file"
+	@echo "selftest: a top with the wires of one net alone must fail the annotation"
+	@awk '/^\*D_NET/ { nets++ } nets <= 1 { print } /^\*END/ && nets == 1 { exit }' \
+	  tests/cases/check_flat_timing_slow_path.spef > $(FLAT_SELFTEST)/bare.spef
+	@status=0; ( $(call check_flat_timing,flat_case,tests/cases/check_flat_timing_slow_path.v,\
+	  $(FLAT_SELFTEST)/bare.spef,tests/cases/check_flat_timing_slow_path.sdc,\
+	  flat_block tests/cases/check_flat_timing_slow_block.spef,$(FLAT_SELFTEST)/bare) ) > $(FLAT_SELFTEST)/bare.log 2>&1 \
+	  || status=$$?; \
+	 grep 'drivers' $(FLAT_SELFTEST)/bare.log | head -n 4; \
+	 if [ $$status -eq 0 ] || ! grep -q 'FAIL more than 1% of the drivers that drive a load have no parasitics' \
+	    $(FLAT_SELFTEST)/bare.log; then \
+	   echo "selftest: check_flat_timing did not fail the missing wires"; exit 1; \
+	 fi; echo "selftest: check_flat_timing failed the missing wires"
 
 # A block at the far end of a rail fed from one end must fail the sum, though the level keeps its own share, and a
 # missing block result must fail too

@@ -155,3 +155,72 @@ proc clock_move_up {pins} {
     }
   }
 }
+
+# Delay each block's clock pin so that the block's registers fall in the middle of the top's
+# The tree builder takes a block's insertion delay from its view's clock tree arcs, whose largest entries lie about
+# 50 ps above the block's own arrivals, so it clocks the blocks early. The block's window is the spread of its own
+# registers' late arrivals behind its clock pin, which its views stage writes, scaled by the top's late derate.
+proc clock_balance_blocks {clock_name block_master window derate cell tolerance generators} {
+  lassign $window block_min block_max
+  set block_mid [expr {$derate * ($block_min + $block_max) / 2.0}]
+  set block_pins {}
+  set low ""
+  set high ""
+  estimate_parasitics -placement
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock_name} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $block_master} {
+      lappend block_pins $name
+      continue
+    }
+    set generator 0
+    foreach pattern $generators {
+      if {[string match $pattern $name]} {
+        set generator 1
+      }
+    }
+    if {$generator} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  set target [expr {($low + $high) / 2.0 - $block_mid}]
+  flow_note [format "clock: top registers %.1f to %.1f ps, block pins aimed at %.1f ps" $low $high $target]
+
+  # Add buffers ahead of each pin until it reaches the aim
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $block_pins {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set before $arrival
+    while {$arrival < $target - $tolerance} {
+      set stem [string map {/ _ . _} $name]
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $cell \
+        -buffer_name clock_delay_${stem}_$count -net_name clock_delay_net_${stem}_$count
+      incr count
+      foreach inst [$block getInsts] {
+        if {[string match clock_delay_${stem}_* [$inst getName]]} {
+          $inst setDoNotTouch 1
+          [[$inst findITerm Y] getNet] setSigType CLOCK
+        }
+      }
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {$count > 40} {
+        error "clock: the block pins take more than 40 delay buffers"
+      }
+    }
+    flow_note [format "clock: %s from %.1f to %.1f ps" $name $before $arrival]
+  }
+  flow_note "clock: $count delay buffers ahead of the block pins"
+}

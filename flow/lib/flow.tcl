@@ -408,12 +408,12 @@ proc flow_buffer_ports {cell} {
 }
 
 # Global placement for timing, scan stitching by location, and legal places after repair
-proc flow_place {name} {
-  global place route flow_out
+proc flow_place {name {seed 1}} {
+  global place route flow_out spares
   set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 
-  flow_note "global placement"
-  global_placement -timing_driven -virtual_cts -density $place(density)
+  flow_note "global placement, seed $seed"
+  global_placement -timing_driven -virtual_cts -density $place(density) -random_seed $seed
 
   # Move each listed cell onto its partner, so the later placement steps start it there
   if {[info exists place(beside)]} {
@@ -447,9 +447,17 @@ proc flow_place {name} {
     repair_timing -setup -skip_buffer_removal
   }
   flow_adopt_into_regions
+
+  # Add the spare cells after repair, so that only legalization moves them, and fix them there
+  if {[info exists spares(pitch_um)]} {
+    spares_insert
+  }
   detailed_placement
   improve_placement
   check_placement -verbose
+  if {[info exists spares(pitch_um)]} {
+    spares_fix
+  }
 
   # Connect the supplies of the scan and repair buffers, which were made after the grid
   global_connect

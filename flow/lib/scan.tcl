@@ -105,18 +105,22 @@ proc scan_clock_group {inst} {
 # Each gate gets its own branch of the tree, and a shift path from one branch to another meets the skew between them,
 # which takes hold buffers. The groups follow one another by the mean place of their flops in the strip.
 proc scan_group_by_gate {order} {
+  return [scan_group $order [lmap flop $order {scan_clock_group [lindex $flop 0]}]]
+}
+
+# Items gathered by key, the groups in the order of their members' mean place in the list
+proc scan_group {items keys} {
   set members [dict create]
   set positions [dict create]
   set index 0
-  foreach flop $order {
-    set group [scan_clock_group [lindex $flop 0]]
-    dict lappend members $group $flop
-    dict lappend positions $group $index
+  foreach item $items key $keys {
+    dict lappend members $key $item
+    dict lappend positions $key $index
     incr index
   }
   set ranked {}
-  dict for {group places} $positions {
-    lappend ranked [list $group [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]]
+  dict for {key places} $positions {
+    lappend ranked [list $key [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]]
   }
   set grouped {}
   foreach entry [lsort -real -index 1 $ranked] {
@@ -445,4 +449,145 @@ proc scan_enable_tree {} {
     set loads $next
     incr level
   }
+}
+
+# First scan input on a net, through the buffers that repair put on it, or the scan output buffer at the chain's end
+proc scan_next_stop {net} {
+  set queue [list $net]
+  set buffers {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || [[$inst getMaster] isBlock]} {
+        return [list flop $iterm $net $buffers]
+      }
+      if {[string match scan_out_buffer_* [$inst getName]]} {
+        return [list end $iterm $net $buffers]
+      }
+      if {[string match "BUF*" [[$inst getMaster] getName]] && [$inst findITerm Y] ne "NULL"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+          lappend buffers [$inst getName]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Remove a buffer that drives nothing, and the buffers behind it that then drive nothing
+proc scan_prune_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        return 0
+      }
+    }
+    if {[llength [$output getBTerms]] > 0} {
+      return 0
+    }
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  set removed 1
+  if {$input ne "NULL"} {
+    foreach iterm [$input getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match "BUF*" [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
+        incr removed [scan_prune_buffer $driver]
+      }
+    }
+  }
+  return $removed
+}
+
+# Stitch each chain of the level's own flops again with the flops of one clock net together
+# The tree builder copies clock gates and spreads the registers of one gate over several leaves. Consecutive flops on
+# two leaves meet the skew between the leaves in every shift cycle, which hold repair pays for, so after the tree each
+# chain keeps the flops of a leaf together. The groups follow one another by the mean place of their flops in the
+# chain, so the wires stay short. Chains that pass through a block are left as they are.
+proc scan_restitch_by_clock {} {
+  set block [ord::get_db_block]
+  set restitched 0
+  set moved 0
+  set pruned 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set members {}
+    set head ""
+    set tail ""
+    set buffers {}
+    set net [$bterm getNet]
+    set through_block 0
+    while {1} {
+      set stop [scan_next_stop $net]
+      if {$stop eq ""} {
+        break
+      }
+      lassign $stop kind iterm stop_net stop_buffers
+      lappend buffers {*}$stop_buffers
+      if {$kind eq "end"} {
+        set tail $iterm
+        break
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set through_block 1
+        break
+      }
+      if {$head eq ""} {
+        set head $stop_net
+      }
+      lappend members $inst
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$through_block || $tail eq "" || [llength $members] < 2} {
+      continue
+    }
+
+    # Group by clock net, in the order of each group's mean place in the chain
+    set order [scan_group $members [lmap inst $members {[[$inst findITerm CLK] getNet] getName}]]
+    if {$order eq $members} {
+      continue
+    }
+
+    # Connect each scan input to the flop before it, and the scan output to the new last flop
+    set previous $head
+    foreach inst $order {
+      set scan_in [$inst findITerm SI]
+      if {[$scan_in getNet] ne $previous} {
+        $scan_in disconnect
+        $scan_in connect $previous
+        incr moved
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+    if {[$tail getNet] ne $previous} {
+      $tail disconnect
+      $tail connect $previous
+    }
+    foreach name [lsort -unique $buffers] {
+      set buffer [$block findInst $name]
+      if {$buffer ne "NULL"} {
+        incr pruned [scan_prune_buffer $buffer]
+      }
+    }
+    incr restitched
+  }
+  flow_note "scan: $restitched chains stitched again by clock net, $moved scan inputs moved, $pruned buffers removed"
 }

@@ -34,6 +34,22 @@ if {[string match "5_*" $::env(ABSTRACT_STAGE)]} {
   estimate_parasitics -placement
 }
 
+# Write the spread of the registers' late clock arrivals behind the clock pin, which the top's tree balances against
+if {$corner eq "slow"} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] == 1} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set window [open $flow_out/$design(name)_clock.txt w]
+  puts $window [format "%.1f %.1f" [lindex $arrivals 0] [lindex $arrivals end]]
+  close $window
+  flow_note [format "clock window %.1f to %.1f ps over %d registers" [lindex $arrivals 0] [lindex $arrivals end] \
+    [llength $arrivals]]
+}
+
 write_timing_model -library_name $design(name)_$corner $flow_out/$design(name)_$corner.lib
 flow_note "timing view $flow_out/$design(name)_$corner.lib from $::env(ABSTRACT_STAGE)"
 

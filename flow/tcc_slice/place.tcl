@@ -2,6 +2,7 @@
 
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/tcc_slice/setup.tcl
 
 flow_read_libraries slow

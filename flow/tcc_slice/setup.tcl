@@ -76,3 +76,11 @@ set scan(buffer) BUFx2_ASAP7_75t_R
 set scan(enable) scan_en
 set scan(enable_buffer) BUFx4_ASAP7_75t_R
 set scan(enable_fanout) 24
+
+# Spare cells
+# A set of twelve cells every 12 um takes about 0.4% of the core, which the routed utilization ceiling leaves room
+# for. The clearances keep the sets 2.16 um inside the core's edges, off the SRAMs' pin sides by 5.4 um and off their
+# other sides by 2.16 um.
+set spares(pitch_um) 12
+set spares(clearance_um) {2.16 5.4 2.16}
+set spares(reach_um) 25

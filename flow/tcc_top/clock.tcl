@@ -2,6 +2,7 @@
 
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
 source flow/tcc_top/setup.tcl
 
 flow_read_libraries {slow fast}
@@ -37,6 +38,16 @@ clock_attach_macros $detached $clock(macro_leaf_buffer)
 # 210 ps after the clk registers (744 ps at SS). Moved up by the delay of the divider, mux and csr_clk tree, the two
 # clocks arrive together.
 clock_move_up $clock(divider_pins)
+
+# Bring each slice's registers into the middle of the top's
+set window_file [file join [file dirname [flow_macro_view tcc_slice lef]] tcc_slice_clock.txt]
+set window [string trim [read [set handle [open $window_file]]]]
+close $handle
+clock_balance_blocks clk tcc_slice $window $clock(block_derate) $clock(block_delay_cell) $clock(block_tolerance_ps) \
+  $clock(generators)
+
+# Keep the flops of each leaf together in the shift chains
+scan_restitch_by_clock
 global_connect
 
 # Read the constraints again so the port budgets follow the built tree

@@ -302,7 +302,7 @@ dict for {name net} $rerouted {
 }
 flow_note "routes: wires of [dict size $rerouted] nets taken off for routing again"
 
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $flow_out/6_final.congestion.rpt
 
 # Route in detail
 detailed_route -output_drc $flow_out/6_final.drc.rpt \

@@ -18,6 +18,8 @@ set constraints(free_setup_cycles) 8
 # Nets among the slices get no buffers against switching neighbours, which no limit or sign-off check asks for. Those
 # cures took about 7,000 buffers, and the layout tool's timing still counts the delay that neighbours add.
 set constraints(noise_repair) 0
+# The port budgets are fixed times, not shares of the period, so the repairs take them as given
+set constraints(port_growth) 0
 
 # Floorplan
 set floorplan(site) asap7sc7p5t
@@ -102,13 +104,21 @@ set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock(max_skew) 40
 set clock(macro_leaf_buffer) BUFx16f_ASAP7_75t_L
 set clock(setup_margin) 0
-# The layout tool's timing aim already holds what switching neighbours take, so the hold margin is kept small.
-set clock(hold_margin) 3
+# The layout tool's timing aim already holds what switching neighbours take, which sign-off does not count. The tree
+# stage keeps 10 ps, which the later repairs on routed wires do not undo.
+set clock(hold_margin) 10
 # The mux's clk input sits one level below the divider, so that in shift, where the mux passes clk, the CSR registers
 # are clocked about when the divider's clock-to-output brings csr_clk in func.
 set clock(divider_pins) {
   {u_clock_reset.u_divider.phase_q* CLK 4} {u_clock_reset.u_csr_clock_mux.u_mux A2 3}
 }
+
+# The slices' clock pins are delayed after the tree until their registers sit in the middle of the top's. The
+# top's constraints derate late cell delays by 5%, which the slice's own window leaves out.
+set clock(block_derate) 1.05
+set clock(block_delay_cell) BUFx4_ASAP7_75t_L
+set clock(block_tolerance_ps) 5
+set clock(generators) {*u_clock_reset.u_divider.*}
 
 # Routing
 set route(min_layer) M2
@@ -119,7 +129,7 @@ set route(setup_margin) 20
 # Slew is repaired on global routes with 10% of each limit in hand, since a 152 um wire on the east edge read 338 ps
 # at sign-off, over its 320 ps limit, where the layout tool's repair had left it just under.
 set route(slew_margin) 10
-# Hold is repaired on global routes only where it misses, since the tree stage's repair already kept 3 ps and the
+# Hold is repaired on global routes only where it misses, since the tree stage's repair already kept 10 ps and the
 # layout tool's timing holds what switching neighbours take. At a margin of 0 or more the repair also pads ends that
 # meet hold narrowly: two ends that missed by 0.3 ps took 2,515 buffers. A margin just below 0 turns that off.
 set route(hold_margin) -0.001
@@ -133,3 +143,10 @@ set scan(buffer) BUFx2_ASAP7_75t_R
 set scan(enable) scan_en
 set scan(enable_buffer) BUFx4_ASAP7_75t_R
 set scan(enable_fanout) 24
+
+# Spare cells
+# Sets stand 5.4 um inside the core's edges and 5.4 um from the slices' north and south edges, clear of the pins on
+# both. The channels between the slices have no rows, so the bands and the west column hold every set.
+set spares(pitch_um) 25
+set spares(clearance_um) {5.4 0 5.4}
+set spares(reach_um) 25
