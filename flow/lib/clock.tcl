@@ -160,7 +160,7 @@ proc clock_move_up {pins} {
 # The tree builder takes a block's insertion delay from its view's clock tree arcs, whose largest entries lie about
 # 50 ps above the block's own arrivals, so it clocks the blocks early. The block's window is the spread of its own
 # registers' late arrivals behind its clock pin, which its views stage writes, scaled by the top's late derate.
-proc clock_balance_blocks {clock_name block_master window derate cell tolerance generators} {
+proc clock_balance_blocks {clock_name block_master window derate cells tolerance generators} {
   lassign $window block_min block_max
   set block_mid [expr {$derate * ($block_min + $block_max) / 2.0}]
   set block_pins {}
@@ -197,23 +197,37 @@ proc clock_balance_blocks {clock_name block_master window derate cell tolerance 
   set target [expr {($low + $high) / 2.0 - $block_mid}]
   flow_note [format "clock: top registers %.1f to %.1f ps, block pins aimed at %.1f ps" $low $high $target]
 
-  # Add buffers ahead of each pin until it reaches the aim
+  # Add buffers ahead of each pin until it reaches the aim, each of the size that brings the pin nearest to it
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set count 0
   foreach name $block_pins {
     set arrival [get_property [get_pins $name] arrival_max_rise]
     set before $arrival
+    set stem [string map {/ _ . _} $name]
     while {$arrival < $target - $tolerance} {
-      set stem [string map {/ _ . _} $name]
-      insert_buffer -load_pins [get_pins $name] -buffer_cell $cell \
+      insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $cells 0] \
         -buffer_name clock_delay_${stem}_$count -net_name clock_delay_net_${stem}_$count
-      incr count
+      set buffer ""
       foreach inst [$block getInsts] {
-        if {[string match clock_delay_${stem}_* [$inst getName]]} {
-          $inst setDoNotTouch 1
-          [[$inst findITerm Y] getNet] setSigType CLOCK
+        if {[string match clock_delay_${stem}_* [$inst getName]] && ![$inst isDoNotTouch]} {
+          set buffer $inst
         }
       }
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr count
+      set best ""
+      foreach cell $cells {
+        $buffer swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set trial [get_property [get_pins $name] arrival_max_rise]
+        if {$best eq "" || abs($trial - $target) < abs($best_arrival - $target)} {
+          set best $cell
+          set best_arrival $trial
+        }
+      }
+      $buffer swapMaster [$db findMaster $best]
+      $buffer setDoNotTouch 1
       estimate_parasitics -placement
       set arrival [get_property [get_pins $name] arrival_max_rise]
       if {$count > 40} {

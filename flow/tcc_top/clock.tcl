@@ -28,6 +28,15 @@ unset_dont_use [get_lib_cells */ICGx*]
 
 # Build the register tree with the park SRAMs off it, then hang them on its leaves
 # The slices stay on the tree, which balances them by the insertion delay that their views give.
+# Keep the listed cells where placement put them
+foreach name $clock(fixed) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock: no cell $name to fix"
+  }
+  $inst setPlacementStatus FIRM
+}
+
 set detached [clock_detach_macros {fakeram_256x128}]
 clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) -max_skew $clock(max_skew) \
   -clone_clock_gates
@@ -43,7 +52,7 @@ clock_move_up $clock(divider_pins)
 set window_file [file join [file dirname [flow_macro_view tcc_slice lef]] tcc_slice_clock.txt]
 set window [string trim [read [set handle [open $window_file]]]]
 close $handle
-clock_balance_blocks clk tcc_slice $window $clock(block_derate) $clock(block_delay_cell) $clock(block_tolerance_ps) \
+clock_balance_blocks clk tcc_slice $window $clock(block_derate) $clock(block_delay_cells) $clock(block_tolerance_ps) \
   $clock(generators)
 
 # Keep the flops of each leaf together in the shift chains

@@ -109,6 +109,9 @@ set clock(setup_margin) 0
 set clock(hold_margin) 10
 # The mux's clk input sits one level below the divider, so that in shift, where the mux passes clk, the CSR registers
 # are clocked about when the divider's clock-to-output brings csr_clk in func.
+# The csr_clk mux stays beside the divider that feeds it. The tree builder had moved it 37 um away, and the
+# data wire from the divider then took up enough coupling from the ECO revision's new wires to move csr_clk by 10 ps.
+set clock(fixed) {u_clock_reset.u_csr_clock_mux.u_mux u_clock_reset.u_csr_clock_mux.u_select_inv}
 set clock(divider_pins) {
   {u_clock_reset.u_divider.phase_q* CLK 4} {u_clock_reset.u_csr_clock_mux.u_mux A2 3}
 }
@@ -116,7 +119,7 @@ set clock(divider_pins) {
 # The slices' clock pins are delayed after the tree until their registers sit in the middle of the top's. The
 # top's constraints derate late cell delays by 5%, which the slice's own window leaves out.
 set clock(block_derate) 1.05
-set clock(block_delay_cell) BUFx4_ASAP7_75t_L
+set clock(block_delay_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock(block_tolerance_ps) 5
 set clock(generators) {*u_clock_reset.u_divider.*}
 
