@@ -113,9 +113,15 @@ FLOORPLAN_BAD_CASES := \
   tests/cases/floorplan_bad_pins.def:flow/tcc_slice/setup.tcl:pin_sides \
   tests/cases/floorplan_bad_pins.def:flow/tcc_slice/setup.tcl:macro_orientation_west \
   $(SLICE_OUT)/3_place.def:tests/cases/floorplan_bad_settings.tcl:pin_settings \
-  tests/cases/floorplan_unreadable.def:flow/tcc_slice/setup.tcl:input
+  tests/cases/floorplan_unreadable.def:flow/tcc_slice/setup.tcl:input \
+  $(SLICE_OUT)/floorplan_untied_spare.def:flow/tcc_slice/setup.tcl:scan_coverage
 
-check-floorplan-selftest: $(SLICE_OUT)/3_place.odb
+# A spare flop whose scan input is cut from its set's tie net must count as a flop off the chains
+$(SLICE_OUT)/floorplan_untied_spare.def: $(SLICE_OUT)/3_place.odb
+	@sed 's/( spare_000_flop SI )//' $(SLICE_OUT)/3_place.def > $@
+	@! cmp -s $@ $(SLICE_OUT)/3_place.def || { echo "selftest: no spare flop in $(SLICE_OUT)/3_place.def"; exit 1; }
+
+check-floorplan-selftest: $(SLICE_OUT)/3_place.odb $(SLICE_OUT)/floorplan_untied_spare.def
 	@for case in $(FLOORPLAN_BAD_CASES); do \
 	  def=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; item=$${rest#*:}; \
 	  echo "selftest: $$def with $$settings must fail $$item"; \

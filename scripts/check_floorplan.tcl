@@ -383,7 +383,7 @@ proc next_loads {net} {
         lappend found [list block $inst $index]
       } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
@@ -395,11 +395,20 @@ proc next_loads {net} {
   return $found
 }
 
+# The flops of the spare sets belong on no chain, where their scan input is on their own set's tie net
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
-    dict set scan_flops [$inst getName] 0
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL"} {
+    continue
   }
+  if {[regexp {^(spare_[0-9]+)_flop$} [$inst getName] -> set_name] && [$scan_in getNet] ne "NULL"
+      && [[$scan_in getNet] getName] eq "${set_name}_lo"} {
+    incr spare_flops
+    continue
+  }
+  dict set scan_flops [$inst getName] 0
 }
 set limit [dict get $target chain_limit]
 set chains 0
@@ -471,7 +480,7 @@ set needed [expr {([dict size $scan_flops] + $limit - 1) / $limit}]
 result scan_chains [expr {[llength $chain_faults] == 0 && $chains >= $needed && $chains + $block_chains <= $ports}] \
   "[llength $lengths] chains of $lengths flops (at most $limit each, $needed needed for [dict size $scan_flops] scan flops) and $block_chains through blocks, on $ports ports; faults: [expr {[llength $chain_faults] ? $chain_faults : {none}}]"
 result scan_coverage [expr {$loose == 0 && [dict size $scan_flops] > 0}] \
-  "[expr {[dict size $scan_flops] - $loose}] of [dict size $scan_flops] scan flops on a chain"
+  "[expr {[dict size $scan_flops] - $loose}] of [dict size $scan_flops] scan flops on a chain, $spare_flops spare flops with tied scan inputs left off"
 result scan_settings [expr {$scan(max_length) <= $limit}] "the flow stitches at most $scan(max_length) flops a chain"
 
 # Top: slices in a row with plain channels

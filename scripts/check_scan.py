@@ -10,7 +10,7 @@ from pathlib import Path
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|[(){}\[\]:;,.#=]")
 REPEATER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(CK)?INV")
 SPARE_FLOP = re.compile(r"(?:^|[./])spare_(\d+)_\w+$")
 SPARE_TIE = re.compile(r"(?:^|[./])spare_(\d+)_lo$")
 
