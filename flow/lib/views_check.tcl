@@ -234,6 +234,14 @@ foreach line [concat [split $report "\n"] end] {
   if {$item in $clock_ports || ($item in $bounded && [string match "*set_input_delay*" $heading])} {
     continue
   }
+
+  # Leave out the clock pins of the spare flops, which are tied low on their set's tie net by design
+  if {[regexp {^(.*/)?(spare_[0-9]+)_flop/CLK$} $item -> path set_name]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $item]]
+    if {$net ne "" && [regexp "(^|/)${set_name}_lo\$" [get_full_name $net]]} {
+      continue
+    }
+  }
   set untimed 0
   foreach pattern $::env(CHECK_UNTIMED) {
     if {[string match $pattern $item]} {
