@@ -16,10 +16,8 @@ Everything below applies to both revisions unless a table gives the two
 apart.
 
 Figures name the run that produced them. Runs are recorded with the project
-(see the run records). "make signoff run 5" is the run from a clean checkout
-in which the slice and the base revision gave SIGNOFF PASS, and in which the
-ECO revision failed only its record of the power figure (see Estimates and
-unchecked items).
+(see the run records). "release 1.2 run" is the ``make signoff`` run of
+release 1.2 from a clean checkout (see the run record make signoff).
 
 Outline and pins
 ----------------
@@ -67,15 +65,19 @@ shift it follows ``clk``.
 ================================= ============ =================================
 Clock figure                      Limit        Measured
 ================================= ============ =================================
-``clk`` insertion delay           595 ps       467.1 to 537.5 ps at SS, port to
+``clk`` insertion delay           595 ps       403.0 to 470.0 ps at SS, port to
                                                every register (own clock check,
-                                               make signoff run 5)
-``csr_clk`` insertion delay       714 ps       656.1 to 665.0 ps (same check)
-Skew through the hierarchy        100 ps       ``clk`` 70.4 ps, ``csr_clk``
-                                               8.9 ps (same check)
-Clock-pin slew at TT              60 ps        38.9 ps (top whole sign-off
-                                               run, make signoff run 5)
+                                               release 1.2 run)
+``csr_clk`` insertion delay       714 ps       590.8 to 601.5 ps (same check)
+Skew through the hierarchy        100 ps       ``clk`` 67.0 ps, ``csr_clk``
+                                               10.7 ps (same check)
+Clock-pin slew at TT              60 ps        45.8 ps (top whole sign-off
+                                               run, release 1.2 run)
 ================================= ============ =================================
+
+The ECO revision keeps the clock tree. Its own clock check at SS gives
+``clk`` 402.9 to 471.3 ps with 68.4 ps of skew and ``csr_clk`` 593.0 to
+603.1 ps with 10.1 ps of skew (release 1.2 run).
 
 The Liberty views carry the insertion delay of each corner in their clock
 arcs, so a chip-level clock tree balanced on those views sees the block as it
@@ -139,14 +141,14 @@ with the margins below.
 ==================================== ============================ ============================
 Figure                               Base revision                ECO revision
 ==================================== ============================ ============================
-Setup WNS, func SS / TT / FF         +0.195 / +0.329 / +0.398 ns  +0.097 / +0.228 / +0.303 ns
-Hold WNS, func SS / TT / FF          +0.031 / +0.019 / +0.010 ns  +0.031 / +0.019 / +0.010 ns
-Shift setup SS / hold FF             +4.686 / +0.010 ns           +4.685 / +0.010 ns
-Flat, setup SS / hold FF             +0.187 / +0.005 ns           +0.087 / +0.007 ns
-Port skew                            41.6 ps                      43.4 ps
+Setup WNS, func SS / TT / FF         +0.060 / +0.247 / +0.341 ns  +0.033 / +0.225 / +0.330 ns
+Hold WNS, func SS / TT / FF          +0.026 / +0.016 / +0.007 ns  +0.026 / +0.016 / +0.007 ns
+Shift setup SS / hold FF             +3.835 / +0.007 ns           +3.835 / +0.007 ns
+Flat, setup SS / hold FF             +59.9 / +7.5 ps              +30.6 / +7.5 ps
+Port skew, func / shift at SS        27.4 / 72.8 ps               27.9 / 74.4 ps
 ==================================== ============================ ============================
 
-The figures are from the whole sign-off runs of make signoff run 5, and the
+The figures are from the whole sign-off runs of the release 1.2 run, and the
 flat figures from the own flat timing check in the same run, through the
 slices' netlists and parasitics.
 
@@ -221,18 +223,18 @@ rail is shared out between the levels, because their drops add.
 =============================== ========== =====================================
 Share                           Limit      Measured
 =============================== ========== =====================================
-Top, bumps to slice pins        2%         VDD 1.774%, VSS 1.970% (own drop
-                                           check, make signoff run 5)
-Inside each slice               1%         VDD 0.238%, VSS 0.232% (same
+Top, bumps to slice pins        2%         VDD 1.336%, VSS 1.571% (own drop
+                                           check, release 1.2 run)
+Inside each slice               1%         VDD 0.208%, VSS 0.209% (same
                                            check)
-Sum through the hierarchy       3%         1.970% worst, at the top's own
-                                           cells, and 1.556% worst at a slice
+Sum through the hierarchy       3%         1.571% worst, at the top's own
+                                           cells, and 1.452% worst at a slice
                                            (same check)
 =============================== ========== =====================================
 
-Power at the workload run is 162.3 mW, 142.5 mW of it in the slices (top whole
-sign-off run, make signoff run 5), counting 3 mW for each of the 26 SRAM
-macros. If your package
+Power at the workload run is 160.4 mW, 142.0 mW of it in the slices
+(top whole sign-off run, release 1.2 run), counting 3 mW for each of the 26
+SRAM macros. If your package
 feeds the block more sparsely than the bump array above, the drop analysis
 must be run again.
 
@@ -246,10 +248,72 @@ pins act directly and ``s_axil_aclk`` follows ``clk``. Hold ``scan_mode`` and
 
 There are 40 chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 5s to 5s + 4 run through slice s (s = 0 to 3), and chains 20 to 39
-through the top's own logic. Each chain holds at most 1,000 flops (the slice's
-chains hold 882, slice routing run). Every chain shifted a pattern through in
-the final netlists (own scan check). The divider and the reset synchronizers
-are on no chain.
+through the top's own logic. Each chain holds at most 1,000 flops. The
+slice's chains hold 894 to 898 and the top's own chains 738 to 757 (own scan
+check, release 1.2 run). Every chain shifted a pattern through in the final
+netlists. The divider and the reset synchronizers are on no chain.
+
+Spare cells
+-----------
+
+Both levels carry sets of spare cells for changes in metal alone after
+tapeout. Each set holds twelve cells side by side in one row, fixed in place.
+
+============ ======================== ====================================
+Kind         Cell                     Use
+============ ======================== ====================================
+``nand2``    ``NAND2xp5_ASAP7_75t_R``
+``nor2``     ``NOR2xp33_ASAP7_75t_R``
+``inv0``,    ``INVx1_ASAP7_75t_R``    Two inverters
+``inv1``
+``buf``      ``BUFx2_ASAP7_75t_R``
+``aoi22``    ``AOI22xp5_ASAP7_75t_R``
+``oai22``    ``OAI22xp5_ASAP7_75t_R``
+``ao22``     ``AO22x1_ASAP7_75t_R``   A two-input multiplexer with one
+                                      inverter, since the library has none
+``xor2``     ``XOR2xp5_ASAP7_75t_R``
+``flop``     ``SDFHx1_ASAP7_75t_R``   Scan flop, output ``QN`` only
+``tiehi``    ``TIEHIx1_ASAP7_75t_R``  Spare tie to 1, output open
+``tielo``    ``TIELOx1_ASAP7_75t_R``  Ties the set's inputs
+============ ======================== ====================================
+
+The cells of set NNN are named ``spare_NNN_KIND``. Every input of the set,
+the flop's ``CLK``, ``D``, ``SE`` and ``SI`` included, is on the net
+``spare_NNN_lo``, which the set's ``tielo`` drives. Every output is left
+open. With its clock tied low the flop never switches and lies on no timed
+path. The gates and the tie nets are kept out of every repair. The flop is
+not marked so, because a register kept from change stops the clock tree
+builder, but nothing in the layout flow moves or resizes a fixed cell that
+is on no path.
+
+To use a gate, cut its inputs from ``spare_NNN_lo`` and wire them and its
+output to the new logic. To use the flop, also move ``CLK`` from the tie net
+to a leaf net of the clock tree near the set, on the branch of the registers
+that the new flop works with, so that it is clocked as they are, and wire
+``D`` and ``QN``. ``SE`` and ``SI`` may stay tied, which leaves the flop off
+the scan chains. The own scan check then counts it as a spare flop, so a
+change that uses one must either stitch it into a chain (``SE`` to the
+level's scan enable tree, ``SI`` and ``QN`` into a chain) or record it as
+off the chains.
+
+The sets lie on a lattice of 12 um in the slice and 25 um at the top, with
+points that fall on a macro moved just outside it and sets added where a
+stretch of rows lies farther than 25 um from any set. At the top the lattice
+keeps the sets 5.4 um from the core's edges and from the slices' north and
+south edges, where the pins are. Legalization moved some by up to 1.5 um, and
+one set added at the south mouth of the channel between slices 0 and 1 stands
+2 um from them. In the slice the lattice keeps 2.16 um from the core's edges
+and 5.4 um from the SRAMs' pin sides. The channels between the slices have no
+rows. The tables below are written by
+``scripts/report_spares.py`` from each level's final DEF (``make
+spares-tables``), and ``make check-spares`` fails where a final layout no
+longer matches them, where a set lacks a kind, where a tie net reaches other
+logic or where part of the rows lies more than 30 um from a set. The ECO
+revision keeps its base's sets unchanged.
+
+.. include:: spares_tcc_slice.rst
+
+.. include:: spares_tcc_top.rst
 
 Simulation
 ----------
@@ -358,13 +422,9 @@ Estimates and unchecked items
   each slice. No flat analysis was run.
 * No shift-mode Liberty model is written. Time scan shift from the netlist,
   the SPEF and the shift constraints.
-* The sign-off's antenna check had no item to judge (top whole sign-off run
-  2), so antenna rules across the block's edge are unchecked.
-* The ECO revision's whole sign-off run in make signoff run 5 passed every
-  check but its record, whose power figure had been taken in a partial run
-  that counts no power for the slices (19.8 against 162.3 mW). With the
-  figure recorded from a run with the slices, a whole run of the ECO
-  revision on the same build gave SIGNOFF PASS.
+* The sign-off's antenna check had no item to judge, because the kit has no
+  antenna rules (top whole sign-off run, release 1.2 run), so antenna rules
+  across the block's edge are unchecked.
 * The sign-off command does not hold the ECO revision's fabric budget of
   650 ps, because a locked 500 ps entry binds. An own check holds it.
 

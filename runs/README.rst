@@ -317,3 +317,26 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - 0
      - slice 57.9% routed, top 73.6%, ECO 1.87% of cells changed
+   * - `area-and-hold <area-and-hold.rst>`_, trial build of 50d2fa3
+     - both and ECO
+     - 50d2fa3 (flow), scratch checkout
+     - whole sign-off of the slice (PASS, 28, ``--record``) and the top
+       (``--record``, levels failed on a slice GDS written again), the top's
+       power and the ECO's layout and timing checks with ``--record``
+     - slice +0.147, top +0.060, ECO +0.033
+     - 0
+     - slice +0.016, top +0.007, ECO +0.007 (FF)
+     - ECO incremental 21
+     - 0
+     - slice 58.5% routed, top 73.3%, ECO 1.98% of cells changed
+   * - `make-signoff <make-signoff.rst>`_, release 1.2
+     - both and ECO
+     - 7651590 (RTL of 7fce5de), clean clone
+     - ``make signoff`` with ``--release`` at every level (slice PASS, top
+       PASS, ECO PASS; every own check passed) in 7,358 s
+     - slice +0.147, top +0.060, ECO +0.033
+     - 0
+     - slice +0.016, top +0.007, ECO +0.007 (FF)
+     - ECO incremental 21
+     - 0
+     - slice 58.5% routed, top 73.3%, ECO 1.98% of cells changed

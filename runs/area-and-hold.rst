@@ -334,3 +334,182 @@ merge of cloned gates now follows inverter pairs as well as buffers, and a
 self-test checks that a clone behind one inverter still stops it. The check
 then proved the routed top of 1315d7f equal to the RTL in 13 s.
 
+
+Clock balance, hold and spare cells (release 1.2)
+-------------------------------------------------
+
+Release 1.1's top read 92.0 ps of ``clk`` skew through the hierarchy, from
+361.7 to 453.7 ps. The earliest sinks were the slices' registers, the latest
+the top's own. The 1.1 flow was built again on this machine from commit
+3264bac, whose flow is 4df42c2's (8 threads), and its tree stage read the slices' clock
+pins at 156 to 180 ps and the top's registers at 396 to 449 ps, on placement
+estimates at SS. Each slice adds its own 204 to 242 ps behind the pin (late
+arrivals of its registers, from the slice's views stage), so the slices'
+registers arrived from 360 ps, about 40 ps before the top's mean. The tree
+builder balances each slice by the clock tree arcs of its Liberty view,
+whose late values run from 230 to 301 ps at SS over the table's slews, above
+what the slice's registers see, and the slices came out early. The four pins
+also differed by 24 ps among themselves.
+
+The flow now delays each slice's clock pin after the tree, with buffers of
+the tree's own kind, until the middle of the slice's window falls on the
+middle of the top's registers' window. The slice's views stage writes its
+window, and the top scales it by the 5% late derate of its constraints.
+
+The worst hold paths of release 1.1 at FF were shift paths between flops of
+one clock gate that the tree builder had copied: the chain ran from a flop on
+one copy to the next flop on another, 31 ps later (``g_edge[0].u_edge.beat_q[18]``
+to ``beat_q[20]``, +8.2 ps). The chains were stitched before the tree by
+clock gate. After the tree, each chain of the top's own flops is now stitched
+again so that the flops of one leaf net follow each other, the groups in the
+order of their mean place in the chain.
+
+The top's port budgets are fixed times from the specification's Port budgets
+section, not shares of the period, but the layout tool's repairs took late
+port delays to grow with the period that a missed clock would need ("late
+port delays counted up to 30.0 % longer" in its log). The repairs now take
+them as given.
+
+Most setup repair buffers do not come from setup repair. Of 1.1's 7,518
+``rebuffer`` cells, 7,528 stood after the placement stage already, and that
+stage's setup repair inserted 697 of them. The rest came from the timing-driven
+global placement, which buffers and sizes twice on its own estimates while it
+spreads the cells (a growth of 15% in area by its log). A global placement
+that keeps the netlist as it is left 2,633 such buffers, but the later
+repairs then put in 3,671 design repair and 9,000 hold buffers, so it was not
+kept.
+
+The tree stage keeps a hold margin of 10 ps, in place of 3, because the
+layout tool's timing holds what switching neighbours take, which sign-off
+does not count, and the later repairs mend only ends that miss.
+
+The tree builder had also moved the ``csr_clk`` mux 37 um from the divider
+that feeds it. The data wire between them took up 1.7 fF more coupling in
+the ECO revision (6.3 to 8.0 fF in the own clock check's extraction), which
+moved ``csr_clk`` by 10.1 ps against the ECO's limit of 10. The mux and its
+select inverter are now fixed where placement put them, beside the divider,
+before the tree is built.
+
+Trials, each in a scratch checkout (the layout tool gave the same layout at
+4 and 8 threads). Skew is the own clock check's through the hierarchy at SS,
+flat hold the own flat timing check's worst at FF in func mode, flat setup
+its worst at SS:
+
+========================================== ====== ======= ====== ====== ====== ======
+Run                                        Hold   Setup   Design Skew   Flat   Flat
+                                           bufs   repair  repair (ps)   hold   setup
+                                                                        (ps)   (ps)
+========================================== ====== ======= ====== ====== ====== ======
+1.1 (build of 1315d7f)                     8,188  7,518   1,104  92.0   +3.7   +101.9
+Spares and balanced slice pins             7,010  8,287   1,132  52.1
+Same, chains by leaf, tree margin 10 ps    5,168  8,310   1,078  53.0   +12.4  +129.4
+Same, port delays as given, corner         6,467  7,251   1,508
+reserve
+Same, no corner reserve (8d9b8cf)          6,770  7,161   1,430  62.2
+Same, north band 2.7 um wider              6,866  7,371   1,212
+Global placement keeping the netlist       9,000  2,633   3,671
+Repair price of speed 0.6                  6,931  7,505   1,182
+8d9b8cf, placement seed 2                  9,463  7,875   1,018
+8d9b8cf, placement seed 3                  (1)
+Mux fixed, finer slice delays (50d2fa3)    4,368  7,393   1,343  67.0   +7.5   +59.9
+========================================== ====== ======= ====== ====== ====== ======
+
+The skew of 62.2 ps is the ECO check's reading of the same base. (1) The
+routing stage stopped, since setup missed by 92 ps on global routes, over its
+bound of 5% of the period. The last row is the layout that release 1.2
+rebuilt.
+
+Hold buffers of the final top by the pin that each chain pads, traced forward
+through the chain in the final netlist (the same script on both layouts, so
+its classes differ a little from the trace of 1.1 above):
+
+=========================== ======= =======
+Pin padded                  1.1     1.2
+=========================== ======= =======
+Flop data input             2,883   1,972
+Logic before a flop         3,734   1,379
+Scan input                  1,303   802
+Clock gate enable           21      12
+SRAM input                  6       3
+Ports and the rest          241     200
+Total                       8,188   4,368
+=========================== ======= =======
+
+The scan inputs fell by 40% with the chains stitched by leaf. The worst hold
+path of the release is still a shift path, between two flops of
+``u_completion_merge.u_skid`` on leaves 35 ps apart at FF (+7.5 ps), where
+one leaf's group of a chain ends and the next begins.
+
+The figures move with the draw more than with most settings. Seed 2 of the
+same flow built a tree 70 ps later (525 to 568 ps at the top's registers at
+the tree stage, against 457 to 498 ps for seed 1) and took 9,463 hold
+buffers. The tree stage's hold repair pads every short path whose ends sit on
+branches that differ, at the margin of 10 ps on top of 5% early and late
+derates of the whole insertion, so the count follows the tree's insertion
+and skew, which the tree builder draws anew with each placement. The layout
+tool's timing also holds what switching neighbours take, which the sign-off
+does not, so that part of the margin is paid twice (its log counted 403 ends
+that met hold and missed the margin alone in 1.1). The hold figure is a
+property of the tree as built, not of the design alone, and it stays open.
+
+In the released layout the slices' registers sit inside the top's window,
+and the earliest and latest sinks are both the top's own
+(``u_response_dispatch.g_queue[0].u_queue.g_entry[0].entry_q[10]`` at
+403.0 ps, ``g_edge[0].u_edge.done_req_q`` at 470.0 ps). The remaining
+67.0 ps is the spread of the top's own tree after routing, against the tree
+builder's bound of 40 ps, which it keeps on its estimates only (its log kept
+50 ps back for routing).
+
+ECO route
+---------
+
+The ECO revision's incremental global route left an overflow on every base
+tried, and its detailed route ended with no violation on each, after the
+layout tool's mending of markers:
+
+=============================================== ======== ==========
+Base                                            Overflow Violations
+=============================================== ======== ==========
+1.1 (4df42c2, rebuilt here)                     24       0
+Spares, balanced pins, corner reserve           8        0
+Same, capacity given back in the ECO            20       0
+8d9b8cf                                         15       0
+8d9b8cf, north band 2.7 um wider                21       0
+50d2fa3 (the released base)                     21       0
+=============================================== ======== ==========
+
+The ECO now writes its incremental route's congestion report
+(``6_final.congestion.rpt``). On the base of 8d9b8cf most of the overflow
+lay in one column of gcells that straddles slice 0's west edge from y = 150
+to 170 um, whose capacity is 13 tracks against 37 in the column beside it:
+the nets of the miss handler that run north along the west column's east
+side into the corner. A routing reserve at the corner (25% of M2 to M5 held
+back in the base) moved the overflow to the edges of the reserved box, and
+the layout tool keeps such a reserve in the database, so the ECO saw it too,
+and giving it back there did not help. A north band 2.7 um wider, at the
+south band's cost, left 21. None was kept, and the target stays open.
+
+Power
+-----
+
+Power at the workload, from the sign-off's power check at TT, with the
+clock network's share as that check gives it (the cells that drive clock
+nets). The top counts each slice with the power of the slice's own run. The
+1.1 totals are release 1.1's. Its clock shares come from runs of the power
+check alone on the layout of 3264bac (the flow of 4df42c2) built again here,
+whose pictures equal release 1.1's byte for byte; the slice's total read
+35.48 mW there as well.
+
+=============================== ================ ================
+Figure                          1.1              1.2
+=============================== ================ ================
+Slice                           35.48 mW         35.49 mW
+Slice clock network             1.12 mW (3.2%)   1.13 mW (3.2%)
+Top, slices included            160.4 mW         160.4 mW
+Top's own clock network         3.24 mW          3.26 mW
+Clock network, slices included  7.72 mW (4.8%)   7.79 mW (4.9%)
+=============================== ================ ================
+
+The 26 SRAMs take 152.5 mW of the top's figure at the 3 mW each that the
+specification's limits state, so the logic and its clock are small beside
+them. The spare cells draw leakage only, since none of them switches.

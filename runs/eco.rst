@@ -80,6 +80,14 @@ both modes passed again::
     signoff run eco_try.toml --only sdc -j 4 -D sdc=constraints/tcc_top.sdc
     PASS  sdc          20 of 20 items passed, 777 s
 
+A seventh trial, with version 1.6d, ran on the ECO revision of the trial
+build of 50d2fa3 (the layout of release 1.2), with the same ``fab_*`` entry
+of 0.65 ns in a copy of the configuration and the base's constraints given.
+The ``input_delay`` items passed again, so the row stays::
+
+    signoff run eco_try.toml --only sdc -j 2 -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 1227 s
+
 make signoff run 3
 ------------------
 

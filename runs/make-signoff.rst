@@ -277,3 +277,95 @@ The excerpts are ``excerpts/tcc_slice_release_1_1.txt``,
 ``excerpts/tcc_top_release_1_1.txt`` and
 ``excerpts/tcc_top_eco_release_1_1.txt``. This run is the acceptance run of
 release 1.1.
+
+Build step of releases 1.0 and 1.1
+----------------------------------
+
+Release 1.1's build step took 1,489 s against 865 s in release 1.0, on the
+machine of those runs. Both commits were built again from clean clones on
+this machine at 4 threads, with the build step's own targets and a time on
+every line of the log. Both rebuilt their pictures byte for byte, and the
+ECO revision of 1.1 made the same changes as in its release (57 added, 492
+resized, 343 moved and 59 removed cells). The totals came out alike here,
+1,490 s for 1.0 and 1,443 s for 1.1, but their parts did not:
+
+=============================== ========= =========
+Stage (seconds, 4 threads)      1.0       1.1
+=============================== ========= =========
+Top tree stage                  62        95
+Top routing stage               529       176
+ECO revision                    112       526
+=============================== ========= =========
+
+The time moved from the top's routing stage to the ECO revision. In 1.1 the
+top's tree stage repairs on global routes, so its routing stage has little
+left to repair, and routes in a third of the time. The ECO revision of 1.1
+frees 2,360 cells for its repair before routing and routes 1,558 nets again,
+where 1.0's rerouted 759; its detailed route and the mending of the router's
+markers make up most of the 526 s. The stage logs of the two release runs
+were not kept, so how the 624 s that 1.1 added there split over the stages on
+that machine is not known.
+
+Release 1.2, commit 7651590
+------------------------------
+
+A clean clone of commit 7651590 (RTL of 7fce5de), with an empty home folder
+and the locked copies beside it, ran
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``. It took
+7,358 s::
+
+    signoff: step build passed in 730 s
+    SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tcc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: step check-eco passed in 1059 s
+    signoff: step check-spares passed in 3 s
+    bench-latency: 38 passed, 0 failed
+    signoff: total 7358 s
+    signoff: every level and check passed
+
+The records that the release runs compared with were written beforehand by
+runs on the trial build of 50d2fa3 in a scratch checkout (commit 84a22b1),
+because a release run compares with the record and cannot write it. The
+release's final DEFs of the slice, the top and the ECO revision equal that
+build's, byte for byte, so the trial figures in ``area-and-hold.rst`` are the
+release's.
+
+Two earlier starts did not reach the sign-off runs. The first, from commit
+84a22b1, was stopped in its build step when a CI trial of the same commit
+failed the floorplan check on the slice's spare flops. That check now counts
+spare flops apart, and both chain traces follow the clock inverters that the
+repair after the tree uses on data paths, which had read chain 21 of the top
+as broken after 577 flops (commit b160797). The second, from b160797, failed
+its build step in the read-back check of the slice's views, which counted
+the spare flops' tied clock pins as unclocked. That check now leaves them out
+(commit 7651590).
+
+======================================= ===========================================
+Figure                                  Release 1.2
+======================================= ===========================================
+Slice setup, hold                       +0.147 ns SS, +0.016 ns FF
+Slice cell area, utilization routed     4,091.9 um2, 58.5%
+Slice power                             35.5 mW, clock network 1.13 mW
+Slice spare cells                       52 sets, 624 cells
+Top setup, hold                         +0.060 ns SS, +0.007 ns FF
+Top cell area, placed cells             9,074.7 um2, 58,359 (layout count)
+Top power at the workload               160.4 mW, clock network 7.79 mW with
+                                        the slices'
+Top spare cells                         44 sets, 528 cells
+ECO setup, hold                         +0.033 ns SS, +0.007 ns FF
+ECO cells changed                       1.98% (sign-off), 966 of 58,359
+                                        (1.66%, own count)
+ECO clock against the base              at most +2.2 ps (csr_clk at SS)
+ECO fabric ports                        all at 650 ps or more (own check)
+Flat timing, top                        +59.9 ps setup SS, +7.5 ps hold FF
+Flat timing, ECO revision               +30.6 ps setup SS, +7.5 ps hold FF
+Clock, top                              clk 403.0 to 470.0 ps, skew 67.0 ps
+Drop, worst                             1.571% (top)
+======================================= ===========================================
+
+The excerpts, with the three worst setup and hold paths of each mode and the
+clock arrivals at both ends, are ``excerpts/tcc_slice_release_1_2.txt``,
+``excerpts/tcc_top_release_1_2.txt`` and
+``excerpts/tcc_top_eco_release_1_2.txt``. This run is the acceptance run of
+release 1.2.
