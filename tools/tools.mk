@@ -34,6 +34,7 @@ SYNTH_BLACKBOXES_tcc_top := tcc_slice
 SYNTH_EXTRA_LIBS_tcc_top ?=
 EQUIV_JOB_tcc_slice := tools/equiv/tcc_slice.yaml
 EQUIV_JOB_tcc_top := tools/equiv/tcc_top.yaml
+EQUIV_JOB_tcc_top_metal := tools/equiv/tcc_top_metal.yaml
 
 # Synthesis of one level: $(call synth_level,DESIGN,OUT_DIR,SDC,FILE_LIST)
 synth_level = SYNTH_THREADS=$(THREADS) \
@@ -43,11 +44,11 @@ synth_level = SYNTH_THREADS=$(THREADS) \
     SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
     $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4)
 
-# Equivalence of a netlist against its level's RTL: $(call equiv_level,DESIGN,NETLIST,SYNTH_DIR,WORK_DIR,FILE_LIST)
+# Equivalence of a netlist against its level's RTL: $(call equiv_level,DESIGN,NETLIST,SYNTH_DIR,WORK_DIR,FILE_LIST[,JOB])
 equiv_level = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) \
     EQUIV_LIBS="$(strip $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS))" \
     EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
-    EQUIV_JOB=$(EQUIV_JOB_$(1)) \
+    EQUIV_JOB=$(or $(6),$(EQUIV_JOB_$(1))) \
     tools/equiv/check.sh $(1) $(2) $(3)/stages $(4) $(5)
 
 # Layout and simulation
