@@ -14,6 +14,14 @@ committed. TCC-R31 comes from a synthesis warning. Testbench runs are named
 by their ``test=`` plusarg, and the runs of the memory latency list by their
 number in ``make bench-latency``. The Murphi models run with ``make model``.
 
+TCC-R32 to TCC-R44 cover the metal revision (release 1.3), which refuses
+writes of the context table base while the base is in use (Transport Context
+Cache Specification, section Metal revision). TCC-R32 to TCC-R43 are traced
+from its RTL change against the interface, and TCC-R44 comes from a
+simulation of its CSR slave. The revision's testbench runs are the same runs
+built with ``TCC_METAL_REVISION``, named for example testbench run csr
+(revision). TCC-R40 to TCC-R42 are accepted limits, and TCC-R44 is open.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 7 29 24
@@ -381,3 +389,137 @@ number in ``make bench-latency``. The Murphi models run with ``make model``.
        test. ``gate_opens_on_csr_edge`` and ``gate_closes_before_quiet_edge``
        check the gate's edges in simulation. No assertion checks that the
        release and the domain reset are stable on shared edges.
+   * - TCC-R32
+     - A base write completes on the ``clk`` edge at which a slice allocates
+       an MSHR for a miss with a dirty victim, or on one of the next four
+       edges, while the miss record crosses the slice edge and the miss
+       FIFO. The fetch and the write-back of that miss must not use two
+       tables.
+     - High
+     - Accepted, with the block idle. The window opens when the record
+       register takes the record, on the fourth edge after the slice raises
+       ``miss_valid``, because the records cross the die on metal above M5
+       and spare cells in M1 to M5 could not carry ``miss_valid`` to the
+       registers in one period. The write-back takes the base at its accept
+       and the fetch at its issue, both after that edge, so both use the
+       new base. The plan asked for the window to open at the allocation.
+       That is not met and is listed as open in the sign-off records.
+     - testbench run csr (revision).
+   * - TCC-R33
+     - A base write completes on the edge after the record register takes
+       the record. The write-back engine can accept the write-back on that
+       same edge.
+     - High
+     - Refused with SLVERR. The record register counts in its own cycle.
+       Every later term starts on the edge where the one before it ends,
+       and the two registers count each term for one cycle after it, so the
+       window has no gap from the record register on.
+     - testbench run csr (revision).
+   * - TCC-R34
+     - The last outstanding fetch has its R handshake on edge e, with the
+       slice's fill path free. Base writes complete on edge e + 2 and on
+       edge e + 3.
+     - Medium
+     - The read ID stays held until the data leaves the R skid register on
+       e + 1, and ``fetches_in_use_q`` counts it for one more cycle. The write
+       on e + 2 is refused and the write on e + 3 is accepted if nothing
+       else is in use. ``s_axil_aclk`` rises on every
+       other ``clk`` edge, so each phase reaches one of the two.
+     - testbench run miss (revision).
+   * - TCC-R35
+     - The last outstanding write-back has its B handshake on edge b. Base
+       writes complete on edge b + 2 and on edge b + 3.
+     - Medium
+     - The registered B response frees the write ID on b + 1, and
+       ``writebacks_in_use_q`` counts it for one more cycle. The write on
+       b + 2 is refused and the write on b + 3 is accepted if nothing else
+       is in use.
+     - testbench run miss (revision).
+   * - TCC-R36
+     - The R beat of the last fetch arrives while the fill path of its
+       slice still holds an earlier fill, so the beat waits in the R skid
+       register. Software that counts the window from the R handshake sees
+       SLVERR later than it expects.
+     - Low
+     - The read ID is freed only when the data leaves the R skid register
+       for the fill path. The last refused write completes one ``clk`` edge
+       after that, and a write two edges after it is accepted if nothing
+       else is in use. The interface states the longer window.
+     - testbench run miss (revision).
+   * - TCC-R37
+     - A base write comes with AW before W, W before AW, or both on one
+       edge. A check at the first handshake would judge the wrong cycle.
+     - Medium
+     - Only the completing edge, that of the later handshake, is judged, as
+       for every other effect of a write.
+     - testbench run csr (revision).
+   * - TCC-R38
+     - A base write with wstrb 0 changes nothing and returns OKAY in
+       release 1.2. Judged by its strobes, it would return OKAY while the
+       same write with data is refused.
+     - Low
+     - SLVERR while the base is in use whatever wstrb is, and OKAY when the
+       base is not in use, as in release 1.2.
+     - testbench run csr (revision).
+   * - TCC-R39
+     - A core reset is asserted while a fetch is outstanding. The memory
+       side is reset too and never answers, so a read ID left held would
+       refuse every base write after the reset.
+     - High
+     - The core reset clears the miss handler and its engines, which clears
+       every term on E3. The two registers
+       have no reset and take the cleared terms on the next ``clk`` edge.
+       Base writes that complete from the second ``clk`` edge after E3 on
+       are accepted, while the AXI4-Lite domain runs on.
+     - testbench runs reset_core, reset_csr, reset_both (revision).
+   * - TCC-R40
+     - An AXI4-Lite reset is asserted while a fetch is outstanding. The base
+       registers take 0 on C1 and C2 whatever is in use, so a fetch or
+       write-back that takes the base after that uses the table at 0.
+     - Medium
+     - None. Accepted limit. The configuration registers are cleared by the
+       AXI4-Lite reset alone, as in release 1.2, and the interface leaves
+       the case to software.
+     - testbench runs reset_core, reset_csr, reset_both (revision).
+   * - TCC-R41
+     - A request parks behind a fetch already in flight. Its record has no
+       fetch or write-back of its own, yet a base write is refused while the
+       record is in the record register.
+     - Low
+     - None. Accepted limit. The refusal is conservative and lasts until one
+       cycle after the record leaves the record register.
+     - testbench run miss (revision).
+   * - TCC-R42
+     - A context stays cached across a base change. It was fetched from the
+       old table, and its write-back at eviction goes to the new one.
+     - Medium
+     - None. Accepted limit, stated in the interface. The guard covers the
+       fetches and write-backs in flight only, and software writes the base
+       before traffic or after a core reset, as in release 1.2.
+     - No test. A rule of software.
+   * - TCC-R43
+     - Software cannot tell the metal revision from release 1.2, and may
+       rely on a guard that the block does not have.
+     - Low
+     - ID[7:0] holds the metal revision, 0x00 for the base layers as taped
+       out and 0x01 for the metal revision, so ID reads 0x7CC0_0101 in the
+       revision and 0x7CC0_0100 in release 1.2.
+     - testbench run csr (revision), and ``test=csr`` for release 1.2.
+   * - TCC-R44
+     - At a shared edge a zero-delay simulation takes the new value of a
+       ``clk`` register into a ``csr_clk`` register (TCC-R31), and
+       ``write_error_q`` takes ``base_in_use`` of the cycle that starts at
+       the completing edge. A simulation of the revision's CSR slave and
+       clock unit alone, with ``base_in_use`` from a ``clk`` register, gave
+       SLVERR with the base changed for a write completing on the edge where
+       ``base_in_use`` rose, and OKAY with the base unchanged on the edge
+       where it fell. The clock gates kept the value of the cycle before, as
+       the hardware does.
+     - Medium
+     - Open. The hardware gives OKAY and SLVERR on those edges, as the
+       interface states. ``base_in_use`` rises on the edge where the record
+       register takes a record into an empty window (TCC-R32). It falls on
+       the edge where the last of the two registers falls, which is e + 2
+       in TCC-R34 and b + 2 in TCC-R35. The simulation differs on those
+       edges.
+     - No test checks the hardware's response on those edges.

@@ -541,7 +541,9 @@ Registers
 
 The registers are on the ``s_axil_`` port, with 12-bit byte addresses and
 32-bit data. Address bits [1:0] are ignored. Reserved bits read as 0 and
-ignore writes.
+ignore writes. The metal revision (release 1.3) differs from release 1.2
+only in the value of ID and in the guard on CTX_BASE_LO and CTX_BASE_HI
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +557,10 @@ ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x7CC0_0100
-     - Block identifier and version.
+     - 0x7CC0_0100, metal revision 0x7CC0_0101
+     - [31:8] block identifier and version (0x7CC001), [7:0] metal
+       revision (0x00 for the base layers as taped out, 0x01 for the metal
+       revision).
    * - 0x004
      - AGE_TICK
      - RW
@@ -626,15 +630,70 @@ Access rules:
   registers are cleared by the AXI4-Lite reset only.
 * A change of AGE_TICK or LIMITS reaches the core within 4 ``clk`` cycles of
   its write. The age tick counter restarts from 0 on a change of AGE_TICK.
-* CTX_BASE_LO and CTX_BASE_HI must be written only while no fetch or
-  write-back is outstanding (in practice, before traffic after a core
-  reset). A context can otherwise be fetched from one table and written back
-  to another.
+* In release 1.2, CTX_BASE_LO and CTX_BASE_HI must be written only while no
+  fetch or write-back is outstanding (in practice, before traffic after a
+  core reset). A context can otherwise be fetched from one table and written
+  back to another.
+* In the metal revision the block enforces that rule for the fetches and
+  write-backs in flight. A write of CTX_BASE_LO or CTX_BASE_HI that
+  completes while the base is in use changes nothing and returns SLVERR,
+  whatever its wstrb. A base write while the base is not in use, every
+  other write and every read behave as in release 1.2.
 
 Counter values are sampled on ``clk`` while the read is held. With the block
 idle for 16 cycles before the read, a counter returns the exact count of its
 events. In traffic, a read returns a value between the counts before the AR
 handshake and at the R handshake.
+
+The base is in use from the ``clk`` edge at which the block's record
+register takes a slice's miss record until one ``clk`` cycle after the block has
+finished with the fetch and write-back of the miss, and a base write is
+judged by the ``clk`` cycle before the edge that completes it. The
+Transport Context Cache Specification, section Metal revision, gives the
+exact terms. Counted at the ports, a base write in the metal revision has
+these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Base write completes on
+     - Outcome
+   * - The edge at which a slice raises ``miss_valid`` for a miss record,
+       or one of the next four ``clk`` edges, with the block idle
+     - Accepted. The fetch and write-back of that miss use the new base.
+   * - The fifth ``clk`` edge after the slice raises ``miss_valid``
+     - First refused
+   * - Two ``clk`` edges after the R handshake of the last fetch, with the
+       slice's fill path free
+     - Last refused for that fetch
+   * - Three ``clk`` edges after that R handshake
+     - Accepted if nothing else is in use
+   * - Two ``clk`` edges after the B handshake of the last write-back
+     - Last refused for that write-back
+   * - Three ``clk`` edges after that B handshake
+     - Accepted if nothing else is in use
+
+``s_axil_aclk`` rises on every other ``clk`` edge, so the phase decides
+which of two neighbouring edges in the table a write can complete on. An R
+beat whose slice's fill path is busy waits inside the block, and the last
+refused write then completes one ``clk`` edge after the beat moves on to the
+slice. An operation that parks on a fetch already in flight also puts the
+base in use, from the edge at which the record register takes its record
+until one ``clk`` cycle after the record leaves it, though it starts no
+transfer. The window opens on the record register and not on the slice's
+record, because the records cross the die to the register on metal that the
+revision keeps, and the base is first used on the edge after the register
+takes a record. A core reset ends the window, and a base write
+that completes on the second ``clk`` edge after E3 (see `Resets`_) or later
+is accepted until the next miss.
+
+Two cases stay with software in the metal revision, as in release 1.2. A
+context that stays cached across a change of the base is written back to
+the new table when it is evicted, so write the base before traffic or after
+a core reset. An AXI4-Lite reset clears the base to 0 on C1 and C2 whatever
+is in use, and a fetch or write-back that takes the base after that uses the
+table at 0.
 
 Ordering and collisions
 -----------------------

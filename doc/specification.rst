@@ -158,20 +158,37 @@ on ``csr_clk`` rises on the odd edges. E1 is the first ``clk`` edge after
        simulation as in hardware, so both take the old value. One edge later
        would do no harm either. The interface gives AGE_TICK and LIMITS 4
        ``clk`` cycles to reach the core, and CTX_BASE is written only with
-       no fetch or write-back outstanding.
+       no fetch or write-back outstanding, a rule that the metal revision
+       enforces (section `Metal revision`_).
+   * - ``base_in_use`` on ``clk``, in the metal revision only. It is the
+       OR of ``record_valid_q`` and two registers of the miss handler.
+     - Any ``clk`` edge
+     - ``write_error_q`` and the enables of the clock gates of
+       ``base_low_q`` and ``base_high_q``, at the ``csr_clk`` edge that
+       completes a write
+     - Synchronous. ``csr_clk`` is divided from ``clk`` and each of its
+       rising edges is a ``clk`` edge, so the path is timed like the others
+       in this table, with one ``clk`` period for setup from the edge
+       between two shared edges and a hold check at the shared edge. The
+       slave needs only the value of the cycle before a completing edge,
+       which the hardware takes, so it misses nothing between its edges.
+       Zero-delay simulation takes the new value into ``write_error_q``
+       (section `Metal revision`_).
 
 The other inputs of ``tcc_csr`` do not come from ``clk``. The master drives
 the ``s_axil_`` inputs from ``s_axil_aclk``, and ``scan_en`` is 0 in
 ``func``. In ``shift`` the mux passes ``clk`` with no flop in the path, so the
 difference does not arise.
 
-Zero-delay simulation takes the new value at a shared edge where the
-hardware takes the old one. Inside the block this changes only a counter read
-in traffic, by one count. The testbench results still stand because no check
-depends on that count. The testbench compares the counters with its model
-only on an idle block or while the core reset holds them at 0, and its
+Zero-delay simulation takes the new value at a shared edge where the hardware
+takes the old one. In release 1.2 this changes only a counter read in traffic,
+by one count, inside the block. The testbench results still stand because no
+check depends on that count. The testbench compares the counters with its
+model only on an idle block or while the core reset holds them at 0, and its
 AXI4-Lite master samples the outputs on the falling ``clk`` edge before each
-``s_axil_aclk`` edge, which gives the old value as in hardware.
+``s_axil_aclk`` edge, which gives the old value as in hardware. The metal
+revision adds a second difference, in the response to a write of the context
+table base (section `Metal revision`_).
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
@@ -1021,3 +1038,143 @@ in reset                                     ``make bench-latency`` runs 26 to
                                              33 never ticked after both resets
                                              (TCC-R25)
 ============================================ =================================
+
+Metal revision
+--------------
+
+The metal revision (release 1.3) makes the hardware enforce the rule for
+writing the context table base, and gives its number in the ID register. It is
+built on the ECO revision's base layers as taped out, with a patch made of
+spare cells that release 1.2 placed, connected in M1 to M5. Its RTL is the
+frozen RTL with ``eco/metal_rtl.patch`` applied to a copy
+(``make metal-rtl``). Its design file is ``designs/tcc_top_metal.json``, whose
+testbench is built with the define ``TCC_METAL_REVISION``. The frozen RTL, the
+design files of release 1.2 and their behaviour do not change. The patch adds
+two registers and the gates that section `Base in use`_ describes. What
+software sees is given in the Transport Context Cache Interface, section
+Registers.
+
+Base in use
+~~~~~~~~~~~
+
+Cycle k of ``clk`` is the time between its rising edges k and k+1, and a
+register's value in cycle k is the value it took at edge k. The base is in
+use in cycle k when any of these terms holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 68
+
+   * - Term
+     - Source
+     - Holds while
+   * - 1
+     - ``record_valid_q``
+     - The miss handler's record register holds a record. With the block
+       idle, the register takes a record on the fourth ``clk`` edge after
+       the slice raises ``miss_valid``: the slice edge holds the first beat
+       and sends the second, and the miss FIFO takes the record and hands
+       it on.
+   * - 2
+     - Fetch queue
+     - The fetch engine's queue holds a fetch.
+   * - 3
+     - Read IDs, ``id_busy``
+     - A read ID is held, from the edge at which the fetch is issued into
+       the AR skid register until the edge at which its read data leaves
+       the R skid register for the slice's fill path. With the fill path
+       free, that edge is one ``clk`` edge after the R handshake.
+   * - 4
+     - Write IDs, ``pending``
+     - A write ID is held, from the edge at which the write-back engine
+       accepts the write-back until one ``clk`` edge after its B handshake,
+       when the registered response frees it. ``m_axi_bready`` is high
+       whenever the core is out of reset.
+
+Two registers of the miss handler on ``clk`` each take the OR of a group of
+terms, so each holds in cycle k what its group held in cycle k-1. They have
+no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Takes the OR of
+   * - ``fetches_in_use_q``
+     - Terms 1 to 3, ``record_valid_q`` and the fetch engine's
+       ``fetch_queued`` (``queue_valid``) and ``read_ids_held``
+       (``id_busy``)
+   * - ``writebacks_in_use_q``
+     - Term 4, every bit of ``writeback_pending``
+
+The miss handler makes ``base_in_use`` for the CSR slave as the OR of
+``record_valid_q`` and the two registers. It is therefore high in cycle k
+when the record register holds a record in cycle k (term 1), or when any of
+the four terms held in cycle k-1.
+
+A record, and then its fetch and write-back, pass from one term to the next
+on a single edge. Each term after the first therefore starts on the edge
+where the term before it ends. In its first cycle the registers still count
+the term before, and in its later cycles they count the term itself. A
+window can thus start only with a record in the record register (term 1),
+which counts in its own cycle, and it has no gap. The base stays in use
+from the edge at which the record register takes a miss record until one
+cycle after the last term of its fetch and write-back ends. The write-back
+engine takes ``ctx_base`` into its skid register at the accept, at the
+earliest on the edge after the record register takes the record, and the
+fetch engine into its AR skid register at the issue, later still. Both are
+inside the window, so every fetch and write-back uses one base. A base
+write that completes before the record register takes the record is
+accepted, and the miss's fetch and write-back then both use the new base. A
+record waits in a miss FIFO only while the record register holds another
+record, so the window is already open then. A park-only record, which has
+no fetch or write-back of its own, is counted while it is in the record
+register and for one cycle after. That is conservative.
+
+A core reset clears every term on E3, because the miss handler and its
+engines are reset with it (section
+`Reset synchronizer`_). The two registers take the cleared terms on the
+next ``clk`` edge, so ``base_in_use`` is low from that edge until the next
+miss record. A base write that completes on the second ``clk`` edge after E3
+or later is therefore accepted while the AXI4-Lite domain runs on. A base
+write that completes earlier during the reset is judged like any other, by
+the cycle before its edge. At power-up the registers start unknown, and the
+first core reset clears them in the same way before the AXI4-Lite port
+first opens.
+
+The CSR slave takes ``base_in_use`` at the ``csr_clk`` edge that completes a
+write, which is also a ``clk`` edge. For a write of CTX_BASE_LO or
+CTX_BASE_HI with ``base_in_use`` high, it sets ``write_error_q``, so
+``s_axil_bresp`` is SLVERR, and keeps the clock gate of ``base_low_q`` or
+``base_high_q`` closed, whatever wstrb. A base write that completes on edge
+k+1 is therefore refused exactly when, in cycle k, the record register holds
+a record, or when in cycle k-1 any of the four terms held. The domain
+reset still opens both gates, so an AXI4-Lite reset clears the base
+as in release 1.2. The window that follows at the ports is given in the
+Transport Context Cache Interface, section Registers.
+
+The new path runs from the record register and the two registers to the
+CSR, all in the west column, and is timed as a ``clk`` to ``csr_clk``
+transfer (section `Transfers between the clocks`_).
+
+The two registers are spare flip-flops of the base layers, wired in metal
+and clocked from leaves of the ``clk`` tree, and the ORs are made of spare
+gates. The registers give the wide ORs of the ID pools a whole ``clk`` cycle
+of their own. Built from the spare cells, which are spread over the west
+column, those ORs and the slave's gates together could not meet the one
+``clk`` period of the ``csr_clk`` path. Only the record register must count
+at once, because every window starts with a record in it. The window does
+not open on the slice's own record. The records cross the die from the
+slice edges to the west column on metal above M5, which the revision keeps
+as taped out, and spare buffers in M1 to M5 could not carry a slice's
+``miss_valid`` there within the ``csr_clk`` path.
+
+A zero-delay simulation takes ``base_in_use`` of cycle k+1 into
+``write_error_q`` at a shared edge k+1, as it does with every ``clk`` value
+(section `Transfers between the clocks`_). A base write that completes on
+an edge where ``base_in_use`` rises or falls then gets the opposite
+response from the one the hardware gives. ``base_in_use`` rises only on the
+edge where the record register takes a record into an empty window. It falls
+only on the edge where the last of the two registers falls.
+The case is recorded in the Transport Context Cache Design Review, TCC-R44.
