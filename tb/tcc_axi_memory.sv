@@ -59,6 +59,7 @@ module tcc_axi_memory
   bit          hold_writes       = 1'b0;
   int          writes_to_release = 0;
   logic [39:0] base              = '0;
+  bit          any_base          = 1'b0;
   logic [1:0]  read_error[logic [19:0]];
   logic [1:0]  read_error_always[logic [19:0]];
   logic [1:0]  write_error[logic [19:0]];
@@ -92,7 +93,10 @@ module tcc_axi_memory
   int       writes_open_most;
   int       write_response_count;
   logic [19:0] last_write_response_dest;
+  longint unsigned last_write_response_cycle;
   longint unsigned last_read_cycle;
+  logic [39:0] address_of_fetch[logic [19:0]];
+  logic [39:0] last_write_address;
   bit       read_busy;
   bit       write_busy;
 
@@ -125,7 +129,9 @@ module tcc_axi_memory
     writes_open_most = 0;
     write_response_count = 0;
     last_write_response_dest = '0;
+    last_write_response_cycle = 0;
     last_read_cycle = 0;
+    last_write_address = '0;
     read_busy = 1'b0;
     write_busy = 1'b0;
     last_arvalid = 1'b0;
@@ -214,9 +220,10 @@ module tcc_axi_memory
     return (ready_percent >= 100) || (int'($urandom_range(99, 0)) < ready_percent);
   endfunction
 
-  // Check the address of a context and return its destination
+  // Check the address of a context and return its destination. With any_base set the test checks the table base
+  // itself, because it moves the table while contexts are cached.
   function automatic logic [19:0] dest_of_address(logic [39:0] addr, string channel);
-    if (addr[2:0] != 3'd0 || addr[39:23] != base[39:23]) begin
+    if (addr[2:0] != 3'd0 || (!any_base && addr[39:23] != base[39:23])) begin
       fail($sformatf("%s address %010h is outside the context table at %010h", channel, addr, base));
     end
     return addr[22:3];
@@ -243,6 +250,15 @@ module tcc_axi_memory
   // Make every write response waiting now due at once
   function automatic void make_writes_due();
     foreach (writes[index]) writes[index].due = cycle;
+  endfunction
+
+  // Make the read data of one destination's fetch, or every write response, due on a given cycle
+  function automatic void make_read_due_at(logic [19:0] dest, longint unsigned due);
+    foreach (reads[index]) if (reads[index].dest == dest) reads[index].due = due;
+  endfunction
+
+  function automatic void make_writes_due_at(longint unsigned due);
+    foreach (writes[index]) writes[index].due = due;
   endfunction
 
   function automatic bit idle();
@@ -342,6 +358,7 @@ module tcc_axi_memory
         if (read_id_busy[arid]) fail($sformatf("AR for dest %05h reuses read ID %0d before its R", dest, arid));
         read_id_busy[arid] = 1'b1;
         fetches_of[dest] = fetches_of.exists(dest) ? fetches_of[dest] + 1 : 1;
+        address_of_fetch[dest] = araddr;
         if (writes_pending.exists(dest) && writes_pending[dest] > 0) begin
           fail($sformatf("fetch of dest %05h issued while its write-back has no B response", dest));
         end
@@ -372,6 +389,7 @@ module tcc_axi_memory
         address.id = awid;
         address.addr = awaddr;
         dest = awaddr[22:3];
+        last_write_address = awaddr;
         if (write_id_busy[awid]) fail($sformatf("AW for dest %05h reuses write ID %0d before its B", dest, awid));
         write_id_busy[awid] = 1'b1;
         writes_open++;
@@ -402,6 +420,7 @@ module tcc_axi_memory
         if (writes_pending.exists(writes[0].dest)) writes_pending[writes[0].dest]--;
         if (writes[0].resp != 2'b00) model.observe_write_error(writes[0].dest);
         last_write_response_dest = writes[0].dest;
+        last_write_response_cycle = cycle;
         write_response_count++;
         void'(writes.pop_front());
       end

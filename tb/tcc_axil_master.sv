@@ -42,6 +42,15 @@ module tcc_axil_master
   bit read_open;
   bit aborted;
 
+  // Finished writes, each with the clk edge of its later AW or W handshake
+  csr_write_t      finished_writes[$];
+  longint unsigned completed_cycle;
+  bit              completion_seen;
+
+  // A write sent in two halves
+  bit split_address_sent;
+  bit split_data_sent;
+
   // Slave outputs as they stood before the current aclk edge
   logic        awready_seen;
   logic        wready_seen;
@@ -114,6 +123,25 @@ module tcc_axil_master
     end
   endtask
 
+  // Note the edge that completed the write, once both channels are taken. The step has just passed that edge, and
+  // cycle has already moved on from it.
+  task automatic note_completion(bit address_sent, bit data_sent);
+    if (address_sent && data_sent && !completion_seen) begin
+      completed_cycle = cycle - 1;
+      completion_seen = 1'b1;
+    end
+  endtask
+
+  function automatic void record_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, logic [1:0] resp);
+    csr_write_t record;
+    record.cycle = completed_cycle;
+    record.addr = addr;
+    record.data = data;
+    record.strb = strb;
+    record.resp = resp;
+    finished_writes.push_back(record);
+  endfunction
+
   // Present a write on AW, W or both
   task automatic open_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                             input bit address_now, input bit data_now, input bit take_response);
@@ -138,6 +166,7 @@ module tcc_axil_master
     resp = 2'bxx;
     address_sent = 1'b0;
     data_sent = 1'b0;
+    completion_seen = 1'b0;
     open_write(addr, data, strb, order != ORDER_W_FIRST, order != ORDER_AW_FIRST, 1'b1);
     while (!aborted) begin
       step(waited, $sformatf("write of %03h", addr));
@@ -146,12 +175,14 @@ module tcc_axil_master
         fail("AXI4-Lite AW taken before W in a W-first write");
       end
       note_write_channels(address_sent, data_sent);
+      note_completion(address_sent, data_sent);
       if (order == ORDER_AW_FIRST && address_sent && !data_sent) wvalid <= 1'b1;
       if (order == ORDER_W_FIRST && data_sent && !address_sent) awvalid <= 1'b1;
       if (bvalid_seen && bready) begin
         if (!(address_sent && data_sent)) fail($sformatf("AXI4-Lite B for %03h before its AW and W", addr));
         resp = bresp_seen;
         bready <= 1'b0;
+        record_write(addr, data, strb, resp);
         break;
       end
     end
@@ -175,6 +206,7 @@ module tcc_axil_master
     next_resp = 2'bxx;
     address_sent = 1'b0;
     data_sent = 1'b0;
+    completion_seen = 1'b0;
     open_write(addr, data, 4'hF, 1'b1, 1'b1, 1'b0);
 
     // Send the first write and wait for its B without taking it
@@ -182,11 +214,14 @@ module tcc_axil_master
       step(waited, $sformatf("held write of %03h", addr));
       if (aborted) break;
       note_write_channels(address_sent, data_sent);
+      note_completion(address_sent, data_sent);
     end
 
     // Offer the second write with the first B still held
+    if (!aborted) record_write(addr, data, 4'hF, bresp_seen);
     address_sent = 1'b0;
     data_sent = 1'b0;
+    completion_seen = 1'b0;
     if (!aborted) open_write(next_addr, next_data, 4'hF, 1'b1, 1'b1, 1'b0);
     for (held = 0; held < hold && !aborted; held++) begin
       waited = 0;
@@ -207,9 +242,59 @@ module tcc_axil_master
       step(waited, $sformatf("write of %03h", next_addr));
       if (aborted) break;
       note_write_channels(address_sent, data_sent);
+      note_completion(address_sent, data_sent);
       if (bvalid_seen && bready && address_sent && data_sent) begin
         next_resp = bresp_seen;
         bready <= 1'b0;
+        record_write(next_addr, next_data, 4'hF, next_resp);
+        break;
+      end
+    end
+    if (aborted) drop_all();
+    write_open <= 1'b0;
+  endtask
+
+  // Send one channel of a write, address or data, and return once it is taken
+  task automatic start_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             input bit address_first);
+    int waited;
+    #(DRIVE_DELAY_NS);
+    waited = 0;
+    aborted = 1'b0;
+    split_address_sent = 1'b0;
+    split_data_sent = 1'b0;
+    completion_seen = 1'b0;
+    open_write(addr, data, strb, address_first, !address_first, 1'b1);
+    while (!aborted && !(split_address_sent || split_data_sent)) begin
+      step(waited, $sformatf("first half of the write of %03h", addr));
+      if (aborted) break;
+      note_write_channels(split_address_sent, split_data_sent);
+    end
+    if (aborted) drop_all();
+  endtask
+
+  // Send the other channel of a write that start_write began, and wait for its B
+  task automatic finish_write(output logic [1:0] resp);
+    int waited;
+    #(DRIVE_DELAY_NS);
+    waited = 0;
+    resp = 2'bxx;
+    if (!aborted) begin
+      if (!split_address_sent) awvalid <= 1'b1;
+      if (!split_data_sent) wvalid <= 1'b1;
+    end
+    while (!aborted) begin
+      step(waited, $sformatf("second half of the write of %03h", awaddr));
+      if (aborted) break;
+      note_write_channels(split_address_sent, split_data_sent);
+      note_completion(split_address_sent, split_data_sent);
+      if (bvalid_seen && bready) begin
+        if (!(split_address_sent && split_data_sent)) begin
+          fail($sformatf("AXI4-Lite B for %03h before its AW and W", awaddr));
+        end
+        resp = bresp_seen;
+        bready <= 1'b0;
+        record_write(awaddr, wdata, wstrb, resp);
         break;
       end
     end

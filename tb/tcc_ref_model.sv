@@ -20,8 +20,12 @@ package tcc_tb_pkg;
   localparam logic [11:0] CSR_AXI_ERRORS  = 12'h014;
   localparam logic [11:0] CSR_EVENTS      = 12'h100;
 
-  // Reset values
+  // Reset values. ID[7:0] is the metal revision.
+`ifdef TCC_METAL_REVISION
+  localparam logic [31:0] RESET_ID       = 32'h7CC0_0101;
+`else
   localparam logic [31:0] RESET_ID       = 32'h7CC0_0100;
+`endif
   localparam logic [31:0] RESET_AGE_TICK = 32'h0000_0400;
   localparam logic [31:0] RESET_LIMITS   = 32'h0000_0028;
 
@@ -75,6 +79,15 @@ package tcc_tb_pkg;
     logic [23:0] seq;
     logic [3:0]  status;
   } completion_t;
+
+  // A finished AXI4-Lite write, with the clk edge of its later AW or W handshake
+  typedef struct {
+    longint unsigned cycle;
+    logic [11:0]     addr;
+    logic [31:0]     data;
+    logic [3:0]      strb;
+    logic [1:0]      resp;
+  } csr_write_t;
 
   typedef struct packed {
     logic [23:0] next_seq;

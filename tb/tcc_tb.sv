@@ -201,6 +201,186 @@ module tcc_tb;
     end
   end
 
+`ifdef TCC_METAL_REVISION
+  // Table base watch
+  // Every AR and AW transfer must use the base that CTX_BASE holds at its edge. A base write takes effect on its
+  // completing edge, and the block refuses it while a fetch or write-back is in flight, so no transfer can carry a
+  // base older than the last accepted write. An AXI4-Lite reset clears the base whatever is in flight, so until 16
+  // edges after its release either base may appear. A write-back must also use the base of its context's fetch when
+  // no base change came between them. The watch follows the effect of each write, which is its response except
+  // where the test enters the effect in base_effect_of, because on a boundary edge of the window the simulated
+  // response can differ from the effect.
+  typedef struct {
+    longint unsigned cycle;
+    logic [19:0]     dest;
+    logic [16:0]     base;
+    bit              write_back;
+  } table_access_t;
+
+  typedef struct {
+    longint unsigned cycle;
+    longint unsigned settled;
+    logic [16:0]     base;
+    logic [16:0]     previous;
+  } table_change_t;
+
+  table_access_t   table_accesses[$];
+  table_change_t   table_changes[$];
+  logic [31:0]     table_low          = '0;
+  logic [31:0]     table_high         = '0;
+  logic [16:0]     table_written      = '0;
+  logic [16:0]     table_base         = '0;
+  logic [16:0]     table_previous     = '0;
+  longint unsigned table_settled      = 0;
+  longint unsigned table_change_cycle = 0;
+  longint unsigned csr_reset_cycle    = 0;
+  logic [16:0]     fetch_base_of[logic [19:0]];
+  longint unsigned fetch_cycle_of[logic [19:0]];
+  int              table_checks       = 0;
+  int              table_pairs        = 0;
+  logic [1:0]      base_effect_of[longint unsigned];
+  bit              base_effect_pending = 1'b0;
+
+  function automatic void add_table_change(longint unsigned change_cycle, longint unsigned settled, logic [16:0] base);
+    table_change_t change;
+    change.cycle = change_cycle;
+    change.settled = settled;
+    change.base = base;
+    change.previous = table_written;
+    table_changes.push_back(change);
+    table_written = base;
+  endfunction
+
+  // Take in the base writes that the AXI4-Lite master has finished. Only an accepted write changes the base.
+  function automatic void note_base_writes();
+    while (csr.finished_writes.size() > 0) begin
+      csr_write_t record;
+      logic [1:0] effect;
+      record = csr.finished_writes.pop_front();
+      effect = record.resp;
+      if (base_effect_of.exists(record.cycle)) begin
+        effect = base_effect_of[record.cycle];
+        base_effect_of.delete(record.cycle);
+      end
+      if (effect === 2'b00 && record.addr[11:2] == CSR_CTX_BASE_LO[11:2]) begin
+        table_low = merge_strobes(table_low, record.data, record.strb) & 32'hFF80_0000;
+        add_table_change(record.cycle, record.cycle, {table_high[7:0], table_low[31:23]});
+      end else if (effect === 2'b00 && record.addr[11:2] == CSR_CTX_BASE_HI[11:2]) begin
+        table_high = merge_strobes(table_high, record.data, record.strb) & 32'h0000_00FF;
+        add_table_change(record.cycle, record.cycle, {table_high[7:0], table_low[31:23]});
+      end
+    end
+  endfunction
+
+  // Check the transfers seen so far. Call it only with no AXI4-Lite write open, so that every change is known.
+  function automatic void check_table_accesses();
+    note_base_writes();
+    while (table_accesses.size() > 0) begin
+      table_access_t access;
+      access = table_accesses.pop_front();
+      while (table_changes.size() > 0 && table_changes[0].cycle < access.cycle) begin
+        table_base = table_changes[0].base;
+        table_previous = table_changes[0].previous;
+        table_settled = table_changes[0].settled;
+        table_change_cycle = table_changes[0].cycle;
+        void'(table_changes.pop_front());
+      end
+      table_checks++;
+      if (access.base !== table_base && !(access.cycle <= table_settled && access.base === table_previous)) begin
+        fail($sformatf("%s of dest %05h on edge %0d uses table base %010h, CTX_BASE holds %010h",
+                       access.write_back ? "AW" : "AR", access.dest, access.cycle, {access.base, 23'd0},
+                       {table_base, 23'd0}));
+      end
+      if (!access.write_back) begin
+        fetch_base_of[access.dest] = access.base;
+        fetch_cycle_of[access.dest] = access.cycle;
+      end else if (fetch_base_of.exists(access.dest) && table_change_cycle < fetch_cycle_of[access.dest]) begin
+        table_pairs++;
+        if (access.base !== fetch_base_of[access.dest]) begin
+          fail($sformatf("write-back of dest %05h uses table base %010h, its fetch on edge %0d used %010h",
+                         access.dest, {access.base, 23'd0}, fetch_cycle_of[access.dest],
+                         {fetch_base_of[access.dest], 23'd0}));
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && memory.enable) begin
+      table_access_t access;
+      if (m_axi_arvalid && m_axi_arready) begin
+        access.cycle = cycle;
+        access.dest = m_axi_araddr[22:3];
+        access.base = m_axi_araddr[39:23];
+        access.write_back = 1'b0;
+        table_accesses.push_back(access);
+      end
+      if (m_axi_awvalid && m_axi_awready) begin
+        access.cycle = cycle;
+        access.dest = m_axi_awaddr[22:3];
+        access.base = m_axi_awaddr[39:23];
+        access.write_back = 1'b1;
+        table_accesses.push_back(access);
+      end
+    end
+    if (csr_rst_n && !csr.write_open && !base_effect_pending) check_table_accesses();
+  end
+
+  // Fill port activity for the base writes in traffic: whether an AR or AW transfer is open after each edge, and the
+  // last edge with an R or B transfer
+  localparam int PORT_HISTORY = 64;
+
+  int              open_transfers = 0;
+  longint unsigned last_port_done = 0;
+  longint unsigned port_edge[PORT_HISTORY];
+  bit              port_quiet[PORT_HISTORY];
+  longint unsigned port_done[PORT_HISTORY];
+
+  always @(posedge clk) begin
+    int slot;
+    if (rst_n === 1'b1) begin
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) open_transfers++;
+      if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1) open_transfers++;
+      if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1) begin
+        open_transfers--;
+        last_port_done = cycle;
+      end
+      if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1) begin
+        open_transfers--;
+        last_port_done = cycle;
+      end
+    end else begin
+      open_transfers = 0;
+    end
+    slot = int'(cycle % PORT_HISTORY);
+    port_edge[slot] = cycle;
+    port_quiet[slot] = (open_transfers <= 0);
+    port_done[slot] = last_port_done;
+  end
+
+  // Whether the fill port allows edge k to be a boundary edge of the window. The base comes into use on edge k only
+  // if nothing was in use in cycle k - 2, so every fetch and write-back up to edge k - 1 had its R or B transfer by
+  // edge k - 3. It goes out of use on edge k only if nothing was in use in cycle k - 1, so the same holds for edge k
+  // and edge k - 2. The ports cannot show the slices' records, so this is a bound and not the edge itself.
+  function automatic bit boundary_possible(longint unsigned k, bit rising);
+    longint unsigned seen;
+    int              slot;
+    seen = rising ? k - 1 : k;
+    slot = int'(seen % PORT_HISTORY);
+    if (port_edge[slot] != seen) return 1'b0;
+    return port_quiet[slot] && port_done[slot] + 2 <= seen;
+  endfunction
+
+  always @(negedge csr_rst_n) csr_reset_cycle = cycle;
+
+  always @(posedge csr_rst_n) begin
+    note_base_writes();
+    table_low = '0;
+    table_high = '0;
+    add_table_change(csr_reset_cycle, cycle + 16, '0);
+  end
+`endif
+
   // Reissue age
   // Follow AGE_TICK and the age limit from the AXI4-Lite writes. A slot falls due after limit ticks, so a reissue
   // comes at least (limit - 1) * AGE_TICK cycles after the acceptance of its request, and never with aging stopped.
@@ -1122,10 +1302,21 @@ module tcc_tb;
 
     // Five, then nine misses on one set
     $display("cycle %0d: five and nine misses on one set", cycle);
+`ifdef TCC_METAL_REVISION
+    base_traffic_on = 1'b1;
+    base_traffic_busy = 1'b1;
+    fork
+      base_writes_in_traffic();
+    join_none
+`endif
     for (int tag = 1; tag <= 5; tag++) void'(host.send(dest_of(1, 40, tag)));
     drain(3000, "five misses");
     for (int tag = 10; tag <= 18; tag++) void'(host.send(dest_of(1, 40, tag)));
     drain(3000, "nine misses");
+`ifdef TCC_METAL_REVISION
+    base_traffic_on = 1'b0;
+    wait (!base_traffic_busy);
+`endif
 
     // Nine responses that miss on one set
     $display("cycle %0d: nine response misses", cycle);
@@ -2564,22 +2755,34 @@ module tcc_tb;
       if (reissues_seen_in_reset == 0) fail("no reissue while the AXI4-Lite domain was in reset");
     end
 
-    // Counters read during a long core reset return 0
+    // Counters read during a long core reset return 0. The metal revision's long reset also cuts a held fetch and
+    // writes the table base.
     if (core && !csr_domain) begin
-      logic [31:0] data;
+`ifdef TCC_METAL_REVISION
+      base_guard_core_reset();
+`else
       fork
         pulse_reset(1'b1, 1'b0, 60.0 * period_ns);
         begin
           wait_cycles(8);
-          csr_read(CSR_EVENTS, data);
-          if (data !== 0) fail("an event counter read during core reset is not 0");
-          csr_read(CSR_AXI_ERRORS, data);
-          if (data !== 0) fail("AXI_ERRORS read during core reset is not 0");
+          read_counters_in_reset();
         end
       join
       wait_ready(300);
       drain(1000, "long core reset");
+`endif
     end
+`ifdef TCC_METAL_REVISION
+    if (csr_domain && !core) base_guard_csr_reset();
+`endif
+  endtask
+
+  task automatic read_counters_in_reset();
+    logic [31:0] data;
+    csr_read(CSR_EVENTS, data);
+    if (data !== 0) fail("an event counter read during core reset is not 0");
+    csr_read(CSR_AXI_ERRORS, data);
+    if (data !== 0) fail("AXI_ERRORS read during core reset is not 0");
   endtask
 
   task automatic test_csr();
@@ -2698,6 +2901,9 @@ module tcc_tb;
     check_reissue_time(dests[6], 7, 4, "reissue timing");
     drain(1000, "reissue timing");
     check_counters("csr after reissue timing");
+`ifdef TCC_METAL_REVISION
+    base_guard();
+`endif
   endtask
 
   // Send requests to every slot of the first slices, and check that each slice gives out slots 0 to 255 exactly
@@ -3086,6 +3292,559 @@ module tcc_tb;
     $display("cycle %0d: block served a request after the reset in scan mode", cycle);
   endtask
 
+`ifdef TCC_METAL_REVISION
+  // Table base guard
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Memory latency that holds an R or B transfer until the test makes it due
+  localparam int HOLD_CYCLES = 100000;
+
+  // On an idle block a miss raises miss_valid 6 edges after the request handshake, and the miss handler's record
+  // register takes the record 4 edges later (Transport Context Cache Specification, section Base in use). A base
+  // write on that edge is the last one accepted. With the fill path free, the last refused write completes 2 edges
+  // after the R or B transfer.
+  localparam int RECORD_EDGES        = 10;
+  localparam int LAST_REFUSED_EDGES  = 2;
+
+  function automatic logic [31:0] base_low(logic [16:0] base);
+    return {base[8:0], 23'd0};
+  endfunction
+
+  function automatic logic [31:0] base_high(logic [16:0] base);
+    return {24'd0, base[16:9]};
+  endfunction
+
+  // Change the bits of base that one register holds
+  function automatic logic [16:0] moved_base(logic [16:0] base, bit high, int step);
+    if (high) base[16:9] = base[16:9] ^ 8'(2 * step + 1);
+    else base[8:0] = base[8:0] ^ 9'(2 * step + 1);
+    return base;
+  endfunction
+
+  task automatic base_write(bit high, logic [16:0] base, logic [1:0] expected, string what,
+                            int order = ORDER_TOGETHER, logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    csr.write(high ? CSR_CTX_BASE_HI : CSR_CTX_BASE_LO, high ? base_high(base) : base_low(base), strb, order, resp);
+    if (resp !== expected) begin
+      fail($sformatf("%s: write of CTX_BASE_%s answered %b, expected %b", what, high ? "HI" : "LO", resp,
+                     expected));
+    end
+  endtask
+
+  // Read the base back. The test and the table base watch then go on from the value read, so that one wrong write
+  // is reported once and not by every check after it.
+  task automatic expect_base(inout logic [16:0] base, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [16:0] held;
+    csr_read(CSR_CTX_BASE_LO, low);
+    csr_read(CSR_CTX_BASE_HI, high);
+    held = {high[7:0], low[31:23]};
+    if (low !== base_low(base) || high !== base_high(base)) begin
+      fail($sformatf("%s: CTX_BASE_HI and CTX_BASE_LO read %08h and %08h, expected %08h and %08h", what, high, low,
+                     base_high(base), base_low(base)));
+      base = held;
+    end
+    note_base_writes();
+    follow_base(held);
+  endtask
+
+  // Move the table base watch to a base read back, if it differs
+  function automatic void follow_base(logic [16:0] held);
+    if (held !== table_written) begin
+      table_low = base_low(held);
+      table_high = base_high(held);
+      add_table_change(cycle - 1, cycle - 1, held);
+    end
+  endfunction
+
+  function automatic void expect_fetch_base(logic [19:0] dest, logic [16:0] base, string what);
+    if (!memory.address_of_fetch.exists(dest) || memory.address_of_fetch[dest][39:23] !== base) begin
+      fail($sformatf("%s: fetch of dest %05h at %010h, expected table base %010h", what, dest,
+                     memory.address_of_fetch.exists(dest) ? memory.address_of_fetch[dest] : 40'd0, {base, 23'd0}));
+    end
+  endfunction
+
+  // Wait for an s_axil_aclk edge and return its clk edge
+  task automatic aclk_edge(output longint unsigned edge_cycle);
+    @(posedge s_axil_aclk);
+    #(0.2);
+    edge_cycle = cycle - 1;
+  endtask
+
+  // Write one base register so that the write completes on a given s_axil_aclk edge
+  task automatic base_write_on(longint unsigned target, bit high, logic [16:0] base, output logic [1:0] resp);
+    longint unsigned edge_cycle;
+    do aclk_edge(edge_cycle); while (edge_cycle + 2 < target);
+    if (edge_cycle + 2 != target) fail($sformatf("edge %0d is not an s_axil_aclk edge", target));
+    csr.write(high ? CSR_CTX_BASE_HI : CSR_CTX_BASE_LO, high ? base_high(base) : base_low(base), 4'hF,
+              ORDER_TOGETHER, resp);
+    if (csr.completed_cycle != target) begin
+      fail($sformatf("base write completed on edge %0d, planned for edge %0d", csr.completed_cycle, target));
+    end
+  endtask
+
+  function automatic string effect_text(bit accepted);
+    return accepted ? "accepted" : "refused";
+  endfunction
+
+  function automatic string response_text(logic [1:0] resp);
+    return resp === OKAY ? "OKAY" : "SLVERR";
+  endfunction
+
+  // Write one base register on a planned edge, read the base back, and check the effect and the response. On a
+  // boundary edge, where the base comes into use or goes out of use, the response is not checked: zero-delay
+  // simulation takes the new in-use value into the response register there while the base's clock gates take the
+  // old one, as the hardware does (Transport Context Cache Design Review, TCC-R44). The table base watch waits for
+  // the read and follows the base read.
+  task automatic base_write_checked(longint unsigned target, bit high, inout logic [16:0] base,
+                                    input logic [16:0] next, input logic [1:0] effect, input bit boundary,
+                                    input string what, output logic [1:0] resp);
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    logic [16:0] held;
+    base_effect_pending = 1'b1;
+    base_write_on(target, high, next, resp);
+    csr_read(CSR_CTX_BASE_LO, low_word);
+    csr_read(CSR_CTX_BASE_HI, high_word);
+    held = {high_word[7:0], low_word[31:23]};
+    base_effect_of[csr.completed_cycle] = (held === next) ? OKAY : SLVERR;
+    base_effect_pending = 1'b0;
+    note_base_writes();
+    follow_base(held);
+    if (held !== next && held !== base) begin
+      fail($sformatf("%s: CTX_BASE reads %010h, neither the old %010h nor the written %010h", what, {held, 23'd0},
+                     {base, 23'd0}, {next, 23'd0}));
+    end else if ((held === next) != (effect === OKAY)) begin
+      fail($sformatf("%s: write of CTX_BASE_%s was %s, expected %s", what, high ? "HI" : "LO",
+                     effect_text(held === next), effect_text(effect === OKAY)));
+    end
+    if (boundary && resp !== OKAY && resp !== SLVERR) begin
+      fail($sformatf("%s: write of CTX_BASE_%s answered %b", what, high ? "HI" : "LO", resp));
+    end else if (!boundary && resp !== effect) begin
+      fail($sformatf("%s: write of CTX_BASE_%s answered %b, expected %s", what, high ? "HI" : "LO", resp,
+                     response_text(effect)));
+    end
+    base = held;
+  endtask
+
+  // Fourteen misses on a set of four dirty contexts, each with a fetch and a write-back. The first base write lands 2
+  // to 15 edges after the request handshake, from before miss_valid rises to 5 edges after the record register takes
+  // the record. In the first eight rounds a second write follows: in even rounds the R transfer is held and the write
+  // lands 0 to 3 edges after it, in odd rounds the same is done with the B transfer.
+  task automatic base_guard_windows(inout logic [16:0] base);
+    logic [19:0] ways[$];
+    bit          accepted_at[int];
+    int          turns;
+    int          last_accepted;
+    $display("cycle %0d: table base guard at the ends of the window", cycle);
+    for (int tag = 1; tag <= 4; tag++) ways.push_back(dest_of(2, 230, tag));
+    warm(ways, "dirty set for the base guard");
+    for (int round = 0; round < 14; round++) begin
+      logic [19:0]     dest;
+      logic [15:0]     tag;
+      logic [16:0]     next;
+      logic [1:0]      resp;
+      logic [1:0]      first_resp;
+      logic [1:0]      effect;
+      longint unsigned start;
+      longint unsigned planned;
+      longint unsigned handshake;
+      longint unsigned transfer;
+      longint unsigned filled;
+      int              offset;
+      int              delta;
+      int              fetches_before;
+      int              fills_before;
+      int              writebacks_before;
+      int              responses_before;
+      int              waited;
+      bit              read_window;
+      bit              high;
+      string           held;
+      offset = 2 + round;
+      delta = round / 2;
+      read_window = (round % 2 == 0 && round < 8);
+      high = (round % 2 == 1);
+      held = read_window ? "R" : "B";
+      dest = dest_of(2, 230, 10 + round);
+      fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+      fills_before = model.fill_count(dest);
+      writebacks_before = memory.writeback_count;
+      responses_before = memory.write_response_count;
+      memory.read_latency_min = read_window ? HOLD_CYCLES : 5;
+      memory.read_latency_max = memory.read_latency_min;
+      memory.write_latency_min = (read_window || round >= 8) ? 5 : HOLD_CYCLES;
+      memory.write_latency_max = memory.write_latency_min;
+
+      // Write the base offset edges after the request handshake
+      aclk_edge(start);
+      planned = start + 2 * ((offset + 5) / 2);
+      tag = host.send(dest, 4'h1, planned - longint'(offset) - 1);
+      next = moved_base(base, high, round);
+      effect = (offset <= RECORD_EDGES) ? OKAY : SLVERR;
+      base_write_checked(planned, high, base, next, effect, offset == RECORD_EDGES,
+                         $sformatf("base write %0d edges after the request handshake of a miss", offset), resp);
+      handshake = host.accept_cycle_of.exists(tag) ? host.accept_cycle_of[tag] : 0;
+      if (planned != handshake + longint'(offset)) begin
+        fail($sformatf("base guard round %0d: request handshake on edge %0d, planned for edge %0d", round,
+                       handshake, planned - longint'(offset)));
+      end
+      first_resp = resp;
+      accepted_at[offset] = (base === next);
+
+      // Check that the miss's fetch and write-back both use the base read back
+      await_fetch(dest, fetches_before, "base guard");
+      waited = 0;
+      while (memory.writeback_count == writebacks_before && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (memory.writeback_count == writebacks_before) fail($sformatf("base guard round %0d: no write-back", round));
+      if (memory.address_of_fetch[dest][39:23] !== base || memory.last_write_address[39:23] !== base) begin
+        fail($sformatf("miss with a base write %0d edges after it: %s at %010h and %010h, expected %010h", offset,
+                       "fetch and write-back", memory.address_of_fetch[dest], memory.last_write_address,
+                       {base, 23'd0}));
+      end
+
+      if (round < 8) begin
+        // Write the base with only the R or B transfer in flight
+        if (read_window) begin
+          waited = 0;
+          while (memory.write_response_count == responses_before && waited < 200) begin
+            @(posedge clk);
+            waited++;
+          end
+        end else begin
+          await_fill(dest, fills_before, "base guard", filled);
+        end
+        wait_cycles(2);
+        base_write(high, moved_base(base, high, round + 8), SLVERR, $sformatf("base write with %s held", held));
+        expect_base(base, $sformatf("base after a write with %s held", held));
+
+        // Write the other register delta edges after the R or B transfer
+        aclk_edge(start);
+        planned = start + 6;
+        if (read_window) memory.make_read_due_at(dest, planned - longint'(delta) - 1);
+        else memory.make_writes_due_at(planned - longint'(delta) - 1);
+        next = moved_base(base, !high, round);
+        effect = (delta <= LAST_REFUSED_EDGES) ? SLVERR : OKAY;
+        base_write_checked(planned, !high, base, next, effect, delta == LAST_REFUSED_EDGES,
+                           $sformatf("base write %0d edges after the %s transfer", delta, held), resp);
+        transfer = read_window ? memory.last_read_cycle : memory.last_write_response_cycle;
+        if (planned != transfer + longint'(delta)) begin
+          fail($sformatf("base guard round %0d: %s transfer on edge %0d, planned for edge %0d", round, held, transfer,
+                         planned - longint'(delta)));
+        end
+        $display("cycle %0d: base guard round %0d: %b %0d edges after the request, %b %0d edges after the %s transfer",
+                 cycle, round, first_resp, offset, resp, delta, held);
+      end else begin
+        $display("cycle %0d: base guard round %0d: %b %0d edges after the request", cycle, round, first_resp, offset);
+      end
+      memory.write_latency_min = 5;
+      memory.write_latency_max = 5;
+      drain(1000, $sformatf("base guard round %0d", round));
+    end
+
+    // Check that the writes turn from accepted to refused once, after the record edge
+    turns = 0;
+    last_accepted = accepted_at[2] ? 2 : 0;
+    for (int offset = 3; offset <= 15; offset++) begin
+      if (accepted_at[offset] != accepted_at[offset - 1]) turns++;
+      if (accepted_at[offset]) last_accepted = offset;
+    end
+    $display("cycle %0d: base writes accepted up to %0d edges after the request handshake of a miss", cycle,
+             last_accepted);
+    if (turns != 1 || last_accepted != RECORD_EDGES) begin
+      fail($sformatf("base writes 2 to 15 edges after a miss: %0d turns, last accepted %0d edges after, expected %0d",
+                     turns, last_accepted, RECORD_EDGES));
+    end
+  endtask
+
+  // Write orders and strobes while a fetch is held, a write split over either end of the window, and writes once
+  // idle
+  task automatic base_guard_orders(inout logic [16:0] base);
+    logic [19:0]     dest;
+    logic [16:0]     other;
+    logic [1:0]      resp;
+    longint unsigned filled;
+    int              fetches_before;
+    int              fills_before;
+    $display("cycle %0d: table base guard, write orders and strobes", cycle);
+    other = ~base;
+    memory.read_latency_min = HOLD_CYCLES;
+    memory.read_latency_max = HOLD_CYCLES;
+    dest = dest_of(3, 231, 1);
+    fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+    fills_before = model.fill_count(dest);
+    void'(host.send(dest));
+    await_fetch(dest, fetches_before, "base write orders");
+    expect_fetch_base(dest, base, "fetch after the base guard rounds");
+    base_write(1'b0, other, SLVERR, "AW before W with a fetch held", ORDER_AW_FIRST);
+    base_write(1'b1, other, SLVERR, "W before AW with a fetch held", ORDER_W_FIRST);
+    base_write(1'b0, other, SLVERR, "AW and W together with a fetch held", ORDER_TOGETHER);
+    base_write(1'b1, other, SLVERR, "wstrb 0 with a fetch held", ORDER_TOGETHER, 4'h0);
+    base_write(1'b0, other, SLVERR, "wstrb 0 with a fetch held", ORDER_AW_FIRST, 4'h0);
+    base_write(1'b0, other, SLVERR, "one byte with a fetch held", ORDER_W_FIRST, 4'h8);
+    csr_write(CSR_LIMITS, shadow_limits ^ 32'h0000_0011, 4'hF, ORDER_W_FIRST);
+    csr_expect(CSR_LIMITS, shadow_limits ^ 32'h0000_0011, "LIMITS written with a fetch held");
+    csr_write(CSR_LIMITS, shadow_limits, 4'hF, ORDER_AW_FIRST);
+    expect_base(base, "base after writes with a fetch held");
+
+    // Send the data while the fetch is held and the address once it has filled
+    csr.start_write(CSR_CTX_BASE_HI, base_high(other), 4'hF, 1'b0);
+    memory.make_read_due_at(dest, cycle);
+    await_fill(dest, fills_before, "base write split over the end of the window", filled);
+    wait_cycles(4);
+    csr.finish_write(resp);
+    if (resp !== OKAY) fail($sformatf("base write with W in the window and AW after it answered %b", resp));
+    base[16:9] = other[16:9];
+    expect_base(base, "base after a write with W in the window");
+    drain(1000, "base write split over the end of the window");
+
+    // Send the address while idle and the data while a fetch is held
+    dest = dest_of(3, 231, 2);
+    fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+    csr.start_write(CSR_CTX_BASE_LO, base_low(other), 4'hF, 1'b1);
+    void'(host.send(dest));
+    await_fetch(dest, fetches_before, "base write split over the start of the window");
+    expect_fetch_base(dest, base, "fetch after a write with W in the window");
+    csr.finish_write(resp);
+    if (resp !== SLVERR) fail($sformatf("base write with AW before the window and W in it answered %b", resp));
+    expect_base(base, "base after a write with AW before the window");
+    memory.make_read_due_at(dest, cycle);
+    memory.read_latency_min = 5;
+    memory.read_latency_max = 5;
+    drain(1000, "base write split over the start of the window");
+
+    // Write with wstrb 0 and in full while idle
+    base_write(1'b0, other, OKAY, "wstrb 0 while idle", ORDER_AW_FIRST, 4'h0);
+    base_write(1'b1, other, OKAY, "wstrb 0 while idle", ORDER_W_FIRST, 4'h0);
+    expect_base(base, "base after writes with wstrb 0 while idle");
+    base[8:0] = other[8:0];
+    base_write(1'b0, base, OKAY, "base write while idle");
+    expect_base(base, "base after a write while idle");
+    dest = dest_of(3, 231, 3);
+    fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+    void'(host.send(dest));
+    await_fetch(dest, fetches_before, "fetch after a base write while idle");
+    expect_fetch_base(dest, base, "fetch after a base write while idle");
+    drain(1000, "fetch after a base write while idle");
+  endtask
+
+  task automatic base_guard();
+    logic [16:0] base;
+    base = TABLE_BASE[39:23];
+    memory.any_base = 1'b1;
+    fabric.delay_min = 4;
+    fabric.delay_max = 4;
+    memory.read_latency_min = 5;
+    memory.read_latency_max = 5;
+    memory.write_latency_min = 5;
+    memory.write_latency_max = 5;
+
+    // Stop aging, so that no reissue fetches a context and takes the base
+    csr_write(CSR_AGE_TICK, 32'd0);
+    base_guard_windows(base);
+    base_guard_orders(base);
+    configure(shadow_age_tick, shadow_limits[3:0], shadow_limits[5:4], TABLE_BASE);
+    memory.any_base = 1'b0;
+  endtask
+
+  // A core reset ends the window one edge after it clears the engines on E3. A long reset cuts a held fetch, and a
+  // base write on E3 + 1 must still be refused. Writes later in that reset and after it must be accepted, and the
+  // next fetch must use the base written. A short reset then cuts that fetch, and a write on E3 + 2 must be accepted.
+  task automatic base_guard_core_reset();
+    logic [19:0]     dest;
+    logic [16:0]     base;
+    logic [16:0]     next;
+    logic [1:0]      resp;
+    longint unsigned start;
+    longint unsigned planned;
+    int              fetches_before;
+    $display("cycle %0d: table base guard across a core reset", cycle);
+    base = TABLE_BASE[39:23];
+    memory.any_base = 1'b1;
+    memory.read_latency_min = HOLD_CYCLES;
+    memory.read_latency_max = HOLD_CYCLES;
+    dest = dest_of(1, 233, 3);
+    fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+    void'(host.send(dest));
+    await_fetch(dest, fetches_before, "base guard before a core reset");
+    base_write(1'b0, moved_base(base, 1'b0, 1), SLVERR, "base write with a fetch held");
+    expect_base(base, "base after a write with a fetch held");
+    for (int pass = 0; pass < 2; pass++) begin
+      int after_clear;
+      after_clear = 1 + pass;
+
+      // Take the pin low after edge E1 - 1 so that the write completes after_clear edges after E3
+      aclk_edge(start);
+      planned = start + 8;
+      next = moved_base(base, 1'b0, 2 + pass);
+      fork
+        begin
+          while (cycle < planned - longint'(after_clear) - 3) @(posedge clk);
+          #(0.3 * period_ns);
+          pulse_reset(1'b1, 1'b0, (pass == 0 ? 60.0 : 4.0) * period_ns);
+        end
+        begin
+          base_write_checked(planned, 1'b0, base, next, pass == 0 ? SLVERR : OKAY, pass == 0,
+                             $sformatf("base write %0d edges after E3 of a core reset that cut a fetch", after_clear),
+                             resp);
+          if (pass == 0) begin
+            base = moved_base(base, 1'b1, 2);
+            base_write(1'b1, base, OKAY, "base write in a core reset that cut a fetch");
+            expect_base(base, "base written in a core reset");
+            read_counters_in_reset();
+          end
+        end
+      join
+      $display("cycle %0d: base write %0d edges after E3 answered %b", cycle, after_clear, resp);
+
+      // Hold a fetch of a new destination, which must use the base written after the reset
+      if (pass == 0) begin
+        wait_ready(300);
+        base = moved_base(base, 1'b1, 3);
+        base_write(1'b1, base, OKAY, "base write after a core reset that cut a fetch");
+        expect_base(base, "base written after a core reset");
+        dest = dest_of(1, 233, 4);
+        fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+        void'(host.send(dest));
+        await_fetch(dest, fetches_before, "base guard after a core reset");
+        expect_fetch_base(dest, base, "fetch after a core reset");
+      end
+    end
+    memory.read_latency_min = 4;
+    memory.read_latency_max = 30;
+    base_write(1'b0, TABLE_BASE[39:23], OKAY, "base write while idle");
+    base_write(1'b1, TABLE_BASE[39:23], OKAY, "base write while idle");
+    check_configuration("base guard across a core reset");
+    memory.any_base = 1'b0;
+  endtask
+
+  // An AXI4-Lite reset clears the base with a fetch held, and base writes stay refused after it until the fill
+  task automatic base_guard_csr_reset();
+    logic [19:0]     dest;
+    logic [16:0]     base;
+    logic [16:0]     cleared;
+    longint unsigned filled;
+    int              fetches_before;
+    int              fills_before;
+    $display("cycle %0d: table base guard across an AXI4-Lite reset", cycle);
+    base = TABLE_BASE[39:23];
+    memory.any_base = 1'b1;
+    base_write(1'b0, base, OKAY, "base write while idle");
+    base_write(1'b1, base, OKAY, "base write while idle");
+    memory.read_latency_min = HOLD_CYCLES;
+    memory.read_latency_max = HOLD_CYCLES;
+    dest = dest_of(2, 233, 3);
+    fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+    fills_before = model.fill_count(dest);
+    void'(host.send(dest));
+    await_fetch(dest, fetches_before, "base guard before an AXI4-Lite reset");
+    expect_fetch_base(dest, base, "fetch before an AXI4-Lite reset");
+    #(0.3 * period_ns);
+    pulse_reset(1'b0, 1'b1, 4.0 * period_ns);
+    @(posedge s_axil_aclk);
+    model.set_retry_limit(test_limits[5:4], RESET_LIMITS[5:4]);
+    @(posedge s_axil_aclk);
+    csr_checks = 1'b1;
+    cleared = '0;
+    expect_base(cleared, "base after an AXI4-Lite reset with a fetch held");
+    base_write(1'b0, base, SLVERR, "base write after an AXI4-Lite reset with a fetch held");
+    base_write(1'b1, base, SLVERR, "base write after an AXI4-Lite reset with a fetch held");
+    expect_base(cleared, "base after refused writes");
+    memory.make_read_due_at(dest, cycle);
+    await_fill(dest, fills_before, "base guard after an AXI4-Lite reset", filled);
+    memory.read_latency_min = 4;
+    memory.read_latency_max = 30;
+    drain(1000, "base guard across an AXI4-Lite reset");
+    base_write(1'b0, base, OKAY, "base write after the fill");
+    cleared[8:0] = base[8:0];
+    expect_base(cleared, "base after a write after the fill");
+    base_write(1'b0, '0, OKAY, "base write while idle");
+    csr_write(CSR_AGE_TICK, test_age_tick);
+    csr_write(CSR_LIMITS, test_limits);
+    shadow_age_tick = test_age_tick;
+    shadow_limits = test_limits;
+    model.set_retry_limit(shadow_limits[5:4], shadow_limits[5:4]);
+    check_configuration("base guard across an AXI4-Lite reset");
+    memory.any_base = 1'b0;
+  endtask
+
+  // Base writes in traffic, alternating two tables, until base_traffic_on falls. Each is read back, and the table
+  // base watch checks every transfer against the base read. The ports cannot show where the window starts, so a
+  // response that differs from the effect is accepted only on an edge that the fill port allows to be a boundary.
+  bit base_traffic_on   = 1'b0;
+  bit base_traffic_busy = 1'b0;
+
+  task automatic base_writes_in_traffic();
+    logic [16:0]     base;
+    logic [31:0]     held;
+    logic [1:0]      resp;
+    logic [1:0]      effect;
+    longint unsigned completed;
+    int              accepted;
+    int              refused;
+    int              boundaries;
+    int              step;
+    base = TABLE_BASE[39:23];
+    accepted = 0;
+    refused = 0;
+    boundaries = 0;
+    step = 0;
+    memory.any_base = 1'b1;
+    while (base_traffic_on) begin
+      logic [16:0] next;
+      next = base ^ 17'h0_0055;
+
+      // Write, then read the effect back before the watch goes on
+      base_effect_pending = 1'b1;
+      csr.write(CSR_CTX_BASE_LO, base_low(next), 4'hF, step % 3, resp);
+      completed = csr.completed_cycle;
+      csr_read(CSR_CTX_BASE_LO, held);
+      if (held === base_low(next)) begin
+        effect = OKAY;
+        accepted++;
+        base = next;
+      end else if (held === base_low(base)) begin
+        effect = SLVERR;
+        refused++;
+      end else begin
+        effect = SLVERR;
+        fail($sformatf("base write in traffic: CTX_BASE_LO reads %08h, expected %08h or %08h", held, base_low(base),
+                       base_low(next)));
+        base[8:0] = held[31:23];
+      end
+      base_effect_of[completed] = effect;
+      base_effect_pending = 1'b0;
+
+      // Check the response
+      if (resp !== OKAY && resp !== SLVERR) begin
+        fail($sformatf("base write in traffic answered %b", resp));
+      end else if (resp !== effect) begin
+        boundaries++;
+        if (!boundary_possible(completed, effect === OKAY)) begin
+          fail($sformatf("base write in traffic on edge %0d answered %b but was %s, away from a boundary edge",
+                         completed, resp, effect_text(effect === OKAY)));
+        end
+      end
+      wait_cycles(3 + step % 11);
+      step++;
+    end
+    if (base != TABLE_BASE[39:23]) base_write(1'b0, TABLE_BASE[39:23], OKAY, "base write after traffic");
+    $display("cycle %0d: base writes in traffic: %0d accepted, %0d refused, %0d with the other response", cycle,
+             accepted, refused, boundaries);
+    if (accepted == 0 || refused == 0) fail("base writes in traffic were not both accepted and refused");
+    base = TABLE_BASE[39:23];
+    expect_base(base, "base after writes in traffic");
+    memory.any_base = 1'b0;
+    base_traffic_busy = 1'b0;
+  endtask
+`endif
+
   // Main
 
   initial begin
@@ -3110,6 +3869,11 @@ module tcc_tb;
       default:      fail($sformatf("unknown test %s", test));
     endcase
     drain(4000, "end of test");
+`ifdef TCC_METAL_REVISION
+    check_table_accesses();
+    $display("cycle %0d: table base watch: %0d AR and AW transfers checked against CTX_BASE, %0d write-backs %s",
+             cycle, table_checks, table_pairs, "against their fetch");
+`endif
     model.final_check();
     if (error_count == 0) begin
       $display("test %s: %0d requests, %0d transmit words, %0d completions", test, host.accepted_count,
