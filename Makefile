@@ -15,10 +15,11 @@ SIGNOFF_FLAGS :=
 
 include tools/tools.mk
 -include flow/flow.mk
--include flow/views.mk
 include tests/checks.mk
 include tests/bench.mk
 -include flow/eco.mk
+-include flow/metal.mk
+-include flow/views.mk
 
 # RTL of a level, as its design.json lists it
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -116,17 +117,18 @@ model:
 # run on the final layouts. Each step runs even after another has failed, and the summary lists every failure, which
 # is the next work.
 SIGNOFF_BUILD := synth-slice synth-top equiv-slice equiv-slice-place equiv-top final-slice abstract-slice \
-  picture-slice-final final-top picture-top-final eco-top views
+  picture-slice-final final-top picture-top-final eco-top synth-top-metal metal-top views
 SIGNOFF_LEVEL_RUNS := signoff-run-tcc_slice signoff-run-tcc_top
 SIGNOFF_CHECKS := bumps-top-check check-floorplan-slice-final check-floorplan-top-final check-scan-final \
   check-reset-x-final check-vt check-clock check-flat-timing check-ir check-selftest check-floorplan-selftest \
-  equiv-top-final equiv-top-eco check-eco check-eco-selftest views-selftest check-spares bench-latency
+  equiv-top-final equiv-top-eco check-eco check-eco-selftest equiv-top-metal check-metal views-selftest check-spares \
+  bench-latency
 .PHONY: $(SIGNOFF_LEVEL_RUNS)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); failures=""; \
-	 for step in build $(SIGNOFF_LEVEL_RUNS) signoff-run-tcc_top_eco $(SIGNOFF_CHECKS); do \
+	 for step in build $(SIGNOFF_LEVEL_RUNS) signoff-run-tcc_top_eco signoff-run-tcc_top_metal $(SIGNOFF_CHECKS); do \
 	   echo "signoff: step $$step"; step_start=$$(date +%s); \
 	   if [ $$step = build ]; then targets="$(SIGNOFF_BUILD)"; else targets=$$step; fi; \
 	   if $(MAKE) --no-print-directory $$targets; then result=passed; \
@@ -212,3 +214,4 @@ ci-early: early
 
 ci-bench:
 	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory bench-metal

@@ -11,6 +11,7 @@ VIEWS_BUDGETS_SHIFT := * 4000
 VIEWS_BUDGETS_tcc_slice := * 500
 VIEWS_BUDGETS_tcc_top := host_req_* 560 host_cpl_* 560 fab_tx_* 500 fab_rsp_* 500 m_axi_* 625 s_axil_* 1250 scan_* 500
 VIEWS_BUDGETS_tcc_top_eco := $(subst fab_tx_* 500 fab_rsp_* 500,fab_tx_* 650 fab_rsp_* 650,$(VIEWS_BUDGETS_tcc_top))
+VIEWS_BUDGETS_tcc_top_metal := $(VIEWS_BUDGETS_tcc_top_eco)
 
 # Kit views that the check reads beside the hand-off netlist, at the slow corner
 VIEWS_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -22,6 +23,7 @@ VIEWS_KIT_LIBS := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, 
 # input of the first flop of each top chain, and the slices' scan_in pins, have no path.
 VIEWS_UNTIMED_tcc_top_func := */SI u_slice*/scan_in*
 VIEWS_UNTIMED_tcc_top_eco_func := $(VIEWS_UNTIMED_tcc_top_func)
+VIEWS_UNTIMED_tcc_top_metal_func := $(VIEWS_UNTIMED_tcc_top_func)
 
 VIEWS_SRAM_tcc_slice := fakeram_256x64
 VIEWS_SRAM_tcc_top := fakeram_256x128
@@ -99,8 +101,12 @@ $(eval $(call views_level,tcc_top_eco,tcc_top,$(VIEWS_ECO_DIR),$(VIEWS_ECO_DIR)/
   $(wildcard $(addprefix $(VIEWS_ECO_DIR)/,6_final.def 6_final.v 6_final.gds tcc_top.sdc)) \
   $(VIEWS_OUT)/tcc_slice/manifest.txt))
 
-.PHONY: views views-slice views-top views-top-eco views-selftest
-views: views-slice views-selftest views-top views-top-eco
+$(eval $(call views_level,tcc_top_metal,tcc_top,$(METAL_OUT),$(METAL_SDC),$(VIEWS_OUT)/tcc_slice,views-top-metal, \
+  $(METAL_OUT)/6_final.def $(METAL_OUT)/6_final.v $(METAL_OUT)/6_final.gds $(VIEWS_OUT)/tcc_slice/manifest.txt))
+
+.PHONY: views views-slice views-top views-top-eco views-top-metal views-selftest
+views: views-slice views-selftest views-top views-top-eco views-top-metal
+views-top-metal: $(VIEWS_OUT)/tcc_top_metal/manifest.txt
 views-slice: $(VIEWS_OUT)/tcc_slice/manifest.txt
 views-top: $(VIEWS_OUT)/tcc_top/manifest.txt
 

@@ -31,7 +31,7 @@ TIE_PIN = "L"
 PLACED_STATUSES = ("FIXED", "PLACED")
 
 SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)")
-TIE_NET = re.compile(r"spare_(\d+)_lo")
+TIE_NET = re.compile(r"spare_(\d+)_(?:lo|hi)")
 LEF_SECTIONS = ("LAYER", "VIA", "VIARULE", "NONDEFAULTRULE")
 LEF_BLOCKS = ("UNITS", "SPACING", "PROPERTYDEFINITIONS", "DIELECTRIC", "IRDROP", "NOISETABLE", "CORRECTIONTABLE")
 DEF_SKIPPED = ("PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES", "BLOCKAGES",
@@ -358,8 +358,8 @@ def parse_statement(design, tokens):
 
 # Spare set checks
 
-def check_sets(design, macros):
-    """Group the spare cells into sets and list every break of the convention."""
+def check_sets(design, macros, used):
+    """Group the spare cells into sets and list every break of the convention, where used cells are wired."""
     problems = []
     sets = {}
     for name, component in design.spares.items():
@@ -386,6 +386,8 @@ def check_sets(design, macros):
     for instance, pin, net in design.spare_pins:
         if instance in design.spares:
             pin_nets.setdefault((instance, pin), []).append(net)
+    for name in sorted(set(used) - set(design.spares)):
+        problems.append(f"the patch uses {name}, which is no spare cell")
     for name, component in sorted(design.spares.items()):
         number, kind = SPARE_NAME.fullmatch(name).groups()
         tie_net = f"spare_{number}_lo"
@@ -396,6 +398,17 @@ def check_sets(design, macros):
             if view["use"] in ("POWER", "GROUND"):
                 continue
             nets = pin_nets.pop((name, pin), [])
+            if name in used:
+                # a used cell drives one net of its own and takes any net, or its set's ties, on its inputs
+                if view["direction"] == "OUTPUT" and (len(nets) != 1 or TIE_NET.fullmatch(nets[0])):
+                    problems.append(f"used cell {name} drives {' and '.join(nets) or 'no net'} from {pin}")
+                elif view["direction"] != "OUTPUT" and len(nets) != 1:
+                    problems.append(f"input {name} {pin} of a used cell is on {' and '.join(nets) or 'no net'}")
+                elif nets and TIE_NET.fullmatch(nets[0]) and TIE_NET.fullmatch(nets[0]).group(1) != number:
+                    problems.append(f"input {name} {pin} is on another set's tie net {nets[0]}")
+                continue
+            if kind == "tiehi" and view["direction"] == "OUTPUT" and nets == [f"spare_{number}_hi"]:
+                continue
             if view["direction"] == "OUTPUT":
                 if kind == TIE_KIND and pin == TIE_PIN:
                     if nets != [tie_net]:
@@ -544,6 +557,7 @@ def main():
     parser.add_argument("--within-um", type=float, default=25.0)
     parser.add_argument("--max-um", type=float, default=30.0)
     parser.add_argument("--table", help="reStructuredText table file to write")
+    parser.add_argument("--used", help="table of the spare cells that a metal revision wired, from metal_patch.py")
     arguments = parser.parse_args()
 
     # Remove an older table first, so that a failing run leaves none
@@ -575,7 +589,15 @@ def main():
                 raise CheckError(f"macro {block.master} has no SIZE in its LEF")
 
         # Check the sets
-        sets, problems = check_sets(design, macros)
+        used = {}
+        if arguments.used:
+            with open(arguments.used) as table:
+                header = table.readline().rstrip("\n").split("\t")
+                for line in table:
+                    row = dict(zip(header, line.rstrip("\n").split("\t")))
+                    used[row["spare"]] = row["function"]
+            note(f"{len(used)} spare cells used by {arguments.used}")
+        sets, problems = check_sets(design, macros, used)
         statuses = Counter(component.status for component in design.spares.values())
         placement = ", ".join(f"{status} {count}" for status, count in sorted(statuses.items()))
         note(f"{len(design.spares)} spare cells in {len(sets)} sets" + (f", {placement}" if placement else ""))
@@ -655,10 +677,22 @@ def main():
                 ("Worst distance to a set", f"{worst[0]:.1f} um at ({worst[1]:.1f}, {worst[2]:.1f})"),
                 (f"Samples within {arguments.within_um:g} um", f"{share:.1f}% of {samples}"),
             ]
+            if used:
+                kinds_used = Counter(SPARE_NAME.fullmatch(name).group(2) for name in used)
+                summary += [
+                    ("Cells used", f"{len(used)} in {len({SPARE_NAME.fullmatch(name).group(1) for name in used})} sets"),
+                    ("Used by kind", ", ".join(f"{kind} {count}" for kind, count in sorted(kinds_used.items()))),
+                    ("Free by kind", ", ".join(f"{kind} {len(sets) - kinds_used.get(kind, 0)}" for kind in SPARE_MIX
+                                               if kind not in ("tiehi", "tielo"))),
+                ]
             positions = [(number, f"{x:.1f}", f"{y:.1f}") for number, (x, y) in sorted(places.items())]
             text = [f".. Generated by scripts/report_spares.py from {arguments.def_path}", ""]
             text += simple_table(f"Spare cells of {arguments.level}", ("Item", "Value"), summary)
             text += simple_table(f"Spare sets of {arguments.level}", ("Set", "x (um)", "y (um)"), positions)
+            if used:
+                rows = [(name, function) for name, function in sorted(used.items())]
+                text += simple_table(f"Spare cells used by the metal revision of {arguments.level}",
+                                     ("Cell", "Function"), rows)
             try:
                 Path(arguments.table).write_text("\n".join(text))
             except OSError as error:
