@@ -20,7 +20,7 @@ USES = {
     "nand2": [("nand2", {"A": 0, "B": 1})],
     "nor2": [("nor2", {"A": 0, "B": 1})],
     "aoi22": [("nand2", {"A1": 0, "A2": 1}), ("nor2", {"A1": 0, "A2": 0, "B1": 1, "B2": 1})],
-    "oai22": [("nand2", {"A1": 0, "B1": 1})],
+    "oai22": [("nand2", {"A1": 0, "B1": 1}), ("ao21n", {"A1": 0, "A2": 1, "B1": 2, "B2": 2})],
     "ao22": [("and2", {"A1": 0, "A2": 1}), ("or2", {"A1": 0, "A2": 0, "B1": 1, "B2": 1}),
              ("ao21", {"A1": 0, "A2": 1, "B1": 2, "B2": 2})],
     "inv0": [("inv", {"A": 0})],
@@ -41,10 +41,17 @@ FAST_PULL = 0.6
 GROUP_PULL = 0.3
 # Registers nearer the slave than this get an inverter pair for hold
 HOLD_UM = 40.0
-# Sets nearest the slave, kept for the OR after the registers
-SLAVE_SETS = 3
-# East edge of the column that holds the miss handler, the engines and the registers
+# A flip-flop output with more loads than this is a tap of last resort, at this extra cost
+FANOUT_LIMIT = 4
+CROWDED_UM = 40.0
+# A copy of a register that drives more pins than this is crowded: a new branch slows every pin's slew, so its first
+# spare must lie within NEAR_UM of its driver; where none is free, the log says so and the tap stays on it
+SHADOW_FANOUT = 6
+NEAR_UM = 14.0
+# East edge of the column that holds the miss handler, the engines and the registers, and the line between the sets
+# of the two groups
 WEST_UM = 115.0
+SPLIT_UM = 45.0
 # Cost of each cell already taken in a set, which spreads the patch so the router can reach every pin
 CROWD_UM = 2.0
 
@@ -334,6 +341,10 @@ def main():
 
     def add_gate(function, inputs, label, pull=0.5, near=None):
         number, kind, use = take(function, inputs, pull, near)
+        return place_gate(number, kind, use, inputs, label)
+
+    def place_gate(number, kind, use, inputs, label):
+        function = use[0]
         place = sets[number][kind]
         output = f"metal_{len(gates):02d}_{function}"
         gates.append({"set": number, "kind": kind, "function": function, "use": use, "inputs": inputs,
@@ -342,7 +353,114 @@ def main():
         gate_places[output] = place
         return output
 
+    def is_crowded(net):
+        return net in driver and len(loads.get(net, [])) > SHADOW_FANOUT
+
+    # Taps of the base in use: each a net and its polarity
+    taps = []
+
+    # Tap a register, or where every copy of it has wire on a held layer, a spare flop beside it that takes the same
+    # data on a leaf of the same clock
+    def tap_register(name, what):
+        # take the copy of the register's output that a new branch loads least: a buffered copy near free spares
+        # rather than a flip-flop's own output that already drives many pins, and no copy from a cell of a third of
+        # the unit drive
+        value = state(name)
+        found = [(net, 1) for net in by_value.get(value, [])] + [(net, 0) for net in by_value.get(~value & MASK, [])]
+        found = [(net, polarity) for net, polarity in found
+                 if net in driver and net not in held and not re.search(r"xp\d", master_of[driver[net][0]])]
+
+        def load_cost(item):
+            net = item[0]
+            spares = [sets[number]["tielo"] for number, kinds in free.items() if kinds & {"nand2", "nor2"}]
+            distance = min(math.dist(place_of_net(net), place) for place in spares)
+            crowded = len(loads.get(net, [])) > FANOUT_LIMIT and master_of[driver[net][0]].startswith("SDF")
+            return distance + (CROWDED_UM if crowded else 0.0) + (100.0 if is_crowded(net) else 0.0)
+
+        net, polarity = (min(found, key=load_cost) if found else (None, None))
+        if net is not None:
+            log(f"tap {what}: net {net} ({'true' if polarity else 'complement'}) driven by {driver[net][0]} "
+                f"({master_of[driver[net][0]]}, {len(loads.get(net, []))} loads)")
+        if net is None:
+            flop = register(name)
+            data, clock = pins_of[flop]["D"], pins_of[flop]["CLK"]
+            if data in held:
+                raise SystemExit(f"metal_patch: FAIL {flop} and its data net {data} have wire on a held layer")
+            if clock in held:
+                leaves = [other for other in driver if re.fullmatch(r"clknet_leaf_\d+_clk", other)
+                          and other not in held]
+                clock = min(leaves, key=lambda other: math.dist(place_of_net(other), places[flop]))
+            net = add_gate("flop", [data, clock], f"copy of {what}", near=places[flop])
+            polarity = 0
+            log(f"tap {what}: a spare flop takes the data {data} of {flop} on clock net {clock}")
+        taps.append((what, net, polarity))
+
+    tap_register("u_miss_handler.record_valid_q", "record valid")
+    for bit in range(3):
+        tap_register(f"u_miss_handler.u_fetch_engine.u_queue.count_q[{bit}]", f"fetch queue {bit}")
+    for engine, label in (("u_fetch_engine", "read"), ("u_writeback_engine", "write")):
+        for index in range(16):
+            tap_register(f"u_miss_handler.{engine}.u_id_pool.busy_q[{index}]", f"{label} ID {index} held")
+
+    # A crowded copy takes its first spare beside its driver: two of one polarity merge in a gate within NEAR_UM of
+    # both, or one is buffered there; the gate's output then carries the pair to the rest of the tree
+    def merge_crowded(pool, label):
+        rest = [(net, polarity, 1) for net, polarity in pool if not is_crowded(net)]
+        waiting = [(net, polarity) for net, polarity in pool if is_crowded(net)]
+        while waiting:
+            net, polarity = waiting.pop(0)
+            here = places[driver[net][0]]
+            partners = sorted((item for item in waiting if item[1] == polarity),
+                              key=lambda item: math.dist(places[driver[item[0]][0]], here))
+            functions = ("nor2", "or2") if polarity else ("nand2", "and2")
+            best = None
+            for other in partners[:1]:
+                there = places[driver[other[0]][0]]
+                for number, kinds in free.items():
+                    for kind in kinds:
+                        for use in USES.get(kind, []):
+                            place = sets[number][kind]
+                            if use[0] in functions and max(math.dist(place, here), math.dist(place, there)) <= NEAR_UM:
+                                cost = math.dist(place, here) + math.dist(place, there)
+                                if best is None or cost < best[0]:
+                                    best = (cost, number, kind, use, other)
+            if best:
+                _, number, kind, use, other = best
+                free[number].discard(kind)
+                waiting.remove(other)
+                output = place_gate(number, kind, use, [net, other[0]], label)
+                rest.append((output, 1 if use[0] in ("or2", "nand2") else 0, 2))
+                log(f"crowded taps {net} and {other[0]} meet in spare_{number}_{kind} ({use[0]})")
+                continue
+            for kind in ("buf", "inv0", "inv1"):
+                near = [number for number, kinds in free.items()
+                        if kind in kinds and math.dist(sets[number][kind], here) <= NEAR_UM]
+                if near:
+                    number = min(near, key=lambda number: math.dist(sets[number][kind], here))
+                    free[number].discard(kind)
+                    output = place_gate(number, kind, USES[kind][0], [net], f"drive {label}")
+                    rest.append((output, polarity if kind == "buf" else 1 - polarity, 1))
+                    log(f"crowded tap {net} is driven on by spare_{number}_{kind}")
+                    break
+            else:
+                rest.append((net, polarity, 1))
+                log(f"crowded tap {net} has no spare free within {NEAR_UM:.0f} um of its driver")
+        return rest
+
+    # The groups of taps, each registered a cycle late, and the sets that each group's OR keeps to: the write-back
+    # engine's ID pool lies west of the fetch engine's, so the write-backs take the sets west of x = SPLIT_UM and the
+    # fetches those east of it, which keeps both trees beside their taps
+    groups = [(("write ID",), "write-backs in flight", lambda place: place[0] <= SPLIT_UM),
+              (("record valid", "fetch queue", "read ID"), "records and fetches in flight",
+               lambda place: SPLIT_UM <= place[0] <= WEST_UM)]
+    merged = {}
+    for labels, label, _ in groups:
+        group = [(net, polarity) for what, net, polarity in taps
+                 if what in labels or what.startswith(tuple(name + " " for name in labels))]
+        merged[label] = merge_crowded(group, label)
+
     # Registers: refuse a base write while the base is in use
+    csr_first = len(gates)
     # The registers' gates take the spares beside the slave first; the OR of the taps then runs towards them. The
     # CTX_BASE_HI gate's enable has wire on M6, so its AND term is gated at the driving cell's input instead.
     low_enable = pin_net("u_csr.u_base_low_gate.u_icg", "ENA")
@@ -371,9 +489,17 @@ def main():
                         near=places["u_csr.u_base_low_gate.u_icg"])
     high_n = add_gate("inv", [high_a2], "no CTX_BASE_HI write term", near=places[high_driver])
     high_term = add_gate("nor2", [high_n, "REFUSAL"], "CTX_BASE_HI write term", near=places[high_driver])
+    # base write = A1 & A2 | low enable, from the complements beside the CTX_BASE_HI driver, so that its weak A2
+    # driver gains one short branch alone
+    complements = [net for net in by_value.get(~values[high_a1] & MASK, []) if net in driver and net not in held]
+    if complements:
+        high_a1_n = min(complements, key=lambda net: math.dist(places[driver[net][0]], places[high_driver]))
+        log(f"tap the complement of {high_a1}: net {high_a1_n} driven by {driver[high_a1_n][0]}")
+    else:
+        high_a1_n = add_gate("inv", [high_a1], "no CTX_BASE_HI strobe", near=places[high_driver])
+    base_write = add_gate("ao21n", [high_a1_n, high_n, low_n], "base write", near=places[high_driver])
     refuse_n = add_gate("nand2", ["BASE_IN_USE", reset_net], "no refusal")
     refuse = add_gate("inv", [refuse_n], "refusal")
-    base_write = add_gate("ao21", [high_a1, high_a2, low_enable], "base write")
     for gate in gates:
         gate["inputs"] = [{"REFUSAL": refuse, "BASE_WRITE": base_write}.get(signal, signal)
                           for signal in gate["inputs"]]
@@ -393,51 +519,15 @@ def main():
         id_gate = add_gate("or2", [id_data, zero_net], "ID[0]", near=places[id_register])
     loads_moved = [("u_csr.u_base_low_gate.u_icg", "ENA", low_gate), (high_driver, "A2", high_term),
                    (error_register, "D", error_gate), (id_register, "D", id_gate)]
-    csr_gates = len(gates)
+    csr_gates = len(gates) - csr_first
     log(f"registers: {csr_gates} gates")
-
-    # Taps of the base in use: each a net and its polarity
-    taps = []
-
-    # Tap a register, or where every copy of it has wire on a held layer, a spare flop beside it that takes the same
-    # data on a leaf of the same clock
-    def tap_register(name, what):
-        net, polarity = pin_net(register(name), "QN"), 0
-        if net in held:
-            net, polarity = net_with(state(name), what, near=places[register(name)])
-            # a copy from a cell of a third of the unit drive is too weak for a new branch
-            if net is not None and re.search(r"xp\d", master_of[driver[net][0]]):
-                log(f"tap {what}: the nearest copy {net} is driven by {master_of[driver[net][0]]}")
-                net = None
-        else:
-            log(f"tap {what}: net {net}, the output of {register(name)}")
-        if net is None:
-            flop = register(name)
-            data, clock = pins_of[flop]["D"], pins_of[flop]["CLK"]
-            if data in held:
-                raise SystemExit(f"metal_patch: FAIL {flop} and its data net {data} have wire on a held layer")
-            if clock in held:
-                leaves = [other for other in driver if re.fullmatch(r"clknet_leaf_\d+_clk", other)
-                          and other not in held]
-                clock = min(leaves, key=lambda other: math.dist(place_of_net(other), places[flop]))
-            net = add_gate("flop", [data, clock], f"copy of {what}", near=places[flop])
-            polarity = 0
-            log(f"tap {what}: a spare flop takes the data {data} of {flop} on clock net {clock}")
-        taps.append((what, net, polarity))
-
-    tap_register("u_miss_handler.record_valid_q", "record valid")
-    for bit in range(3):
-        tap_register(f"u_miss_handler.u_fetch_engine.u_queue.count_q[{bit}]", f"fetch queue {bit}")
-    for engine, label in (("u_fetch_engine", "read"), ("u_writeback_engine", "write")):
-        for index in range(16):
-            tap_register(f"u_miss_handler.{engine}.u_id_pool.busy_q[{index}]", f"{label} ID {index} held")
 
     # OR of a group of taps: the nearest two signals of one polarity merge first, weighed by how many taps each
     # holds so that the tree stays balanced; two complements meet in a NAND or an AND and two true signals in a NOR
     # or an OR, whichever spare lies nearer, placed between them a little towards the registers
     def reduce(pool, label, pull=PULL, toward=None):
         toward = toward or target
-        nodes = [(net, polarity, 1) for net, polarity in pool]
+        nodes = [(item[0], item[1], item[2] if len(item) > 2 else 1) for item in pool]
         while len(nodes) > 1:
             best = None
             for first in range(len(nodes)):
@@ -468,31 +558,26 @@ def main():
     # The registers hold what was in use a cycle before, as the revision's RTL does; only the record register also
     # counts in the cycle itself. Each group's OR and register keep to the sets nearest its taps, with a whole cycle
     # of their own, and the OR after the registers then runs to the slave over the csr_clk path.
-    groups = [(("record valid", "fetch queue", "read ID"), "records and fetches in flight"),
-              (("write ID",), "write-backs in flight")]
     leaves = [other for other in driver if re.fullmatch(r"clknet_leaf_\d+_clk", other) and other not in held]
     logic_kinds = ("nand2", "nor2", "aoi22", "oai22", "ao22")
 
-    # Build each group's OR first, away from the sets nearest the slave, and register it beside its root
+    # Build each group's OR from its crowded taps' first gates and its other taps, and register it beside its root
     outputs = []
-    slave_sets = sorted(free, key=lambda number: math.dist(sets[number]["tielo"], target))[:SLAVE_SETS]
-    for labels, label in groups:
-        group = [(net, polarity) for what, net, polarity in taps
-                 if what in labels or what.startswith(tuple(name + " " for name in labels))]
-        region = lambda place: place[0] <= WEST_UM and not any(sets[number]["tielo"] == place
-                                                              for number in slave_sets)
+    for labels, label, group_region in groups:
+        group = merged[label]
+        region = group_region
         net, polarity = reduce(group, label, pull=0.0)
         if not polarity:
             net = add_gate("inv", [net], label, near=place_of(net))
         # clock the register from the leaf of the registers it watches, so that no skew is lost between them
-        sources = [pins_of[driver[tap][0]].get("CLK") for tap, _ in group if tap in driver]
+        sources = [pins_of[driver[tap][0]].get("CLK") for tap, *_ in group if tap in driver]
         sources = [clock for clock in sources if clock in leaves]
         if sources:
             clock = max(set(sources), key=sources.count)
         else:
             clock = min(leaves, key=lambda other: math.dist(place_of_net(other), place_of(net)))
         flop = add_gate("flop", [net, clock], f"{label}, a cycle late", near=place_of(net))
-        log(f"register {label}: {len(group)} inputs, register in {gates[-1]['set']} on clock net {clock}")
+        log(f"register {label}: {sum(item[2] for item in group)} taps, register in {gates[-1]['set']} on clock net {clock}")
         # delay a register close to the slave, whose clock runs ahead of csr_clk, for hold
         if math.dist(place_of(flop), target) <= HOLD_UM:
             for _ in range(2):

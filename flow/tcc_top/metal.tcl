@@ -96,15 +96,77 @@ dict for {name net} $rerouted {
   }
 }
 write_def $flow_out/6_patched.def
+flow_note "saved $flow_out/6_patched.def"
+
+# Nets that pass within 2 um of the spares taken, with wire there on M1 to M3 and none on V5 or above, stay regular:
+# the router may move them on the layers that the revision changes to make room at the spares' pins, and the splice
+# takes their wires with the patch's. Every other net is held.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set windows [dict create]
+foreach gate $metal_gates {
+  set name [lindex $gate 0]
+  regexp {^spare_(\d+)_} $name -> set_number
+  set box [[$block findInst $name] getBBox]
+  set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  if {[dict exists $windows $set_number]} {
+    lassign [dict get $windows $set_number] x1 y1 x2 y2
+    lassign $window a1 b1 a2 b2
+    set window [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+  }
+  dict set windows $set_number $window
+}
+set windows [dict values $windows]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set freed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $patch_nets $name] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set near 0
+  set high 0
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[[$via getTopLayer] getRoutingLevel] >= 6} {
+        set high 1
+        break
+      }
+      continue
+    }
+    set level [[$shape getTechLayer] getRoutingLevel]
+    if {$level >= 6} {
+      set high 1
+      break
+    }
+    if {$level <= 3 && !$near} {
+      foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {$near && !$high} {
+    dict set patch_nets $name $net
+    incr freed
+  }
+}
 set file [open $flow_out/patch_nets.txt w]
 puts $file [join [lsort [dict keys $patch_nets]] "\n"]
 close $file
-flow_note "saved $flow_out/6_patched.def and the names of [dict size $patch_nets] nets to route"
+flow_note "nets: $freed nets beside the spares taken stay regular; [dict size $patch_nets] nets to route and splice"
 
 # Hold every other net: its wires become special wires, which the router keeps and routes around
 # The router moves sound wires of regular nets to make way, also on the layers that the revision must keep.
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
 set held 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -133,6 +195,39 @@ foreach net [$block getNets] {
   incr held
 }
 flow_note "nets: $held nets held as special wires"
+
+# Keep the patch's wires a track away from the clock nets' long runs on M4 and M5: a new wire beside a clock wire at
+# the least spacing couples into it and moves the clock's arrival. Each clock wire there gets a blockage one pitch
+# wider on each side across its run, which the route alone sees: the patched DEF is written before it.
+set shields 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni {M4 M5}} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      if {$x2 - $x1 >= $y2 - $y1} {
+        odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $pitch}] $x2 [expr {$y2 + $pitch}]
+      } else {
+        odb::dbObstruction_create $block $layer [expr {$x1 - $pitch}] $y1 [expr {$x2 + $pitch}] $y2
+      }
+      incr shields
+    }
+  }
+}
+flow_note "nets: $shields clock wires on M4 and M5 kept a track clear of the patch"
 
 # Route the patch's nets alone, below the held layers
 set_routing_layers -signal $route(min_layer)-M5 -clock $route(clock_min_layer)-M5
