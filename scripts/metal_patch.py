@@ -41,6 +41,8 @@ FAST_PULL = 0.6
 GROUP_PULL = 0.3
 # Registers nearer the slave than this get an inverter pair for hold
 HOLD_UM = 40.0
+# Weight of the distance from a group register to the nearest register of its clock leaf
+LEAF_WEIGHT = 2.0
 # A flip-flop output with more loads than this is a tap of last resort, at this extra cost
 FANOUT_LIMIT = 4
 CROWDED_UM = 40.0
@@ -356,6 +358,23 @@ def main():
     def is_crowded(net):
         return net in driver and len(loads.get(net, [])) > SHADOW_FANOUT
 
+    # The leaf of clk for a new flop: an ungated leaf net with no wire on a held layer that clocks registers itself,
+    # whose register nearest the flop is nearest of all, so the flop's clock arrives with theirs inside the tree's
+    # window. A leaf that drives clock gates alone arrives a gate's delay early.
+    leaf_sinks = {}
+    for net in driver:
+        if re.fullmatch(r"clknet_leaf_\d+_clk", net) and net not in held:
+            sinks = [places[name] for master, name, pin in loads.get(net, [])
+                     if pin == "CLK" and re.match(r"(SDF|DFF)", master) and name in places]
+            if sinks:
+                leaf_sinks[net] = sinks
+
+    def leaf_distance(net, place):
+        return min(math.dist(sink, place) for sink in leaf_sinks[net])
+
+    def leaf_for(place):
+        return min(leaf_sinks, key=lambda net: leaf_distance(net, place))
+
     # Taps of the base in use: each a net and its polarity
     taps = []
 
@@ -387,9 +406,7 @@ def main():
             if data in held:
                 raise SystemExit(f"metal_patch: FAIL {flop} and its data net {data} have wire on a held layer")
             if clock in held:
-                leaves = [other for other in driver if re.fullmatch(r"clknet_leaf_\d+_clk", other)
-                          and other not in held]
-                clock = min(leaves, key=lambda other: math.dist(place_of_net(other), places[flop]))
+                clock = leaf_for(places[flop])
             net = add_gate("flop", [data, clock], f"copy of {what}", near=places[flop])
             polarity = 0
             log(f"tap {what}: a spare flop takes the data {data} of {flop} on clock net {clock}")
@@ -432,7 +449,8 @@ def main():
                 rest.append((output, 1 if use[0] in ("or2", "nand2") else 0, 2))
                 log(f"crowded taps {net} and {other[0]} meet in spare_{number}_{kind} ({use[0]})")
                 continue
-            for kind in ("buf", "inv0", "inv1"):
+            # an inverter first, which leaves the set's buffer to drive a long wire of the tree
+            for kind in ("inv1", "inv0", "buf"):
                 near = [number for number, kinds in free.items()
                         if kind in kinds and math.dist(sets[number][kind], here) <= NEAR_UM]
                 if near:
@@ -558,26 +576,31 @@ def main():
     # The registers hold what was in use a cycle before, as the revision's RTL does; only the record register also
     # counts in the cycle itself. Each group's OR and register keep to the sets nearest its taps, with a whole cycle
     # of their own, and the OR after the registers then runs to the slave over the csr_clk path.
-    leaves = [other for other in driver if re.fullmatch(r"clknet_leaf_\d+_clk", other) and other not in held]
     logic_kinds = ("nand2", "nor2", "aoi22", "oai22", "ao22")
 
-    # Build each group's OR from its crowded taps' first gates and its other taps, and register it beside its root
+    # Take each group's register first: the free flop of the group's sets nearest the centroid of its taps and, at
+    # LEAF_WEIGHT, nearest a register of an ungated leaf that it may join, so that its clock arrives with theirs.
+    # The group's OR is then built towards it.
     outputs = []
     for labels, label, group_region in groups:
         group = merged[label]
         region = group_region
-        net, polarity = reduce(group, label, pull=0.0)
+        taps_at = [place_of(item[0]) for item in group]
+        centre = tuple(sum(place[axis] for place in taps_at) / len(taps_at) for axis in (0, 1))
+        choices = [(math.dist(sets[number]["flop"], centre) +
+                    LEAF_WEIGHT * leaf_distance(leaf_for(sets[number]["flop"]), sets[number]["flop"]), number)
+                   for number, kinds in free.items() if "flop" in kinds and region(sets[number]["tielo"])]
+        if not choices:
+            raise SystemExit(f"metal_patch: FAIL no free flop for {label}")
+        _, number = min(choices)
+        free[number].discard("flop")
+        clock = leaf_for(sets[number]["flop"])
+        log(f"register {label}: {sum(item[2] for item in group)} taps, register in {number} on clock net {clock}, "
+            f"which has a register {leaf_distance(clock, sets[number]['flop']):.1f} um from it")
+        net, polarity = reduce(group, label, pull=GROUP_PULL, toward=sets[number]["flop"])
         if not polarity:
             net = add_gate("inv", [net], label, near=place_of(net))
-        # clock the register from the leaf of the registers it watches, so that no skew is lost between them
-        sources = [pins_of[driver[tap][0]].get("CLK") for tap, *_ in group if tap in driver]
-        sources = [clock for clock in sources if clock in leaves]
-        if sources:
-            clock = max(set(sources), key=sources.count)
-        else:
-            clock = min(leaves, key=lambda other: math.dist(place_of_net(other), place_of(net)))
-        flop = add_gate("flop", [net, clock], f"{label}, a cycle late", near=place_of(net))
-        log(f"register {label}: {sum(item[2] for item in group)} taps, register in {gates[-1]['set']} on clock net {clock}")
+        flop = place_gate(number, "flop", USES["flop"][0], [net, clock], f"{label}, a cycle late")
         # delay a register close to the slave, whose clock runs ahead of csr_clk, for hold
         if math.dist(place_of(flop), target) <= HOLD_UM:
             for _ in range(2):
@@ -601,7 +624,15 @@ def main():
     for gate in gates:
         for signal in gate["inputs"]:
             signals.setdefault(signal, []).append(gate)
-    for signal, users in list(signals.items()):
+    # The longest wires of the weakest drivers take the free buffers first: a NOR2xp33 spare counts at half again
+    # its wire's length
+    def need(item):
+        signal, users = item
+        driver_gate = next((gate for gate in gates if gate["output"] == signal), None)
+        length = max(math.dist(place_of(signal), user["place"]) for user in users)
+        return -length * (1.5 if driver_gate and driver_gate["kind"] == "nor2" else 1.0)
+
+    for signal, users in sorted(signals.items(), key=need):
         if re.fullmatch(r"clknet_\w+", signal):
             continue
         source = place_of(signal)
