@@ -48,7 +48,7 @@ synth_level = SYNTH_THREADS=$(THREADS) \
 equiv_level = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) \
     EQUIV_LIBS="$(strip $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS))" \
     EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
-    EQUIV_JOB=$(or $(6),$(EQUIV_JOB_$(1))) \
+    EQUIV_JOB=$(strip $(or $(6),$(EQUIV_JOB_$(1)))) \
     tools/equiv/check.sh $(1) $(2) $(3)/stages $(4) $(5)
 
 # Layout and simulation
