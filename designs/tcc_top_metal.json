@@ -25,7 +25,7 @@
     "rtl/top/tcc_event_counters.sv",
     "build/metal/rtl/top/tcc_fetch_engine.sv",
     "rtl/top/tcc_fifo.sv",
-    "rtl/top/tcc_id_pool.sv",
+    "build/metal/rtl/top/tcc_id_pool.sv",
     "rtl/top/tcc_link_dispatch.sv",
     "rtl/top/tcc_link_merge.sv",
     "build/metal/rtl/top/tcc_miss_handler.sv",
@@ -35,7 +35,7 @@
     "rtl/top/tcc_skid_buffer.sv",
     "rtl/top/tcc_slice_edge.sv",
     "build/metal/rtl/top/tcc_top.sv",
-    "rtl/top/tcc_writeback_engine.sv"
+    "build/metal/rtl/top/tcc_writeback_engine.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1050,7 +1050,8 @@ frozen RTL with ``eco/metal_rtl.patch`` applied to a copy
 (``make metal-rtl``). Its design file is ``designs/tcc_top_metal.json``, whose
 testbench is built with the define ``TCC_METAL_REVISION``. The frozen RTL, the
 design files of release 1.2 and their behaviour do not change. The patch adds
-two registers and the gates that section `Base in use`_ describes. What
+two registers, two copy registers in the write-back engine's ID pool and the
+gates that section `Base in use`_ describes. What
 software sees is given in the Transport Context Cache Interface, section
 Registers.
 
@@ -1106,7 +1107,10 @@ no reset.
        ``fetch_queued`` (``queue_valid``) and ``read_ids_held``
        (``id_busy``)
    * - ``writebacks_in_use_q``
-     - Term 4, every bit of ``writeback_pending``
+     - Term 4, every bit of the write-back engine's ``ids_held``: its
+       ``pending``, with IDs 11 and 12 read from two copy registers of the
+       ID pool. Each copy takes the next state of its busy bit, reset
+       included, so the two hold the same value in every cycle
 
 The miss handler makes ``base_in_use`` for the CSR slave as the OR of
 ``record_valid_q`` and the two registers. It is therefore high in cycle k
@@ -1158,9 +1162,12 @@ The new path runs from the record register and the two registers to the
 CSR, all in the west column, and is timed as a ``clk`` to ``csr_clk``
 transfer (section `Transfers between the clocks`_).
 
-The two registers are spare flip-flops of the base layers, wired in metal
-and clocked from leaves of the ``clk`` tree, and the ORs are made of spare
-gates. The registers give the wide ORs of the ID pools a whole ``clk`` cycle
+The two registers and the two copies are spare flip-flops of the base
+layers, wired in metal and clocked from leaves of the ``clk`` tree, and the
+ORs are made of spare gates. The copies exist because every wire of busy
+bits 11 and 12 of the write-back pool lies above M5 in the taped-out layout,
+so the spare cells cannot tap them; each copy takes the busy bit's data
+input instead. The registers give the wide ORs of the ID pools a whole ``clk`` cycle
 of their own. Built from the spare cells, which are spread over the west
 column, those ORs and the slave's gates together could not meet the one
 ``clk`` period of the ``csr_clk`` path. Only the record register must count

@@ -28,19 +28,21 @@
    logic        write_done_q;
    logic        write_error_q;
    logic        b_valid_q;
-@@ -141,6 +146,11 @@
+@@ -141,6 +146,13 @@
    assign write_now    = (aw_held_q | aw_fire) & (w_held_q | w_fire);
    assign write_mapped = write_word inside {AGE_TICK_WORD, LIMITS_WORD, BASE_LOW_WORD, BASE_HIGH_WORD};
  
 +  // A write of CTX_BASE_LO or CTX_BASE_HI that completes while the base is in use changes nothing and returns SLVERR,
 +  // whatever its wstrb. base_in_use is taken at the csr_clk edge that completes the write, which is also a clk edge.
++  // A refusal counts only while the register domain runs, as in the spare gates; no write completes in its reset.
 +  assign base_open     = ~base_in_use;
-+  assign write_refused = write_now & (write_word == BASE_LOW_WORD || write_word == BASE_HIGH_WORD) & base_in_use;
++  assign write_refused = write_now & (write_word == BASE_LOW_WORD || write_word == BASE_HIGH_WORD) & base_in_use &
++                         domain_rst_n;
 +
    // Sequence the write and its response
    always_ff @(posedge csr_clk) begin
      if (!domain_rst_n) begin
-@@ -158,7 +168,7 @@
+@@ -158,7 +170,7 @@
  
    always_ff @(posedge csr_clk) begin
      if (write_now) begin
@@ -49,7 +51,7 @@
      end
    end
  
-@@ -196,7 +206,7 @@
+@@ -196,7 +208,7 @@
  
    tcc_clock_gate u_base_low_gate (
      .clk         (csr_clk),
@@ -58,7 +60,7 @@
      .test_enable (scan_en),
      .gated_clk   (base_low_clk)
    );
-@@ -207,7 +217,7 @@
+@@ -207,7 +219,7 @@
  
    tcc_clock_gate u_base_high_gate (
      .clk         (csr_clk),
@@ -79,7 +81,17 @@
    output logic             fill_error_event
  );
  
-@@ -228,6 +231,9 @@
+@@ -106,7 +109,8 @@
+     .give_back_id (r_id),
+     .available    (id_available),
+     .free_id      (free_id),
+-    .busy         (id_busy)
++    .busy         (id_busy),
++    .held         ()
+   );
+ 
+   // Take the hold and the room for an issue from registers. A head that stays, with no new write-back, can only lose
+@@ -228,6 +232,9 @@
  
    assign fill_done = fill_taken;
  
@@ -89,6 +101,58 @@
    // synopsys translate_off
    // Check nothing until the reset has been low on two edges in a row. The copies of the synchronized reset start
    // random, so one low sample does not show that the reset has acted.
+--- a/rtl/top/tcc_id_pool.sv
++++ b/rtl/top/tcc_id_pool.sv
+@@ -1,6 +1,9 @@
+ // AXI ID pool
+ 
+-module tcc_id_pool (
++module tcc_id_pool #(
++  // IDs whose busy bit is also held in a copy register, read on held
++  parameter logic [15:0] COPIES = '0
++) (
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        take,
+@@ -8,7 +11,9 @@
+   input  logic [3:0]  give_back_id,
+   output logic        available,
+   output logic [3:0]  free_id,
+-  output logic [15:0] busy
++  output logic [15:0] busy,
++  // busy, with the IDs of COPIES taken from their copy registers, which hold the same value every cycle
++  output logic [15:0] held
+ );
+ 
+   logic [15:0] busy_q;
+@@ -39,4 +44,27 @@
+     end
+   end
+ 
++  // A copy register takes the next state of its busy bit, so the two are equal in every cycle. The metal revision
++  // reads IDs 11 and 12 of the write-back pool through copies, because every wire of those two bits lies above M5 in
++  // the taped-out layout, where the revision's spare cells cannot reach them.
++  for (genvar id = 0; id < 16; id++) begin : g_held
++    if (COPIES[id]) begin : g_copy
++      logic copy_q;
++      always_ff @(posedge clk) begin
++        if (!rst_n) begin
++          copy_q <= 1'b0;
++        end else if (take && free_id == 4'(id)) begin
++          copy_q <= 1'b1;
++        end else if (give_back && give_back_id == 4'(id)) begin
++          copy_q <= 1'b0;
++        end else begin
++          copy_q <= busy_q[id];
++        end
++      end
++      assign held[id] = copy_q;
++    end else begin : g_busy
++      assign held[id] = busy_q[id];
++    end
++  end
++
+ endmodule
 --- a/rtl/top/tcc_miss_handler.sv
 +++ b/rtl/top/tcc_miss_handler.sv
 @@ -50,6 +50,8 @@
@@ -100,7 +164,7 @@
    output logic              writeback_error_event
  );
  
-@@ -103,6 +105,10 @@
+@@ -103,6 +105,11 @@
    logic [127:0]       response_rdata;
    logic [15:0]        writeback_pending;
    logic [15:0][19:0]  writeback_dest;
@@ -108,10 +172,11 @@
 +  logic [15:0]        read_ids_held;
 +  logic               fetches_in_use_q;
 +  logic               writebacks_in_use_q;
++  logic [15:0]        writeback_ids_held;
  
    // Land the slices' MSHR releases before the list logic decodes them
    always_ff @(posedge clk) begin
-@@ -315,6 +321,8 @@
+@@ -315,6 +322,8 @@
      .fill_taken        (fill_taken),
      .fill_done         (fill_done),
      .fill_mshr         (fill_mshr),
@@ -120,7 +185,15 @@
      .fill_error_event  (fill_error_event)
    );
  
-@@ -347,6 +355,17 @@
+@@ -331,6 +340,7 @@
+     .request_dest          (record.wb_dest),
+     .request_context       (record.wb_context),
+     .pending               (writeback_pending),
++    .ids_held              (writeback_ids_held),
+     .pending_dest          (writeback_dest),
+     .m_axi_awvalid         (m_axi_awvalid),
+     .m_axi_awready         (m_axi_awready),
+@@ -347,6 +357,17 @@
      .writeback_error_event (writeback_error_event)
    );
  
@@ -130,7 +203,7 @@
 +  // a cycle of their own.
 +  always_ff @(posedge clk) begin
 +    fetches_in_use_q    <= record_valid_q | fetch_queued | (|read_ids_held);
-+    writebacks_in_use_q <= |writeback_pending;
++    writebacks_in_use_q <= |writeback_ids_held;
 +  end
 +
 +  assign base_in_use = record_valid_q | fetches_in_use_q | writebacks_in_use_q;
@@ -164,3 +237,34 @@
      .s_axil_awvalid        (s_axil_awvalid),
      .s_axil_awready        (s_axil_awready),
      .s_axil_awaddr         (s_axil_awaddr),
+--- a/rtl/top/tcc_writeback_engine.sv
++++ b/rtl/top/tcc_writeback_engine.sv
+@@ -12,6 +12,7 @@
+   input  logic [19:0]       request_dest,
+   input  logic [63:0]       request_context,
+   output logic [15:0]       pending,
++  output logic [15:0]       ids_held,
+   output logic [15:0][19:0] pending_dest,
+   output logic              m_axi_awvalid,
+   input  logic              m_axi_awready,
+@@ -46,7 +47,9 @@
+   logic         b_error_q;
+ 
+   // Write IDs, each held with its destination until the B response
+-  tcc_id_pool u_id_pool (
++  tcc_id_pool #(
++    .COPIES       (16'h1800)
++  ) u_id_pool (
+     .clk          (clk),
+     .rst_n        (rst_n),
+     .take         (accept),
+@@ -54,7 +57,8 @@
+     .give_back_id (b_id_q),
+     .available    (id_available),
+     .free_id      (free_id),
+-    .busy         (pending)
++    .busy         (pending),
++    .held         (ids_held)
+   );
+ 
+   // Offer readiness from a register. Without an accept, IDs and skid space only come free, so the registered value
