@@ -52,3 +52,21 @@ tcc_top-eco,setup_slack_ns,0.033312
 tcc_top-eco,synth_cells,38203
 tcc_top-eco,timed_endpoints,66065
 tcc_top-eco,wire_length_um,807666
+tcc_top-metal,bench_hit_latency_cycles,9
+tcc_top-metal,bench_ops_per_kcycle,2000
+tcc_top-metal,bench_random_ops_per_kcycle,1651.8
+tcc_top-metal,bench_response_latency_cycles,8
+tcc_top-metal,cell_area_um2,9082.01
+tcc_top-metal,core_area_um2,97171
+tcc_top-metal,die_area_um2,98669.9
+tcc_top-metal,excepted_endpoints,102
+tcc_top-metal,exceptions,9
+tcc_top-metal,hold_slack_ns,0.007475
+tcc_top-metal,max_delays_ns,1.25
+tcc_top-metal,multicycles,3
+tcc_top-metal,period_ns,1.25
+tcc_top-metal,power_mw,160.386
+tcc_top-metal,setup_slack_ns,0.032373
+tcc_top-metal,synth_cells,38134
+tcc_top-metal,timed_endpoints,66073
+tcc_top-metal,wire_length_um,809744
