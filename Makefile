@@ -212,6 +212,11 @@ ci-views: abstract-slice
 
 ci-early: early
 
+# The metal revision's runs go beside the levels' bench, whose mutants take most of the stage, so CI keeps its time
 ci-bench:
-	$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory bench-metal
+	@mkdir -p $(BUILD)/ci; status=0; \
+	 $(MAKE) --no-print-directory bench-metal > $(BUILD)/ci/bench_metal.log 2>&1 & metal_job=$$!; \
+	 $(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,coverage,mutants || status=1; \
+	 wait $$metal_job || status=1; \
+	 cat $(BUILD)/ci/bench_metal.log; \
+	 exit $$status
