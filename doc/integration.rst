@@ -309,7 +309,9 @@ rows. The tables below are written by
 spares-tables``), and ``make check-spares`` fails where a final layout no
 longer matches them, where a set lacks a kind, where a tie net reaches other
 logic or where part of the rows lies more than 30 um from a set. The ECO
-revision keeps its base's sets unchanged.
+revision keeps its base's sets unchanged. The metal revision takes 71 of the
+top's spare cells; its table, in section `Metal revision`_, lists them and
+those that remain.
 
 .. include:: spares_tcc_slice.rst
 
@@ -331,9 +333,10 @@ that change in the same time step as the edge.
 Hand-off views
 --------------
 
-``make views`` writes the views of the slice, the base top and the ECO top,
-each into a folder of its own. ``make views-slice``, ``make views-top`` and
-``make views-top-eco`` write one folder. The base levels are built through
+``make views`` writes the views of the slice, the base top, the ECO top and
+the metal revision's top, each into a folder of its own. ``make views-slice``,
+``make views-top``, ``make views-top-eco`` and ``make views-top-metal`` write
+one folder. The base levels are built through
 the layout flow first if their final layouts are missing. The ECO revision is
 laid out apart, so ``make views-top-eco`` stops with the list of missing
 files until ``build/tcc_top_eco/`` holds ``6_final.def``, ``6_final.v``,
@@ -345,6 +348,7 @@ Folder                           Revision
 ``build/views/tcc_slice/``       The slice, as used in both revisions
 ``build/views/tcc_top/``         The base top
 ``build/views/tcc_top_eco/``     The ECO top
+``build/views/tcc_top_metal/``   The metal revision's top
 ================================ ==========================================
 
 Each folder holds these files, named after the design (``tcc_top`` in both
@@ -441,3 +445,61 @@ must be proved equivalent to the same RTL. Its views are written from
 read-back check holds its fabric ports to 650 ps. Both revisions are
 delivered, and the base revision is the one to use until the package review
 decides otherwise.
+
+Metal revision
+--------------
+
+The metal revision (release 1.3) changes the ECO revision through the spare
+cells alone, on the ECO revision's taped-out base layers. It is the revision
+to integrate where the base layers of the ECO revision are already made.
+
+* **What changed.** A write of ``CTX_BASE_LO`` or ``CTX_BASE_HI`` while a miss
+  uses the context table base changes nothing and returns SLVERR, whatever
+  its ``wstrb``. The window opens at the edge on which the miss handler's
+  record register takes a miss record and closes one cycle after the fetch's
+  last R transfer and the write-back's B transfer are taken (the
+  specification's section Metal revision gives both ends exactly, and the
+  interface's register rules the outcome of each case). Every other register
+  and every read behave as in the ECO revision. Software that wrote the base
+  only while idle sees no difference.
+* **Revision ID.** ``ID`` reads 0x7CC0_0101; ``ID[7:0]`` is the metal
+  revision, 0x00 in the base and ECO revisions.
+* **Masks.** M2, M3, M4, M5 and the vias V1 to V4 change. Every base layer,
+  M1, and V5 to the pad layer are as in the ECO revision (own wiring check,
+  ``make check-metal-wiring``). No cell is added, removed, moved or resized.
+* **Spare cells used.** The table below lists the spare cells that the
+  revision takes and, from it, those left for a later change. Four spare
+  flops now clock on leaves of ``clk`` (``spare_001_flop``,
+  ``spare_008_flop``, ``spare_009_flop``, ``spare_010_flop``) and are off the
+  scan chains, with ``SE`` and ``SI`` tied low.
+* **Ports, pins, clocks and budgets** are the ECO revision's, and so are its
+  constraints (``build/tcc_top_eco/tcc_top.sdc``) and the fabric budget of
+  650 ps (own check).
+* **Views.** ``make views-top-metal`` writes ``build/views/tcc_top_metal/``
+  with the same files as the other revisions.
+
+Timing and clock figures of the metal revision against its start:
+
+=================================== ======================= =======================
+Figure                              ECO revision (start)    Metal revision
+=================================== ======================= =======================
+Setup WNS, func SS                  +0.0333 ns              +0.0324 ns
+Setup WNS, func TT / FF             +0.225 / +0.330 ns      +0.225 / +0.330 ns
+Hold WNS, func FF                   +7.5 ps                 +7.5 ps
+New paths, worst setup SS           none                    +0.280 ns (into
+                                                            ``ID[0]``)
+New paths, worst hold FF            none                    +78.4 ps (into a
+                                                            spare flop)
+clk insertion at SS (own check)     402.9 to 471.3 ps       402.9 to 471.5 ps
+csr_clk insertion at SS             593.0 to 603.1 ps       593.2 to 603.3 ps
+=================================== ======================= =======================
+
+The start's figures are from the release 1.2 run and the revision's from the
+sign-off run of the trial build of e17be0c (run metal 6 in the run record of
+the metal revision); the clock figures of both are from the own clock check
+on that layout.
+The worst setup path of both is the fill port's ``m_axi_rdata[124]`` into
+``u_r_skid``; its budget is timed from the register clock pin nearest the
+mean clock arrival, which the revision moves to a pin 1.2 ps later at SS.
+
+.. include:: spares_tcc_top_metal.rst
