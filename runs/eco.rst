@@ -88,6 +88,14 @@ The ``input_delay`` items passed again, so the row stays::
     signoff run eco_try.toml --only sdc -j 2 -D sdc=constraints/tcc_top.sdc
     PASS  sdc          20 of 20 items passed, 1227 s
 
+An eighth trial, with version 1.6d, ran on the ECO revision of release 1.2,
+which the release 1.3 build rebuilt byte for byte, with the same ``fab_*``
+entry of 0.65 ns in a copy of the configuration and the base's constraints
+given. The ``input_delay`` items passed again, so the row stays::
+
+    signoff run eco_try.toml --only sdc -j 3 -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 1155 s
+
 make signoff run 3
 ------------------
 
