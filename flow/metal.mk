@@ -174,3 +174,11 @@ bench-metal: $(METAL_RTL)/done $(METAL_SDC)
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/tcc_top_metal.toml --only lock,design,bench --out $(BUILD)/signoff/tcc_top_metal.bench \
 	  -j $(BENCH_JOBS_tcc_top)
+
+# Picture of the patch in the west column: the new nets and the spare cells taken, copied into runs/images
+.PHONY: picture-metal
+picture-metal: $(METAL_OUT)/6_final_patch.png
+$(METAL_OUT)/6_final_patch.png: $(METAL_OUT)/6_final.def $(METAL_OUT)/patch.tsv flow/lib/picture_metal.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_OUT)/6_final.def PICTURE_TABLE=$(METAL_OUT)/patch.tsv PICTURE_OUT=$@ \
+	  PICTURE_RESOLUTION=0.12 PICTURE_AREA="0 80 120 198" $(OPENROAD) -gui -exit -no_init flow/lib/picture_metal.tcl
+	cp $@ runs/images/tcc_top_metal_patch.png
