@@ -340,3 +340,35 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - ECO incremental 21
      - 0
      - slice 58.5% routed, top 73.3%, ECO 1.98% of cells changed
+   * - `metal <metal.rst>`_ 1
+     - metal revision
+     - 9c29fcf
+     - whole sign-off, stopped after the layout and logic checks (FAIL:
+       electrical, routing)
+     - +0.031 (func SS)
+     - 0
+     - +0.007 (FF)
+     - not read
+     - 3 router markers
+     - 67 spare cells in 11 sets
+   * - `metal <metal.rst>`_ 4
+     - metal revision
+     - c766bf6, scratch folder
+     - sign-off of the layout and timing checks; own clock check FAIL
+     - +0.033 (func SS)
+     - 0
+     - +0.007 (FF)
+     - 0 (incremental)
+     - 0
+     - 66 spare cells in 9 sets
+   * - `metal <metal.rst>`_ 6
+     - metal revision
+     - e17be0c, scratch folder
+     - sign-off of electrical, slack, frozen and routing (passed), own
+       wiring, budget and clock checks
+     - +0.032 (func SS)
+     - 0
+     - +0.007 (FF)
+     - 0 (incremental)
+     - 0
+     - 71 spare cells in 10 sets

@@ -369,3 +369,31 @@ clock arrivals at both ends, are ``excerpts/tcc_slice_release_1_2.txt``,
 ``excerpts/tcc_top_release_1_2.txt`` and
 ``excerpts/tcc_top_eco_release_1_2.txt``. This run is the acceptance run of
 release 1.2.
+
+Release 1.3, commit 32dd36c
+---------------------------
+
+A clean clone of commit 32dd36c (metal revision RTL of d7a873c), with an
+empty home folder and the locked copies beside it, ran
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, which now
+also builds the metal revision, runs its whole sign-off and its own checks
+(``equiv-top-metal``, ``check-metal``). When this record was written it had
+reached::
+
+    signoff: step build passed in 1093 s
+    SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: step signoff-run-tcc_slice passed in 882 s
+
+Its build step rebuilt the final DEFs of the slice, the base top and the ECO
+revision byte for byte as the release 1.2 run's (SHA-256 compared), so the
+three levels build as they did in 1.2. The metal revision's final DEF equals
+that of the trial build of e17be0c, on which the sign-off runs of
+``metal.rst`` were made.
+
+Three earlier starts were stopped. The first, from 57c0cbc, because the own
+clock check failed on that patch's registers; the second, from e17be0c,
+because the equivalence macro ran the metal job's file instead of reading it
+(fixed in 678fff0); the third, from 678fff0, because a trial showed that the
+metal revision's sign-off fails ``record`` with no row in
+``runs/signoff.csv`` and fails ``equiv`` and ``rtl`` on the spare flops that
+copy two busy bits, which d7a873c and 32dd36c mend.
