@@ -383,6 +383,19 @@ reached::
     signoff: step build passed in 1093 s
     SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff: step signoff-run-tcc_slice passed in 882 s
+    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: step signoff-run-tcc_top passed in 2198 s
+    SIGNOFF PASS tcc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: step signoff-run-tcc_top_eco passed in 2150 s
+    SIGNOFF PASS tcc_top-metal: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: step signoff-run-tcc_top_metal passed in 2230 s
+
+The own checks that follow were running. The excerpts of the four release
+runs are ``excerpts/tcc_slice_release_1_3.txt``,
+``excerpts/tcc_top_release_1_3.txt``, ``excerpts/tcc_top_eco_release_1_3.txt``
+and ``excerpts/tcc_top_metal_release_1_3.txt``; the metal revision's read
+setup +0.032373 ns at SS, hold +0.007475 ns at FF and 160.386 mW, as the
+trial build's record run did.
 
 Its build step rebuilt the final DEFs of the slice, the base top and the ECO
 revision byte for byte as the release 1.2 run's (SHA-256 compared), so the
