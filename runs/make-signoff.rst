@@ -377,8 +377,7 @@ A clean clone of commit 32dd36c (metal revision RTL of d7a873c), with an
 empty home folder and the locked copies beside it, ran
 ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, which now
 also builds the metal revision, runs its whole sign-off and its own checks
-(``equiv-top-metal``, ``check-metal``). When this record was written it had
-reached::
+(``equiv-top-metal``, ``check-metal``)::
 
     signoff: step build passed in 1093 s
     SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -390,7 +389,24 @@ reached::
     SIGNOFF PASS tcc_top-metal: 31 passed; not applicable: antenna, rebuilt, faults
     signoff: step signoff-run-tcc_top_metal passed in 2230 s
 
-The own checks that follow were running. The excerpts of the four release
+The own checks that follow all passed but one::
+
+    signoff: step check-eco passed in 1228 s
+    signoff: step equiv-top-metal FAILED in 753 s
+    signoff: step check-metal passed in 458 s
+    signoff: step check-spares passed in 2 s
+    bench-latency: 38 passed, 0 failed
+    signoff: total 12254 s
+    signoff: failed steps: equiv-top-metal
+
+The metal revision's own equivalence check ended with no answer (exit 2,
+746 s of search), as listed in ``signoff/pending``
+(``check_equiv_top_metal``); the release run's own ``equiv`` and ``rtl``
+checks of the revision passed. ``check-metal`` read the same clock figures
+as the trial build (clk 402.9 to 471.5 ps at SS). The run took 12,254 s
+against 1.2's 7,358 s: the metal revision's build, sign-off (2,230 s) and own
+checks add about 3,500 s, and CI trials ran beside it for part of the time.
+The excerpts of the four release
 runs are ``excerpts/tcc_slice_release_1_3.txt``,
 ``excerpts/tcc_top_release_1_3.txt``, ``excerpts/tcc_top_eco_release_1_3.txt``
 and ``excerpts/tcc_top_metal_release_1_3.txt``; the metal revision's read
