@@ -372,3 +372,15 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0 (incremental)
      - 0
      - 71 spare cells in 10 sets
+   * - `make-signoff <make-signoff.rst>`_, release 1.3
+     - both, ECO and metal revision
+     - 32dd36c (metal revision RTL of d7a873c), clean clone
+     - ``make signoff`` with ``--release`` at every level (slice PASS, top
+       PASS, ECO PASS, metal revision PASS; own checks passed but the metal
+       revision's own equivalence, no answer) in 12,254 s
+     - slice +0.147, top +0.060, ECO +0.033, metal +0.032
+     - 0
+     - slice +0.016, top +0.007, ECO +0.007, metal +0.007 (FF)
+     - ECO incremental 21, metal 0
+     - 0
+     - metal: 71 spare cells in 10 sets, M2 to M5 and V1 to V4 changed
