@@ -1286,6 +1286,135 @@ module tcc_tb;
     end
   endtask
 
+  // Issue a request that stays unanswered, then evict its destination and wait until the block is idle with only
+  // that request live
+  task automatic issue_and_evict(logic [19:0] dest, output logic [15:0] held, output transmit_t word);
+    int waited;
+    fabric.auto_respond = 1'b0;
+    held = host.send(dest);
+    await_issue(held, 1, word);
+    fabric.auto_respond = 1'b1;
+    evict(dest, "held fill");
+    waited = 0;
+    while (!(memory.idle() && host.idle() && fabric.idle() && model.live_count() == 1)
+           && waited < patience(2000)) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(16);
+  endtask
+
+  // Stop fab_tx_ and send requests of a cached destination until the slice holds no issue credit and the request
+  // link has stopped
+  task automatic block_issue_path(logic [19:0] busy_dest);
+    fabric.tx_ready_percent = 0;
+    wait_cycles(2);
+    repeat (16) void'(host.send(busy_dest));
+    wait_cycles(40);
+    if (host.idle()) fail($sformatf("held fill: every request of dest %05h taken with fab_tx_ready low", busy_dest));
+  endtask
+
+  // Send the response to a held request and return the cycle of its handshake
+  task automatic answer_held(transmit_t word, output longint unsigned answered);
+    int responses_before;
+    responses_before = fabric.response_count;
+    fabric.respond(fabric.answer(word), cycle);
+    while (fabric.response_count == responses_before) @(posedge clk);
+    answered = fabric.last_response_cycle;
+  endtask
+
+  // The held request must complete OK with the seq of its issue, after one fetch of its destination
+  task automatic check_held(logic [19:0] dest, logic [15:0] held, transmit_t word, int fetches_before, string where);
+    completion_t done;
+    await_completion(held, 1, done, 2000);
+    expect_status(held, STATUS_OK, where);
+    if (done.seq !== word.seq) begin
+      fail($sformatf("%s: host_tag %04h completed with seq %06h, its issue had %06h", where, held, done.seq,
+                     word.seq));
+    end
+    drain(3000, where);
+    if (memory.fetches_of[dest] != fetches_before + 1) begin
+      fail($sformatf("%s: dest %05h fetched %0d times for its held response, expected once", where, dest,
+                     memory.fetches_of[dest] - fetches_before));
+    end
+  endtask
+
+  // Fills held in the fill port of slice 1 while fab_tx_ready is low and 16 requests of another destination hold
+  // every issue credit of the slice, with the replay of a response on the same MSHR sent meanwhile. The replay must
+  // still come after the fill: one fetch, and the OK completion of the held request once fab_tx_ runs again. Aging
+  // is stopped, so that no reissue can recover a response that the slice lost.
+  task automatic replay_behind_held_fill();
+    logic [19:0]     busy_dest;
+    logic [19:0]     dest;
+    logic [15:0]     held;
+    transmit_t       word;
+    longint unsigned answered;
+    int              fetches_before;
+    int              fills_before;
+    int              latencies[4];
+    int              stalls[4];
+    latencies = '{1, 8, 1, 8};
+    stalls = '{30, 30, 80, 160};
+    csr_write(CSR_AGE_TICK, 32'd0);
+    busy_dest = dest_of(1, 28, 9);
+    memory_store.provide(busy_dest, 32, 24'h001000);
+    warm_one(busy_dest, "warm-up for the held fills");
+
+    // A response whose destination was evicted allocates the MSHR itself
+    foreach (latencies[round]) begin
+      dest = dest_of(1, 99 + round, 6);
+      memory.read_latency_min = latencies[round];
+      memory.read_latency_max = latencies[round];
+      issue_and_evict(dest, held, word);
+      block_issue_path(busy_dest);
+      fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+      fills_before = model.fill_count(dest);
+      answer_held(word, answered);
+      wait_cycles(stalls[round]);
+      fabric.tx_ready_percent = 100;
+      if (model.fill_count(dest) > fills_before) begin
+        $display("cycle %0d: held fill: R transfer %0d cycles after the response, fab_tx_ready low for %0d more",
+                 cycle, model.fills[dest][fills_before].fill_cycle - answered,
+                 cycle - model.fills[dest][fills_before].fill_cycle);
+      end else begin
+        $display("cycle %0d: held fill: no R transfer within the %0d cycles of fab_tx_ready low", cycle,
+                 stalls[round]);
+      end
+      check_held(dest, held, word, fetches_before, $sformatf("held fill, fab_tx_ready low for %0d cycles",
+                                                             stalls[round]));
+    end
+
+    // A reissue pass allocates the MSHR. The held slot falls due with its context evicted, and its pass 2 starts a
+    // 100-cycle fetch. The response to the slot's issue then parks on that MSHR, so the fill must leave the slot to
+    // the replay, which retires it without a reissue.
+    dest = dest_of(1, 103, 6);
+    issue_and_evict(dest, held, word);
+    fetches_before = memory.fetches_of.exists(dest) ? memory.fetches_of[dest] : 0;
+    fills_before = model.fill_count(dest);
+    memory.pinned = 1'b1;
+    memory.read_latency_min = 100;
+    memory.read_latency_max = 100;
+    csr_write(CSR_AGE_TICK, 32'd16);
+    await_fetch(dest, fetches_before, "held fill of a reissue pass", 300);
+    csr_write(CSR_AGE_TICK, 32'd0);
+    block_issue_path(busy_dest);
+    answer_held(word, answered);
+    while (model.fill_count(dest) == fills_before && cycle < answered + longint'(patience(400))) @(posedge clk);
+    wait_cycles(40);
+    fabric.tx_ready_percent = 100;
+    if (model.fill_count(dest) > fills_before) begin
+      $display("cycle %0d: held fill of a reissue pass: R transfer %0d cycles after the response", cycle,
+               model.fills[dest][fills_before].fill_cycle - answered);
+    end
+    check_held(dest, held, word, fetches_before, "held fill of a reissue pass");
+    if (fabric.issues(held) != 1) begin
+      fail($sformatf("held fill of a reissue pass: host_tag %04h sent %0d times, its response was held", held,
+                     fabric.issues(held)));
+    end
+    memory.pinned = 1'b0;
+    csr_write(CSR_AGE_TICK, shadow_age_tick);
+  endtask
+
   task automatic test_miss();
     logic [19:0] dests[$];
     logic [15:0] tags[$];
@@ -1505,6 +1634,10 @@ module tcc_tb;
       drain(3000, "responses while replays wait for fab_tx_");
       csr_write(CSR_AGE_TICK, shadow_age_tick);
     end
+
+    // A fill held in the slice's port by fab_tx_ with the replay of its own response waiting
+    $display("cycle %0d: fill held by fab_tx_ before the replay of its response", cycle);
+    replay_behind_held_fill();
 
     // MC-2: two requests to one uncached destination, started two cycles apart on one slice
     $display("cycle %0d: two misses to one destination (MC-2)", cycle);
@@ -3086,6 +3219,12 @@ module tcc_tb;
     // High slots waiting for one MSHR and for any MSHR
     slot_waits();
 
+    // Slots freed by the operation two cycles ahead
+    freed_by_response();
+    freed_in_full_table();
+    freed_by_timeout();
+    check_counters("freed slots");
+
     // The reset pins act directly in scan mode
     scan_reset();
   endtask
@@ -3244,6 +3383,206 @@ module tcc_tb;
     fabric.auto_respond = 1'b1;
     configure(0, 8, 2, TABLE_BASE);
     drain(2000, "high slots waiting for MSHRs");
+  endtask
+
+  // Check the handshake of a request against the response it was placed around
+  function automatic void expect_spacing(logic [15:0] tag, longint unsigned response_cycle, int spacing,
+                                         string where);
+    if (host.accept_cycle_of[tag] != response_cycle + longint'(spacing)) begin
+      fail($sformatf("%s: request taken %0d edges after the response, planned %0d", where,
+                     longint'(host.accept_cycle_of[tag]) - longint'(response_cycle), spacing));
+    end
+  endfunction
+
+  // Requests A and B take slots 0 and 1 of slice 0 and both credits of their destination, and request C comes 2
+  // edges before to 2 edges after the response to A. C can be issued only after that response has returned the
+  // credit and freed slot 0, so an issue of C must take slot 0. A C that got RETRY is sent again and must take it
+  // too.
+  task automatic freed_by_response();
+    logic [19:0] dest;
+    int          issued;
+    $display("cycle %0d: slot 0 freed by a response around a request", cycle);
+    dest = dest_of(0, 201, 910);
+    memory_store.provide(dest, 2, 24'h000100);
+    warm_one(dest, "warm-up for the freed slots");
+    fabric.auto_respond = 1'b0;
+    issued = 0;
+    for (int spacing = -2; spacing <= 2; spacing++) begin
+      logic [15:0]     first;
+      logic [15:0]     second;
+      logic [15:0]     late;
+      transmit_t       first_word;
+      transmit_t       second_word;
+      transmit_t       late_word;
+      completion_t     done;
+      longint unsigned start;
+      int              outcome;
+      string           where;
+      where = $sformatf("slot freed by a response, request %0d edges after it", spacing);
+
+      // Take both credits on slots 0 and 1
+      first = host.send(dest);
+      second = host.send(dest);
+      await_issue(first, 1, first_word, 500);
+      await_issue(second, 1, second_word, 500);
+      if (first_word.slot_id !== 10'h000 || second_word.slot_id !== 10'h001) begin
+        fail($sformatf("%s: requests took slot_id %03h and %03h, expected 000 and 001", where, first_word.slot_id,
+                       second_word.slot_id));
+      end
+
+      // Answer A and send C around that response
+      start = cycle + 6;
+      fabric.respond(fabric.answer(first_word), start);
+      late = host.send(dest, 4'h2, start + longint'(spacing));
+      await_completion(first, 1, done, 500);
+      await_outcome(late, 0, 0, outcome, 500);
+      expect_spacing(late, fabric.last_response_cycle, spacing, where);
+      if (outcome == OUTCOME_ISSUED) begin
+        issued++;
+      end else begin
+        void'(host.send(dest, 4'h0, 0, late));
+        await_issue(late, 1, late_word, 500);
+      end
+      late_word = fabric.tx_of[late];
+      if (late_word.slot_id !== 10'h000) begin
+        fail($sformatf("%s: host_tag %04h took slot_id %03h with slot 000 free%s", where, late, late_word.slot_id,
+                       (outcome == OUTCOME_ISSUED) ? "" : " (sent again after RETRY)"));
+      end
+      reply(second);
+      reply(late);
+      drain(1000, where);
+    end
+    $display("cycle %0d: slot freed by a response: request issued at once in %0d of 5 spacings", cycle, issued);
+    if (issued == 0) fail("slot freed by a response: every request got RETRY, so none met the freed slot");
+    fabric.auto_respond = 1'b1;
+  endtask
+
+  // Slice 0 full with 128 requests of a destination fetched with 128 credits and 128 of another. A request of the
+  // first destination comes on the edge of the response for its slot 14. If the slice takes the request after the
+  // response, it finds a credit and slot 14 free and must be issued there. A RETRY is right only if it leaves
+  // before the completion of slot 14.
+  task automatic freed_in_full_table();
+    logic [19:0]     dests[$];
+    logic [15:0]     tags[$];
+    logic [15:0]     answered;
+    logic [15:0]     late;
+    transmit_t       word;
+    completion_t     done;
+    longint unsigned start;
+    int              outcome;
+    bit              used[256];
+    $display("cycle %0d: slot 14 freed in a full table", cycle);
+    dests.push_back(dest_of(0, 150, 5));
+    dests.push_back(dest_of(0, 151, 5));
+    memory_store.provide(dests[0], 128, 24'h7FFF00);
+    memory_store.provide(dests[1], 200, 24'h000300);
+    warm(dests, "warm-up for the full table");
+    fabric.auto_respond = 1'b0;
+    for (int index = 0; index < 128; index++) begin
+      tags.push_back(host.send(dests[0]));
+      tags.push_back(host.send(dests[1]));
+    end
+
+    // Every slot of slice 0 given out once, slot 14 to the first destination
+    answered = 16'd0;
+    late = 16'd0;
+    foreach (tags[index]) begin
+      await_issue(tags[index], 1, word, 1000);
+      if (word.slot_id[9:8] != 2'd0 || used[word.slot_id[7:0]]) begin
+        fail($sformatf("full table: slot_id %03h given out twice or on another slice", word.slot_id));
+      end
+      used[word.slot_id[7:0]] = 1'b1;
+      if (word.slot_id == 10'h00E) answered = tags[index];
+    end
+    if (answered == 16'd0 || fabric.tx_of[answered].dest != dests[0]) begin
+      fail($sformatf("full table: slot 00E not taken by dest %05h", dests[0]));
+    end else begin
+      // Send the response for slot 14 and a new request on one edge
+      start = cycle + 6;
+      fabric.respond(fabric.answer(fabric.tx_of[answered]), start);
+      late = host.send(dests[0], 4'h2, start);
+      await_completion(answered, 1, done, 500);
+      await_outcome(late, 0, 0, outcome, 500);
+      expect_spacing(late, fabric.last_response_cycle, 0, "full table");
+      if (outcome == OUTCOME_ISSUED) begin
+        if (fabric.tx_of[late].slot_id !== 10'h00E) begin
+          fail($sformatf("full table: host_tag %04h took slot_id %03h, slot 00E was the only free slot", late,
+                         fabric.tx_of[late].slot_id));
+        end else begin
+          $display("cycle %0d: full table: request issued on slot 00E", cycle);
+        end
+      end else if (host.completion_cycle_of[late] > host.completion_cycle_of[answered]) begin
+        fail($sformatf("full table: host_tag %04h got RETRY after the completion of slot 00E freed it", late));
+      end
+    end
+
+    // Answer every slot, and send a refused request again
+    foreach (tags[index]) if (tags[index] != answered) reply(tags[index], index / 4);
+    if (late != 16'd0 && fabric.issues(late) > 0) reply(late);
+    fabric.auto_respond = 1'b1;
+    if (late != 16'd0 && fabric.issues(late) == 0) void'(host.send(dests[0], 4'h0, 0, late));
+    drain(3000, "full table");
+  endtask
+
+  // Request A to a destination of slice 1 with one credit times out at age limit 1 and retry limit 0, which frees
+  // slot 0 and returns the credit. Request C follows 8 to 18 cycles after A, at AGE_TICK 1, 2, 3 and 6. C can be
+  // issued only after that TIMEOUT, so an issue of C must take slot 0. A C that got RETRY is sent again.
+  task automatic freed_by_timeout();
+    logic [19:0] dest;
+    int          ticks[4];
+    $display("cycle %0d: slot 0 freed by a TIMEOUT", cycle);
+    ticks = '{1, 2, 3, 6};
+    dest = dest_of(1, 243, 459);
+    memory_store.provide(dest, 1, 24'h000200);
+    warm_one(dest, "warm-up for the freed slots");
+    fabric.auto_respond = 1'b0;
+    foreach (ticks[index]) begin
+      int    issued;
+      string outcomes;
+      configure(ticks[index], 1, 0, TABLE_BASE);
+      issued = 0;
+      outcomes = "";
+      for (int gap = 8; gap <= 18; gap++) begin
+        logic [15:0] first;
+        logic [15:0] late;
+        transmit_t   first_word;
+        transmit_t   late_word;
+        completion_t done;
+        int          outcome;
+        string       where;
+        where = $sformatf("slot freed by a TIMEOUT, AGE_TICK %0d, request %0d cycles behind", ticks[index], gap);
+        first = host.send(dest);
+        while (!host.accept_cycle_of.exists(first)) @(posedge clk);
+        late = host.send(dest, 4'h2, host.accept_cycle_of[first] + longint'(gap) - 1);
+        await_issue(first, 1, first_word, 500);
+        await_outcome(late, 0, 0, outcome, 500);
+        if (host.accept_cycle_of[late] != host.accept_cycle_of[first] + longint'(gap)) begin
+          fail($sformatf("%s: request taken %0d cycles behind", where,
+                         host.accept_cycle_of[late] - host.accept_cycle_of[first]));
+        end
+        await_completion(first, 1, done, 500);
+        expect_status(first, STATUS_TIMEOUT, where);
+        outcomes = {outcomes, (outcome == OUTCOME_ISSUED) ? "I" : "R"};
+        if (outcome == OUTCOME_ISSUED) begin
+          issued++;
+          late_word = fabric.tx_of[late];
+          if (late_word.slot_id !== 10'h100 || late_word.seq !== first_word.seq + 24'd1) begin
+            fail($sformatf("%s: host_tag %04h took slot_id %03h with seq %06h, expected 100 and %06h", where, late,
+                           late_word.slot_id, late_word.seq, first_word.seq + 24'd1));
+          end
+        end else begin
+          void'(host.send(dest, 4'h0, 0, late));
+        end
+        drain(1000, where);
+      end
+      $display("cycle %0d: slot freed by a TIMEOUT at AGE_TICK %0d: %s for 8 to 18 cycles (I issued, R RETRY)",
+               cycle, ticks[index], outcomes);
+      if (issued == 0) begin
+        fail($sformatf("slot freed by a TIMEOUT at AGE_TICK %0d: every request got RETRY", ticks[index]));
+      end
+    end
+    fabric.auto_respond = 1'b1;
+    configure(0, 8, 2, TABLE_BASE);
   endtask
 
   // Reset both domains with scan_mode 1 and scan_en 0, where csr_clk runs at the clk rate and the reset pins
