@@ -380,7 +380,11 @@ spare cycle.
 Sources are chosen by priority: fill, replay, reissue pass 2, reissue pass
 1, and then requests and responses in round-robin. Replays take strict
 priority over new operations so that a stream of requests to one
-destination cannot keep its MSHR alive for ever.
+destination cannot keep its MSHR alive for ever. No replay starts while a
+fill waits in the fill port, whatever credits each holds. The top replays
+an MSHR's list once the port has taken its fill, and a response replay
+needs only a completion credit, so without the wait it could start ahead of
+a fill that waits for an issue credit and miss.
 
 A request starts only if it cannot need an MSHR or a way that may be
 missing. That means a free MSHR and an unpinned way in its set, beyond what
@@ -409,11 +413,20 @@ Free and due slots
 ~~~~~~~~~~~~~~~~~~
 
 The lowest free slot and the lowest due slot are found a cycle ahead of
-their use by two tree finders over the slot flops, and registered. The free
-finder leaves out the slots held by the reissue engine, the due slot that
-pass 1 may take in the same cycle, and the slot that the operation in P3
-allocates. An operation in P2 never meets another in P2 a cycle later, so
-its own allocation needs no exclusion.
+their use by two tree finders, and registered. The free finder works on the
+state that the slot flops take on the coming edge, so a slot that the
+operation in P3 frees (by a retire, a TIMEOUT or a FILL_ERROR) or allocates
+is seen by the operation in P2 a cycle later. It leaves out the slots held
+by the reissue engine and the due slot that pass 1 may take in the same
+cycle. An operation in P2 never meets another in P2 a cycle later, so its
+own allocation needs no exclusion.
+
+The due finder works on the slot flops as they stand. When the operation in
+P3 changes the slot that it found, no due slot is offered in the next cycle,
+because that change can free the slot for the operation in P2 or end its
+reissue. The two finders therefore never offer one slot as both free and
+due. A slot that becomes due is offered a cycle later than it could be,
+which only delays its reissue.
 
 Forwarding
 ~~~~~~~~~~
@@ -651,9 +664,12 @@ Transport Context Cache Design Review, TCC-R20.
 A list opens with the miss record that allocates or parks on its MSHR and
 closes on ``mshr_free``. Once the fill for that MSHR has been sent, the top
 replays every entry appended to the open list, in list order, and replays of
-one slice leave in order. Because the slice frees an MSHR only when its
-count is back to 0, a park that arrives after the last replay was sent keeps
-the list open and is replayed too.
+one slice leave in order. The fill counts as sent when the slice's fill port
+takes it, which can be before the slice processes it. The slice therefore
+starts no replay while a fill waits in that port (section Start spacing), so
+every replay runs after its MSHR's fill. Because the slice frees an MSHR
+only when its count is back to 0, a park that arrives after the last replay
+was sent keeps the list open and is replayed too.
 
 Replays must reach a slice at its own rate of one operation every other cycle,
 or a destination that gets a request every 8 cycles after a miss never drains
@@ -1011,9 +1027,10 @@ RTL freeze
 The RTL was first frozen at commit f9e9562, on which both levels passed a
 whole sign-off run. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and is listed here with it. The first two
-changes below moved the freeze to commit 61b9667, and the last three to the
-next commit that changed ``rtl/``, which is the last one. Coverage, mutants,
-equivalence and both layouts are run again on each.
+changes below moved the freeze to commit 61b9667, the next three to commit
+7fce5de, and the last two to the next commit that changed ``rtl/``, which is
+the last one. Coverage, mutants, equivalence and every layout are run again
+on each.
 
 ============================================ =================================
 Change after the freeze                      Reason
@@ -1037,6 +1054,16 @@ The age tick unit's retimed interval is 0    ``test=ordering`` in
 in reset                                     ``make bench-latency`` runs 26 to
                                              33 never ticked after both resets
                                              (TCC-R25)
+No replay starts while a fill waits in the   With ``fab_tx_`` stalled and the
+fill port (scheduler)                        issue FIFO full, a response
+                                             replay started before its MSHR's
+                                             fill, missed and fetched its
+                                             destination again (``test=miss``)
+The free slot finder works on the state      A slot freed in P3 by a response
+after the coming edge, and the due finder    or a TIMEOUT was missed by the
+offers no slot that P3 changes (slot         request two cycles behind, which
+table)                                       took a higher slot or got RETRY
+                                             with the table full (``test=slots``)
 ============================================ =================================
 
 Metal revision

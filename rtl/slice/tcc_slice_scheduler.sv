@@ -95,15 +95,17 @@ module tcc_slice_scheduler
   assign allowed = init_done && !started_1 && !started_3;
 
   // Check credits per source. A fill can complete the reissue of the slot whose pass 2 fetched the context.
+  // Replays wait while a fill waits in its port. The top sends an MSHR's replays once the port has taken its fill,
+  // and a response replay needs no issue credit, so it could otherwise start before a fill that lacks one.
   assign fill_eligible = fill_valid && issue_available && cpl_available;
-  assign replay_eligible = replay_valid && cpl_available && (replay_kind || issue_available);
+  assign replay_eligible = replay_valid && !fill_valid && cpl_available && (replay_kind || issue_available);
   assign lookup_eligible = lookup_ready && issue_available && cpl_available && miss_available;
   assign request_eligible = request_clear && issue_available && cpl_available && miss_available;
   assign response_eligible = response_valid && cpl_available && miss_available;
 
   // Pick by priority, then requests and responses in turn
   assign fill_take = allowed && fill_eligible;
-  assign replay_take = allowed && !fill_eligible && replay_eligible;
+  assign replay_take = allowed && replay_eligible;
   assign lookup_take = allowed && !fill_eligible && !replay_eligible && lookup_eligible;
   assign read_take = allowed && !fill_eligible && !replay_eligible && !lookup_eligible && read_ready;
   assign shared_turn = allowed && !fill_eligible && !replay_eligible && !lookup_eligible && !read_ready;

@@ -27,7 +27,7 @@ module tcc_slot_table
   output logic         read_failed,
   output logic         read_parked,
 
-  // Lowest free and lowest due slot, one cycle old
+  // Lowest free slot after the coming edge, and lowest due slot
   output logic         free_found,
   output logic [7:0]   free_slot,
   output logic         pending_found,
@@ -44,6 +44,8 @@ module tcc_slot_table
   logic [SLOTS-1:0] free_candidates;
   logic [SLOTS-1:0] pending_candidates;
   logic             tick;
+  logic             update_held;
+  logic             pending_touched;
   logic             free_found_next;
   logic [7:0]       free_slot_next;
   logic             pending_found_next;
@@ -58,6 +60,8 @@ module tcc_slot_table
     end
   end
 
+  assign update_held = update.wait_state == WAIT_HELD;
+
   // Update each slot
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic       touch;
@@ -68,6 +72,7 @@ module tcc_slot_table
     logic       advance;
     logic       load;
     logic       valid_next;
+    logic       held_next;
     logic       parked_next;
     logic [1:0] retry_next;
     logic [1:0] wait_next;
@@ -144,12 +149,14 @@ module tcc_slot_table
       end
     end
 
-    // Keep held slots, the due slot that pass 1 may take now and the allocation of the op in P3 out of
-    // the free slots. An op in P2 never meets one in P2 a cycle later, so its allocation needs no exclusion.
-    assign free_candidates[slot] = !valid[slot]
-                                && wait_state[slot] != WAIT_HELD
-                                && !(hold_possible && pending_slot == 8'(slot))
-                                && !(touch && update.write_valid && update.valid);
+    // Find free slots in the state after the coming edge, so the op in P2 next cycle sees every slot that
+    // the op in P3 frees or takes now. Keep held slots and the due slot that pass 1 may take now out. Waking
+    // and aging never hold a slot. An op in P2 never meets one in P2 a cycle later, so its allocation needs no
+    // exclusion.
+    assign held_next = (touch && update.write_timer) ? update_held : wait_state[slot] == WAIT_HELD;
+    assign free_candidates[slot] = !valid_next
+                                && !held_next
+                                && !(hold_possible && pending_slot == 8'(slot));
     assign pending_candidates[slot] = valid[slot] && !parked[slot]
                                    && ((wait_state[slot] == WAIT_NONE && due)
                                        || (wait_state[slot] == WAIT_MSHR && timer[slot][3]));
@@ -174,13 +181,17 @@ module tcc_slot_table
     .index      (pending_slot_next)
   );
 
+  // The due slot comes from the slot flops as they stand. Withhold it for a cycle when the op in P3
+  // changes that slot, since it may free the slot for the op in P2 or make it no longer due.
+  assign pending_touched = update.touch && update.slot == pending_slot_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_found <= 1'b0;
       pending_found <= 1'b0;
     end else begin
       free_found <= free_found_next;
-      pending_found <= pending_found_next;
+      pending_found <= pending_found_next && !pending_touched;
     end
   end
 
