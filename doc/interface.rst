@@ -302,8 +302,10 @@ Code   Name           Meaning and seq field
 1      FABRIC_ERROR   Retired by a response with a nonzero fabric status.
                        seq is the response's seq.
 2      RETRY          Refused. Nothing was sent. seq is 0.
-3      TIMEOUT        No response after the configured number of reissues.
-                       seq is that of the last issue.
+3      TIMEOUT        No response retired the slot within the configured
+                       number of reissues. A response dropped under
+                       `Response outcomes`_ counts as none. seq is that of
+                       the last issue.
 4      FILL_ERROR     The context fetch got an AXI error. For a request
                        that was not sent, seq is 0. For a due slot whose
                        context could not be fetched, seq is that of the
@@ -312,9 +314,10 @@ Code   Name           Meaning and seq field
 ====== ============== =====================================================
 
 Every request accepted on ``host_req_`` gets exactly one completion, except
-across a core reset (see `Resets`_). A request that is issued gets no
-completion until its slot is retired, times out or fails its refetch
-(FILL_ERROR).
+across a core reset (see `Resets`_) and while aging is stopped (AGE_TICK 0),
+when a request whose response is lost or dropped gets none. A request that
+is issued gets no completion until its slot is retired, times out or fails
+its refetch (FILL_ERROR).
 
 Context word (64 bits, as held in memory at the address given under
 `AXI4 fill port`_):
@@ -374,12 +377,13 @@ and then has one of the same outcomes, or FILL_ERROR if the fetch failed.
      - Outcome at the ports
    * - refused flag set and resend clear
      - Completion RETRY. The flag stays set.
-   * - credits 0, or no free slot in the slice
+   * - credits 0, or no free slot in the slice (a slot freed during its
+       reissue counts as taken, see `Reissue and timeout`_)
      - Completion RETRY. The refused flag is set.
    * - otherwise
      - Transmit word with seq = next_seq, reissue 0 and the lowest free slot
-       of the slice. next_seq is incremented (24-bit wrap), credits are
-       decremented, and the refused flag is cleared.
+       of the slice, counted the same way. next_seq is incremented (24-bit
+       wrap), credits are decremented, and the refused flag is cleared.
    * - the fetch of the context got an AXI error
      - Completion FILL_ERROR.
 
@@ -436,11 +440,17 @@ seq = next_seq of the context, the same slot_id and reissue 1. next_seq is
 incremented, the credits are unchanged, and the slot's seq becomes the new
 seq. A response to any earlier issue of the slot is then dropped.
 
+A reissue reads the slot's row and later looks up its context. A response
+that frees the slot in between leaves it out of allocation until the lookup,
+which waits while the slice's issue, completion or miss FIFO is full (for
+example while ``fab_tx_`` is held not ready). Until then the slot counts as
+taken. A request gets the lowest other free slot, or RETRY if there is none.
+
 A due slot whose retry count has reached the retry limit completes with
-TIMEOUT,
-its credit is returned to the context and the slot is freed. With the reset
-limits (age 8, retry 2) a request that never gets a response is sent three
-times and completes TIMEOUT at its third age-out.
+TIMEOUT, its credit is returned to the context (saturating at 255) and the
+slot is freed. With the reset limits (age 8, retry 2) a request that never
+gets a response is sent three times and completes TIMEOUT at its third
+age-out.
 
 If the context of a due slot is not cached, the block fetches it (one AR
 transfer) and reissues or times out the slot after the fill. No completion
@@ -565,12 +575,17 @@ given below.
      - AGE_TICK
      - RW
      - 0x0000_0400
-     - [19:0] ``clk`` cycles between age ticks. 0 stops aging.
+     - [19:0] ``clk`` cycles between age ticks. 0 stops aging, and a
+       request whose response is lost or dropped then gets no completion.
    * - 0x008
      - LIMITS
      - RW
      - 0x0000_0028
-     - [3:0] age limit (8), [5:4] retry limit (2).
+     - [3:0] age limit (8), [5:4] retry limit (2). With AGE_TICK times
+       the age limit shorter than a context fetch, a request can complete
+       TIMEOUT though every issue was answered, because the responses that
+       are dropped when no MSHR or way is free (`Response outcomes`_) count
+       as none.
    * - 0x00C
      - CTX_BASE_LO
      - RW
@@ -720,13 +735,15 @@ which are free.
      - After a RETRY, every later request to the destination gets RETRY until
        a request with resend set is issued. A request counts as refused from
        its RETRY until it completes with another status. While a destination
-       has a refused request, the host must send no new request to it, must
-       send the refused requests again in their original order, and must set
-       resend only on the oldest refused request. A transmit word on
-       ``fab_tx_`` does not end the refusal, because ``fab_tx_`` is not
-       ordered with ``host_cpl_`` and a RETRY of a younger request can still
-       be on its way. With these rules the refused requests and the new
-       requests behind them are issued in their original order.
+       has a refused request, the host must send no new request to it. It
+       must send the refused requests again in rounds, each begun only when
+       every request to the destination has completed, oldest first and
+       with resend set on the first. A request refused again waits for the
+       next round. A transmit word on ``fab_tx_`` does not end the refusal,
+       because ``fab_tx_`` is not ordered with ``host_cpl_`` and a RETRY of
+       a younger request can still be on its way. With these rules the
+       refused requests and the new requests behind them are issued in their
+       original order.
    * - One destination, a request and a response
      - The order in which a slice takes a request and a response is free. The
        completions of one slice leave ``host_cpl_`` in processing order, so
@@ -759,9 +776,11 @@ which are free.
        when it is processed, it is dropped, and the slot falls due again once
        every operation held for the fetch has been processed.
    * - One slot, retire or timeout then reallocation
-     - A freed slot can be allocated to the next request at once. A late
-       response for the old request does not match (seq or dest_id differs)
-       and is dropped.
+     - A freed slot can be allocated to the next request at once, except a
+       slot that a response freed during its reissue, which waits for the
+       reissue's lookup (see `Reissue and timeout`_). A late response for
+       the old request does not match (seq or dest_id differs) and is
+       dropped.
    * - One slot, two responses with the same seq
      - The first retires the slot. The second is dropped.
    * - One set, misses
@@ -803,7 +822,7 @@ block whose output links are ready.
 Path                                           Design      Limit
 ============================================== =========== ===========
 ``host_req_`` to ``fab_tx_``, cached context   9 edges     10 edges
-``fab_rsp_`` to ``host_cpl_``, cached context  9 edges     10 edges
+``fab_rsp_`` to ``host_cpl_``, cached context  8 edges     10 edges
 ============================================== =========== ===========
 
 The block takes one request per cycle on ``host_req_`` and one response per
@@ -832,7 +851,9 @@ Core reset (``rst_n``) alone:
   slots, MSHRs, fetches, write-backs, the event counters, AXI_ERRORS and the
   age tick counter are lost or cleared.
 * ``s_axil_aclk``, the AXI4-Lite slave and the configuration registers run
-  on. A counter read during the reset returns 0.
+  on. A counter read whose AR handshake comes after E3 returns 0 until the
+  counter counts again. One on E3 or earlier can return the count from
+  before the reset.
 * After R4 the slices clear their tag SRAMs, one set per cycle for 256
   cycles. No handshake takes place on ``host_req_`` or ``fab_rsp_`` before
   edge R3 + 258, and on an idle block both readies are high by edge

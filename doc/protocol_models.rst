@@ -110,10 +110,16 @@ Checks
        every list closed, and one with every request completed; no state
        other than the final quiet one is without a move
 
-The host follows the resend rule that MC-1 led to. It holds new requests to a
+Under the Transport Context Cache Interface, section Ordering and collisions,
+the host resends refused requests in rounds. It sends the refused requests of a
+destination again only when every request to the destination has completed,
+oldest first and with resend set on the first, and a request refused again
+waits for the next round. The model's host follows the looser rule that MC-1
+led to, so every round is among its moves. It holds new requests to a
 destination while that destination has a live request that has had a RETRY. It
-resends refused requests oldest first, and sets resend only on a request with
-no older live request to its destination that has had a RETRY.
+resends a refused request once no older refused request of its destination is
+waiting to be resent, and sets resend only on a request with no older live
+request to its destination that has had a RETRY.
 
 Left out
 ~~~~~~~~

@@ -566,7 +566,8 @@ Hit, retry count below ``cfg_retry_limit``      Reissue with seq = next_seq,
                                                 next_seq + 1, row seq updated,
                                                 retry + 1, age 0. ev_reissue
 Hit, retry count at the limit or above          TIMEOUT completion with the row
-                                                seq, credits + 1, slot freed.
+                                                seq, credits + 1 (saturating
+                                                at 255), slot freed.
                                                 ev_timeout
 Miss, free MSHR and unpinned way                Allocate an MSHR and fetch,
                                                 park nothing (count 0). The
@@ -619,6 +620,8 @@ The pseudo-LRU is a three-bit tree. An access to way w sets bit 0 to 1 when
 w is 0 or 1 and to 0 otherwise, and sets bit 1 (for ways 0 and 1) or bit 2
 (for ways 2 and 3) to point at the other way of the pair. Bit 0 at 0 names
 ways 0 and 1, and bit 1 or bit 2 at 1 names the higher way of its pair.
+The three bits of a set are kept in its tag word (bits 50:48, above the four
+ways), so the tag walk after a core reset sets them to 0.
 
 Every operation that hits writes its context back with the way's dirty bit
 set and updates the pseudo-LRU, a response dropped on a hit included. A park
@@ -847,23 +850,29 @@ Budgets
 Latency
 ~~~~~~~
 
-A hit request and a response each take 9 edges from handshake to
-handshake, against a limit of 10, on an idle block.
+A hit request takes 9 edges from handshake to handshake and a response 8,
+against a limit of 10 for each, on an idle block. Each row names where the
+operation is after that edge.
 
-====== ======================================= =======================================
+====== ======================================= ===========================================
 Edge   Hit request                             Response
-====== ======================================= =======================================
+====== ======================================= ===========================================
 0      ``host_req_`` handshake, input register ``fab_rsp_`` handshake, input register
 1      Hashed into the north queue             Routed into the south queue
-2      Slice north port register               Slice south port register
-3      P0, SRAM read                           P0, SRAM read
-4      P1                                      P1
-5      P2                                      P2
-6      P3, issue output register               P3, completion output register
-7      Issue FIFO, south band                  Completion FIFO, north band
-8      ``fab_tx_`` output register             ``host_cpl_`` output register
-9      ``fab_tx_`` handshake                   ``host_cpl_`` handshake
-====== ======================================= =======================================
+2      Slice north port register               Slice south port register and P0, SRAM read
+3      P0, SRAM read                           P1
+4      P1                                      P2
+5      P2                                      P3, completion output register
+6      P3, issue output register               Completion FIFO, north band
+7      Issue FIFO, south band                  ``host_cpl_`` output register
+8      ``fab_tx_`` output register             ``host_cpl_`` handshake
+9      ``fab_tx_`` handshake
+====== ======================================= ===========================================
+
+A request spends one cycle more in its port register, because its start is
+checked a cycle ahead for a free MSHR and an unpinned way (section `Start
+spacing`_). A response starts in the cycle after it reaches its port
+register.
 
 Two paths through the fill port are bounded as well. A miss to a set with a
 free way must send its AR transfer within 40 cycles of the request's
