@@ -114,21 +114,21 @@ model:
 
 # Full sign-off of every level
 # Every level and the ECO revision are built to GDS with their views, then the sign-off command and the own checks
-# run on the final layouts. Each step runs even after another has failed, and the summary lists every failure, which
+# run on the final layouts. The metal revision's targets build on release 1.3's layout alone and stay out of it. Each step runs even after another has failed, and the summary lists every failure, which
 # is the next work.
 SIGNOFF_BUILD := synth-slice synth-top equiv-slice equiv-slice-place equiv-top final-slice abstract-slice \
-  picture-slice-final final-top picture-top-final eco-top synth-top-metal metal-top views
+  picture-slice-final final-top picture-top-final eco-top views
 SIGNOFF_LEVEL_RUNS := signoff-run-tcc_slice signoff-run-tcc_top
 SIGNOFF_CHECKS := bumps-top-check check-floorplan-slice-final check-floorplan-top-final check-scan-final \
   check-reset-x-final check-vt check-clock check-flat-timing check-ir check-selftest check-floorplan-selftest \
-  equiv-top-final equiv-top-eco check-eco check-eco-selftest equiv-top-metal check-metal views-selftest check-spares \
+  equiv-top-final equiv-top-eco check-eco check-eco-selftest views-selftest check-spares \
   bench-latency
 .PHONY: $(SIGNOFF_LEVEL_RUNS)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); failures=""; \
-	 for step in build $(SIGNOFF_LEVEL_RUNS) signoff-run-tcc_top_eco signoff-run-tcc_top_metal $(SIGNOFF_CHECKS); do \
+	 for step in build $(SIGNOFF_LEVEL_RUNS) signoff-run-tcc_top_eco $(SIGNOFF_CHECKS); do \
 	   echo "signoff: step $$step"; step_start=$$(date +%s); \
 	   if [ $$step = build ]; then targets="$(SIGNOFF_BUILD)"; else targets=$$step; fi; \
 	   if $(MAKE) --no-print-directory $$targets; then result=passed; \
@@ -212,11 +212,5 @@ ci-views: abstract-slice
 
 ci-early: early
 
-# The metal revision's runs go beside the levels' bench, whose mutants take most of the stage, so CI keeps its time
 ci-bench:
-	@mkdir -p $(BUILD)/ci; status=0; \
-	 $(MAKE) --no-print-directory bench-metal > $(BUILD)/ci/bench_metal.log 2>&1 & metal_job=$$!; \
-	 $(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,coverage,mutants || status=1; \
-	 wait $$metal_job || status=1; \
-	 cat $(BUILD)/ci/bench_metal.log; \
-	 exit $$status
+	@$(MAKE) --no-print-directory bench BENCH_CHECKS=lock,design,bench,coverage,mutants

@@ -105,7 +105,7 @@ $(eval $(call views_level,tcc_top_metal,tcc_top,$(METAL_OUT),$(METAL_SDC),$(VIEW
   $(METAL_OUT)/6_final.def $(METAL_OUT)/6_final.v $(METAL_OUT)/6_final.gds $(VIEWS_OUT)/tcc_slice/manifest.txt))
 
 .PHONY: views views-slice views-top views-top-eco views-top-metal views-selftest
-views: views-slice views-selftest views-top views-top-eco views-top-metal
+views: views-slice views-selftest views-top views-top-eco
 views-top-metal: $(VIEWS_OUT)/tcc_top_metal/manifest.txt
 views-slice: $(VIEWS_OUT)/tcc_slice/manifest.txt
 views-top: $(VIEWS_OUT)/tcc_top/manifest.txt

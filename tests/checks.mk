@@ -171,7 +171,7 @@ check-vt-selftest:
 # Spare cells of the final layouts
 # The tables in doc/ are written here and never by hand; check-spares fails where a final layout's sets lack a kind,
 # reach other logic, leave part of the rows too far from a set or no longer match the committed table. The ECO
-# revision is held to the same sets as its base, and the metal revision to its own table of the spares it takes.
+# revision is held to the same sets as its base.
 SPARES_DEF_tcc_slice ?= $(BUILD)/tcc_slice/6_final.def
 SPARES_DEF_tcc_top ?= $(BUILD)/tcc_top/6_final.def
 SPARES_DEF_tcc_top_eco ?= $(BUILD)/tcc_top_eco/6_final.def
@@ -200,7 +200,6 @@ check-spares:
 	@diff <(tail -n +2 $(CHECK_OUT)/spares/tcc_top.rst) <(tail -n +2 $(CHECK_OUT)/spares/tcc_top_eco.rst) \
 	  || { echo "spares: the ECO revision's sets differ from its base's"; exit 1; }
 	@echo "spares: the ECO revision keeps its base's sets"
-	@$(MAKE) --no-print-directory check-metal-spares
 
 # Spare sets of a layout
 # The report reads a level's placed or final DEF with every LEF that its components use, the slice's abstract
