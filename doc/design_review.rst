@@ -22,6 +22,10 @@ simulation of its CSR slave. The revision's testbench runs are the same runs
 built with ``TCC_METAL_REVISION``, named for example testbench run csr
 (revision). TCC-R40 to TCC-R42 are accepted limits, and TCC-R44 is open.
 
+TCC-R45 and TCC-R46 are faults of the slice seen at the ports of release
+1.3, both under back-pressure or on back-to-back operations, and mended in
+release 2.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 7 29 24
@@ -523,3 +527,28 @@ built with ``TCC_METAL_REVISION``, named for example testbench run csr
        in TCC-R34 and b + 2 in TCC-R35. The simulation differs on those
        edges.
      - No test checks the hardware's response on those edges.
+   * - TCC-R45
+     - ``fab_tx_ready`` is held low and the slice's issue FIFO is full. A
+       response to an evicted destination misses and allocates an MSHR, and
+       its fill enters the slice's fill port, where it waits for an issue
+       credit. The top counts the fill as sent and replays the response,
+       which needs only a completion credit, starts first, misses in P2 and
+       allocates a second MSHR: two fetches of the destination and the
+       slice's assertions fire.
+     - High
+     - No replay starts while a fill waits in the fill port (Transport
+       Context Cache Specification, section Start spacing).
+     - ``test=miss`` (fills held by ``fab_tx_``, with the MSHR allocated by a
+       response and by pass 2 of a reissue)
+   * - TCC-R46
+     - The operation in P3 frees a slot by a retire or a TIMEOUT. The
+       request two cycles behind finds the credit that the same operation
+       returned, but not the slot: it takes a higher slot, or RETRY when
+       the slice has no other free slot.
+     - Medium
+     - The free slot finder works on the slot state after the coming edge,
+       and the due finder offers no slot that the P3 operation changes
+       (specification, section Free and due slots).
+     - ``test=slots`` (slot 0 freed by a response 2 edges before to 2 edges
+       after a request, slot 14 of a full slice, and a slot freed by a
+       TIMEOUT at AGE_TICK 1, 2, 3 and 6)

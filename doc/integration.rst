@@ -309,9 +309,9 @@ rows. The tables below are written by
 spares-tables``), and ``make check-spares`` fails where a final layout no
 longer matches them, where a set lacks a kind, where a tie net reaches other
 logic or where part of the rows lies more than 30 um from a set. The ECO
-revision keeps its base's sets unchanged. The metal revision takes 71 of the
-top's spare cells; its table, in section `Metal revision`_, lists them and
-those that remain.
+revision keeps its base's sets unchanged. The metal revision of release 1.3
+takes 71 of release 1.2's spare cells; its table, in section `Metal
+revision`_, lists them and those that remain.
 
 .. include:: spares_tcc_slice.rst
 
@@ -333,10 +333,10 @@ that change in the same time step as the edge.
 Hand-off views
 --------------
 
-``make views`` writes the views of the slice, the base top, the ECO top and
-the metal revision's top, each into a folder of its own. ``make views-slice``,
-``make views-top``, ``make views-top-eco`` and ``make views-top-metal`` write
-one folder. The base levels are built through
+``make views`` writes the views of the slice, the base top and the ECO top,
+each into a folder of its own. ``make views-slice``, ``make views-top`` and
+``make views-top-eco`` write one folder, and ``make views-top-metal`` the
+metal revision's at commit 32dd36c. The base levels are built through
 the layout flow first if their final layouts are missing. The ECO revision is
 laid out apart, so ``make views-top-eco`` stops with the list of missing
 files until ``build/tcc_top_eco/`` holds ``6_final.def``, ``6_final.v``,
@@ -348,7 +348,7 @@ Folder                           Revision
 ``build/views/tcc_slice/``       The slice, as used in both revisions
 ``build/views/tcc_top/``         The base top
 ``build/views/tcc_top_eco/``     The ECO top
-``build/views/tcc_top_metal/``   The metal revision's top
+``build/views/tcc_top_metal/``   The metal revision's top (release 1.3)
 ================================ ==========================================
 
 Each folder holds these files, named after the design (``tcc_top`` in both
@@ -449,9 +449,13 @@ decides otherwise.
 Metal revision
 --------------
 
-The metal revision (release 1.3) changes the ECO revision through the spare
-cells alone, on the ECO revision's taped-out base layers. It is the revision
-to integrate where the base layers of the ECO revision are already made.
+The metal revision (release 1.3) changes release 1.2's ECO revision through
+the spare cells alone, on that revision's taped-out base layers. It is the
+revision to integrate where those base layers are already made. It carries
+release 1.2's slice, with the two faults that release 2.0 mends (a replay
+ahead of its MSHR's held fill, and a slot freed in P3 missed by the next
+operation). Release 2.0 is made of new masks at every level and has no metal
+revision. The revision is built and its views written at commit 32dd36c.
 
 * **What changed.** A write of ``CTX_BASE_LO`` or ``CTX_BASE_HI`` while a miss
   uses the context table base changes nothing and returns SLVERR, whatever

@@ -384,3 +384,26 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - ECO incremental 21, metal 0
      - 0
      - metal: 71 spare cells in 10 sets, M2 to M5 and V1 to V4 changed
+   * - `slice-mend <slice-mend.rst>`_, both finders on next state
+     - slice
+     - uncommitted RTL on 55b1728, working build folder
+     - final layout; own floorplan check FAIL (utilization 59.7%)
+     - +0.034 (layout tool)
+     - 0
+     - +0.010 (layout tool)
+     - not read
+     - not judged
+     - 29,183 synthesized cells, 59.7% routed
+   * - `slice-mend <slice-mend.rst>`_, mended slice
+     - both and ECO
+     - 2f3d61a, working build folder
+     - slice: whole sign-off with ``--record`` (PASS, 28); top and ECO: the
+       checks that give the recorded figures, with ``--record`` (all
+       passed); metal-only stage FAIL at its patch script
+     - slice +0.157, top +0.135, ECO +0.108
+     - 0
+     - slice +0.014, top +0.005, ECO +0.005 (FF)
+     - ECO incremental 14
+     - 0
+     - slice 58.6% routed, 27,216 synthesized cells; ECO 2.08% of cells
+       changed

@@ -96,6 +96,15 @@ given. The ``input_delay`` items passed again, so the row stays::
     signoff run eco_try.toml --only sdc -j 3 -D sdc=constraints/tcc_top.sdc
     PASS  sdc          20 of 20 items passed, 1155 s
 
+A ninth trial, with version 1.6d, ran on the ECO revision built on the mended
+slice of release 2.0 (the working build of 2f3d61a), with the same ``fab_*``
+entry, given as ``[0.0, 0.65]`` ns for the func mode, in a copy of the
+configuration and the base's constraints given. The ``input_delay`` items
+passed again, so the row stays::
+
+    signoff run eco_try.toml --only sdc -j 3 -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 1515 s
+
 make signoff run 3
 ------------------
 
