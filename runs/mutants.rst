@@ -216,3 +216,54 @@ Two survivors are left, each without a test, for these reasons:
   and allocation writes the fetch state, so the value written in reset is
   never read. The sign-off's proof did not decide it within its time; this too
   is an argument from the RTL.
+
+Release 2.0, slice draw
+-----------------------
+
+The sign-off's mutation check of release 2.0 left two survivors in the slice
+draw::
+
+    survivor 98 (control): rtl/slice/tcc_slot_table.sv:156: u_slot_table.update_held inverted in
+        '(touch && update.write_timer) ? update_held : wait_state[slot] == WAIT_HELD',
+        in the logic of u_slot_table.g_slot[253].held_next
+    survivor 30 (all): rtl/slice/tcc_slot_table.sv:118: bit 1 of the timer and wait mux,
+        in the logic of u_slot_table.g_slot[69].wait_next
+
+Survivor 30 is the slot-69 wait-state case described above (slice 31), and
+it still has no test.
+
+The free slot finder works on the slot state after the coming edge. Survivor
+98 makes slot 253 look held in the cycle in which the operation in P3 writes
+its timer, as the TIMEOUT of pass 2 does when it frees the slot. Only a
+request that reaches P2 in the next cycle, with slots 0 to 252 taken, gets a
+different outcome. ``test=slots`` now ends its freed-slot cases with such a
+TIMEOUT. Slice 0 is filled at age limit 15 with aging stopped, a response
+frees slot 253, and a request A takes it at age limit 1 and retry limit 0.
+AGE_TICK 40 is then written, and a request C of a destination with credits
+is taken 42 to 52 cycles after the write, one spacing per round. C must be
+issued on slot 253. Because the completions of a slice leave in processing
+order, a RETRY of C is correct only before A's TIMEOUT.
+
+On a copy of the RTL with mutant 98 applied by hand to slot 253, the run
+failed in the simulator and in a Verilator build made with the sign-off's
+options. The simulator's first error::
+
+    BENCH FAIL slot 253 freed by a TIMEOUT in a full table, request 46 cycles after the AGE_TICK
+        write: host_tag 157a got RETRY after the TIMEOUT of host_tag 1579 freed slot 0fd
+
+==========  ==========================  ==========================
+Spacing     RTL as it is                With mutant 98
+==========  ==========================  ==========================
+42 to 45    RETRY before the TIMEOUT,   the same
+            then slot 253 when sent
+            again
+46 to 49    issued on slot 253          RETRY after the TIMEOUT
+50 to 52    issued on slot 253          issued on slot 253
+==========  ==========================  ==========================
+
+In spacings 46 to 49, C waits behind pass 2 and reaches P2 one cycle after
+the TIMEOUT's write. Without the mutant ``test=slots`` passed in both
+simulators, and the sign-off's bench passed at both levels (``--only bench``,
+15 of 15 items each). The case adds about 2,200 cycles to the run. The
+sign-off's mutation check was not run again, so the kill of 98 is not yet
+confirmed by its own draw.

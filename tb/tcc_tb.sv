@@ -3223,6 +3223,7 @@ module tcc_tb;
     freed_by_response();
     freed_in_full_table();
     freed_by_timeout();
+    timeout_in_full_table(253);
     check_counters("freed slots");
 
     // The reset pins act directly in scan mode
@@ -3457,6 +3458,26 @@ module tcc_tb;
     fabric.auto_respond = 1'b1;
   endtask
 
+  // Send 128 requests of each of two destinations of slice 0 and check that they take every slot of the slice once
+  task automatic fill_slice_table(logic [19:0] first, logic [19:0] second, string where, ref logic [15:0] tags[$],
+                                  ref logic [15:0] owner[256]);
+    transmit_t   word;
+    bit          used[256];
+    owner = '{default: 16'd0};
+    for (int index = 0; index < 128; index++) begin
+      tags.push_back(host.send(first));
+      tags.push_back(host.send(second));
+    end
+    foreach (tags[index]) begin
+      await_issue(tags[index], 1, word, 1000);
+      if (word.slot_id[9:8] != 2'd0 || used[word.slot_id[7:0]]) begin
+        fail($sformatf("%s: slot_id %03h given out twice or on another slice", where, word.slot_id));
+      end
+      used[word.slot_id[7:0]] = 1'b1;
+      owner[word.slot_id[7:0]] = tags[index];
+    end
+  endtask
+
   // Slice 0 full with 128 requests of a destination fetched with 128 credits and 128 of another. A request of the
   // first destination comes on the edge of the response for its slot 14. If the slice takes the request after the
   // response, it finds a credit and slot 14 free and must be issued there. A RETRY is right only if it leaves
@@ -3466,11 +3487,10 @@ module tcc_tb;
     logic [15:0]     tags[$];
     logic [15:0]     answered;
     logic [15:0]     late;
-    transmit_t       word;
+    logic [15:0]     owner[256];
     completion_t     done;
     longint unsigned start;
     int              outcome;
-    bit              used[256];
     $display("cycle %0d: slot 14 freed in a full table", cycle);
     dests.push_back(dest_of(0, 150, 5));
     dests.push_back(dest_of(0, 151, 5));
@@ -3478,22 +3498,11 @@ module tcc_tb;
     memory_store.provide(dests[1], 200, 24'h000300);
     warm(dests, "warm-up for the full table");
     fabric.auto_respond = 1'b0;
-    for (int index = 0; index < 128; index++) begin
-      tags.push_back(host.send(dests[0]));
-      tags.push_back(host.send(dests[1]));
-    end
 
     // Every slot of slice 0 given out once, slot 14 to the first destination
-    answered = 16'd0;
+    fill_slice_table(dests[0], dests[1], "full table", tags, owner);
+    answered = owner[14];
     late = 16'd0;
-    foreach (tags[index]) begin
-      await_issue(tags[index], 1, word, 1000);
-      if (word.slot_id[9:8] != 2'd0 || used[word.slot_id[7:0]]) begin
-        fail($sformatf("full table: slot_id %03h given out twice or on another slice", word.slot_id));
-      end
-      used[word.slot_id[7:0]] = 1'b1;
-      if (word.slot_id == 10'h00E) answered = tags[index];
-    end
     if (answered == 16'd0 || fabric.tx_of[answered].dest != dests[0]) begin
       fail($sformatf("full table: slot 00E not taken by dest %05h", dests[0]));
     end else begin
@@ -3582,6 +3591,125 @@ module tcc_tb;
       end
     end
     fabric.auto_respond = 1'b1;
+    configure(0, 8, 2, TABLE_BASE);
+  endtask
+
+  // Slice 0 full, with one slot near the top freed and taken by a request A at age limit 1, retry limit 0 and aging
+  // stopped. A write of AGE_TICK restarts the tick counter, so A times out and frees the slot a fixed time after the
+  // write, and a request C of a destination with credits is taken a swept number of cycles after it. The
+  // completions of a slice leave in processing order, so a RETRY of C is correct only before A's TIMEOUT, and C
+  // must end up on the freed slot.
+  // The other slots are taken at age limit 15. Aging stops after each TIMEOUT, before the second tick, so they lose
+  // one tick per spacing and the sweep must stay below 15 spacings.
+  task automatic timeout_in_full_table(int slot);
+    logic [19:0] dests[$];
+    logic [19:0] timed_dest;
+    logic [19:0] spare_dest;
+    logic [15:0] tags[$];
+    logic [15:0] freed;
+    logic [15:0] owner[256];
+    logic [9:0]  slot_id;
+    completion_t done;
+    int          issued;
+    string       outcomes;
+    slot_id = {2'd0, 8'(slot)};
+    $display("cycle %0d: slot %0d of a full slice 0 freed by a TIMEOUT", cycle, slot);
+    dests.push_back(dest_of(0, 152, 5));
+    dests.push_back(dest_of(0, 153, 5));
+    timed_dest = dest_of(0, 154, 5);
+    spare_dest = dest_of(0, 155, 5);
+    memory_store.provide(dests[0], 128, 24'h011000);
+    memory_store.provide(dests[1], 128, 24'h012000);
+    memory_store.provide(timed_dest, 1, 24'h013000);
+    memory_store.provide(spare_dest, 4, 24'h014000);
+    dests.push_back(timed_dest);
+    dests.push_back(spare_dest);
+    warm(dests, "warm-up for the timeout in a full table");
+
+    // Take every slot of slice 0 at age limit 15 with aging stopped
+    configure(0, 15, 0, TABLE_BASE);
+    fabric.auto_respond = 1'b0;
+    fill_slice_table(dests[0], dests[1], "timeout in a full table", tags, owner);
+    freed = owner[slot];
+    if (freed == 16'd0) begin
+      fail($sformatf("timeout in a full table: slot %03h not given out", slot_id));
+      return;
+    end
+
+    // Free the chosen slot by a response
+    reply(freed);
+    await_completion(freed, 1, done, 500);
+    shadow_limits = {26'd0, 2'd0, 4'd1};
+    csr_write(CSR_LIMITS, shadow_limits);
+
+    issued = 0;
+    outcomes = "";
+    for (int gap = 42; gap <= 52; gap++) begin
+      logic [15:0]     first;
+      logic [15:0]     late;
+      transmit_t       first_word;
+      transmit_t       late_word;
+      longint unsigned start;
+      int              outcome;
+      int              completions_before;
+      string           where;
+      where = $sformatf("slot %0d freed by a TIMEOUT in a full table, request %0d cycles after the AGE_TICK write",
+                        slot, gap);
+
+      // Take the freed slot with A
+      first = host.send(timed_dest);
+      await_issue(first, 1, first_word, 500);
+      if (first_word.slot_id !== slot_id) begin
+        fail($sformatf("%s: host_tag %04h took slot_id %03h, expected %03h", where, first, first_word.slot_id,
+                       slot_id));
+      end
+
+      // Start aging and send C behind the write
+      shadow_age_tick = 32'd40;
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      start = csr.completed_cycle;
+      late = host.send(spare_dest, 4'h2, start + longint'(gap) - 1);
+      await_completion(first, 1, done, 500);
+      expect_status(first, STATUS_TIMEOUT, where);
+      shadow_age_tick = 32'd0;
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      await_outcome(late, 0, 0, outcome, 500);
+      if (host.accept_cycle_of[late] != start + longint'(gap)) begin
+        fail($sformatf("%s: request taken %0d cycles after the write", where, host.accept_cycle_of[late] - start));
+      end
+      outcomes = {outcomes, (outcome == OUTCOME_ISSUED) ? "I" : "R"};
+
+      // Check C against A's TIMEOUT, and send a refused C again
+      if (outcome == OUTCOME_ISSUED) begin
+        issued++;
+      end else begin
+        if (host.completion_cycle_of[late] > host.completion_cycle_of[first]) begin
+          fail($sformatf("%s: host_tag %04h got RETRY after the TIMEOUT of host_tag %04h freed slot %03h", where,
+                         late, first, slot_id));
+        end
+        void'(host.send(spare_dest, 4'h0, 0, late));
+      end
+      await_issue(late, 1, late_word, 500);
+      if (late_word.slot_id !== slot_id) begin
+        fail($sformatf("%s: host_tag %04h took slot_id %03h, slot %03h was the only free slot%s", where, late,
+                       late_word.slot_id, slot_id, (outcome == OUTCOME_ISSUED) ? "" : " (sent again after RETRY)"));
+      end
+
+      // Answer C, which frees the slot again
+      completions_before = host.completions(late);
+      reply(late);
+      await_completion(late, completions_before + 1, done, 500);
+      expect_status(late, STATUS_OK, where);
+    end
+    $display("cycle %0d: slot %0d freed by a TIMEOUT: %s for 42 to 52 cycles after AGE_TICK (I issued, R RETRY)",
+             cycle, slot, outcomes);
+    if (issued == 0) fail($sformatf("slot %0d freed by a TIMEOUT: every request got RETRY", slot));
+
+    // Answer every slot
+    foreach (tags[index]) if (tags[index] != freed) reply(tags[index], index / 4);
+    fabric.auto_respond = 1'b1;
+    drain(3000, "timeout in a full table");
+    foreach (tags[index]) expect_status(tags[index], STATUS_OK, "slot of the full table");
     configure(0, 8, 2, TABLE_BASE);
   endtask
 
