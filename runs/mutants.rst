@@ -267,3 +267,51 @@ simulators, and the sign-off's bench passed at both levels (``--only bench``,
 15 of 15 items each). The case adds about 2,200 cycles to the run. The
 sign-off's mutation check was not run again, so the kill of 98 is not yet
 confirmed by its own draw.
+
+Release 2.0, top draw
+---------------------
+
+The mutation check of the top left this survivor in its control draw::
+
+    survivor 102 (control): rtl/slice/tcc_slot_table.sv:157: '!held_next' stuck at 1 in
+        'assign free_candidates[slot] = !valid_next', in the logic of
+        u_slice3.u_slot_table.free_candidates
+
+In the mutated netlist it is slot 115 of slice 3. The mutant lets the free
+slot finder give out a slot that a response has freed after pass 1 of its
+reissue read the row and before pass 2 looked up the context. A request
+cannot start in that gap, because pass 2 outranks it and needs the same
+credits, and a response that frees the slot before pass 1's P1 makes pass 1
+drop the slot at once. Only a replay, which outranks pass 2, can reach P2
+there. ``test=slots`` now ends its freed-slot cases with such a replay.
+Slots 0 to 114 of slice 3 are taken at age limit 15 with aging stopped, a
+request A takes slot 115 at age limit 1 and retry limit 1, and AGE_TICK 40
+is written. The response to A comes 44 cycles after the write, and a request
+C to an uncached destination is taken 16 to 26 cycles after it, one spacing
+per round. Where C takes slot 115 early, A's pass 2 finds C's row, leaves the
+slot due at once and reissues C, which is the error the case checks for.
+
+On a copy of the RTL with the mutant applied by hand to slot 115 of the slot
+table (so in every slice of the copy), ``test=slots`` failed in the
+simulator::
+
+    BENCH FAIL slot 373 freed during its reissue, request 20 cycles after the AGE_TICK
+        write: host_tag 1606 on slot_id 373 sent 2 times at age limit 15 with aging stopped
+
+==========  ==========================  ==========================
+Spacing     RTL as it is                With mutant 102
+==========  ==========================  ==========================
+16          C issued before A's         the same
+            completion
+17 to 19    A reissued                  the same
+20 to 22    C on slot 116 after A's     C on slot 115, then
+            completion                  reissued at once
+23 and 24   A reissued                  the same
+25 and 26   C on slot 115               the same
+==========  ==========================  ==========================
+
+Without the mutant ``test=slots`` passed in the simulator, also with the
+plusargs of its line in the list of runs. The case adds about 2,500 cycles
+to the run. The Verilator build of the sign-off and the mutation check
+itself were not run again, so the kill of 102 is not yet confirmed by its
+own draw.

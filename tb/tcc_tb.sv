@@ -3224,6 +3224,7 @@ module tcc_tb;
     freed_in_full_table();
     freed_by_timeout();
     timeout_in_full_table(253);
+    held_slot_in_full_table(3, 115);
     check_counters("freed slots");
 
     // The reset pins act directly in scan mode
@@ -3710,6 +3711,138 @@ module tcc_tb;
     fabric.auto_respond = 1'b1;
     drain(3000, "timeout in a full table");
     foreach (tags[index]) expect_status(tags[index], STATUS_OK, "slot of the full table");
+    configure(0, 8, 2, TABLE_BASE);
+  endtask
+
+  // Slots 0 to slot - 1 of a slice taken at age limit 15 with aging stopped, and a request A on the next slot at age
+  // limit 1 and retry limit 1. A write of AGE_TICK makes A due a fixed time later, and A's response comes 44 cycles
+  // after the write, in the cycles where its reissue has read the row and not yet looked up the context. A request
+  // C to an uncached destination is taken 16 to 26 cycles after the write, so that the replay after its fetch meets
+  // that gap in some rounds. The replay outranks the lookup, and a C that takes the freed slot there is acted on
+  // by A's lookup, which makes C due at once. C must therefore be issued once, never reissued at age limit 15,
+  // and take the freed slot only after A's completion. At least one round must show C issued after A's completion
+  // on a higher slot, which is the freed slot counting as taken until the lookup.
+  // The other slots lose one tick per round, so the sweep must stay below 15 rounds.
+  task automatic held_slot_in_full_table(int slice, int slot);
+    logic [19:0] fillers[$];
+    logic [19:0] held_dest;
+    logic [15:0] tags[$];
+    logic [9:0]  slot_id;
+    transmit_t   word;
+    string       outcomes;
+    int          held_rounds;
+    slot_id = {2'(slice), 8'(slot)};
+    $display("cycle %0d: slot %0d of slice %0d freed during its reissue", cycle, slot, slice);
+    fillers.push_back(dest_of(slice, 156, 5));
+    fillers.push_back(dest_of(slice, 157, 5));
+    held_dest = dest_of(slice, 158, 5);
+    memory_store.provide(fillers[0], 128, 24'h021000);
+    memory_store.provide(fillers[1], 128, 24'h022000);
+    memory_store.provide(held_dest, 2, 24'h023000);
+    fillers.push_back(held_dest);
+    warm(fillers, "warm-up for the slot freed during its reissue");
+
+    // Take the slots below the chosen one at age limit 15 with aging stopped
+    configure(0, 15, 1, TABLE_BASE);
+    fabric.auto_respond = 1'b0;
+    for (int index = 0; index < slot; index++) tags.push_back(host.send(fillers[index % 2]));
+    foreach (tags[index]) begin
+      await_issue(tags[index], 1, word, 1000);
+      if (word.slot_id !== {2'(slice), 8'(index)}) begin
+        fail($sformatf("slot freed during its reissue: host_tag %04h took slot_id %03h, expected %03h", tags[index],
+                       word.slot_id, {2'(slice), 8'(index)}));
+      end
+    end
+
+    outcomes = "";
+    held_rounds = 0;
+    for (int gap = 16; gap <= 26; gap++) begin
+      logic [19:0]     late_dest;
+      logic [15:0]     first;
+      logic [15:0]     late;
+      transmit_t       first_word;
+      transmit_t       late_word;
+      longint unsigned start;
+      int              outcome;
+      bit              first_done;
+      string           where;
+      where = $sformatf("slot %03h freed during its reissue, request %0d cycles after the AGE_TICK write", slot_id,
+                        gap);
+      late_dest = dest_of(slice, 170 + gap, 5);
+      memory_store.provide(late_dest, 4, 24'(24'h030000 + gap * 256));
+
+      // Take the chosen slot with A at age limit 1
+      shadow_limits = {26'd0, 2'd1, 4'd1};
+      csr_write(CSR_LIMITS, shadow_limits);
+      first = host.send(held_dest);
+      await_issue(first, 1, first_word, 500);
+      if (first_word.slot_id !== slot_id) begin
+        fail($sformatf("%s: host_tag %04h took slot_id %03h", where, first, first_word.slot_id));
+      end
+      shadow_limits = {26'd0, 2'd1, 4'd15};
+      csr_write(CSR_LIMITS, shadow_limits);
+
+      // Start aging, answer A and send C behind the write
+      shadow_age_tick = 32'd40;
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      start = csr.completed_cycle;
+      fabric.respond(fabric.answer(first_word), start + 44);
+      late = host.send(late_dest, 4'h2, start + longint'(gap) - 1);
+      await_outcome(late, 0, 0, outcome, 500);
+      shadow_age_tick = 32'd0;
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      if (host.accept_cycle_of[late] != start + longint'(gap)) begin
+        fail($sformatf("%s: request taken %0d cycles after the write", where, host.accept_cycle_of[late] - start));
+      end
+      if (outcome != OUTCOME_ISSUED) begin
+        fail($sformatf("%s: host_tag %04h was not issued with free slots and credits", where, late));
+        continue;
+      end
+
+      // Check C's slot against A's completion, then wait for a wrong reissue of C
+      late_word = fabric.tx_of[late];
+      first_done = host.completions(first) > 0 && host.completion_cycle_of[first] < fabric.tx_cycle_of[late];
+      if (late_word.slot_id === slot_id && !first_done) begin
+        fail($sformatf("%s: host_tag %04h issued on slot_id %03h before the completion of host_tag %04h", where,
+                       late, slot_id, first));
+      end
+      wait_cycles(60);
+      if (fabric.issues(late) != 1) begin
+        fail($sformatf("%s: host_tag %04h on slot_id %03h sent %0d times at age limit 15 with aging stopped", where,
+                       late, late_word.slot_id, fabric.issues(late)));
+      end
+      if (fabric.issues(first) > 1) begin
+        outcomes = {outcomes, "R"};
+      end else if (!first_done) begin
+        outcomes = {outcomes, "B"};
+      end else if (late_word.slot_id === slot_id) begin
+        outcomes = {outcomes, "F"};
+      end else begin
+        outcomes = {outcomes, "H"};
+        held_rounds++;
+      end
+
+      // Answer both, so that each completes once
+      serve(first, 500);
+      serve(late, 500);
+      expect_status(first, STATUS_OK, where);
+      expect_status(late, STATUS_OK, where);
+      if (host.completions(first) != 1 || host.completions(late) != 1) begin
+        fail($sformatf("%s: host_tags %04h and %04h completed %0d and %0d times", where, first, late,
+                       host.completions(first), host.completions(late)));
+      end
+    end
+    $display("cycle %0d: slot %03h freed during its reissue: %s for 16 to 26 cycles (R A reissued, B C before A's %s",
+             cycle, slot_id, outcomes, "completion, H C on a higher slot after it, F C on the freed slot after it)");
+    if (held_rounds == 0) begin
+      fail($sformatf("slot %03h freed during its reissue: no request met the slot held for the lookup", slot_id));
+    end
+
+    // Answer every slot
+    foreach (tags[index]) reply(tags[index], index / 4);
+    fabric.auto_respond = 1'b1;
+    drain(3000, "slot freed during its reissue");
+    foreach (tags[index]) expect_status(tags[index], STATUS_OK, "slot below the one freed during its reissue");
     configure(0, 8, 2, TABLE_BASE);
   endtask
 
