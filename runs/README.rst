@@ -407,3 +407,14 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - 0
      - slice 58.6% routed, 27,216 synthesized cells; ECO 2.08% of cells
        changed
+   * - `make-signoff <make-signoff.rst>`_, release 2.0
+     - both and ECO
+     - 3aa88f6 (RTL of 2f3d61a), clean clone
+     - ``make signoff`` with ``--release`` at every level (slice PASS, top
+       PASS, ECO PASS; every own check passed) in 11,037 s
+     - slice +0.157, top +0.135, ECO +0.108
+     - 0
+     - slice +0.014, top +0.005, ECO +0.005 (FF, shift mode)
+     - ECO incremental 14
+     - 0
+     - slice 58.6% routed, top 73.4%, ECO 2.08% of cells changed

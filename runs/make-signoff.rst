@@ -426,3 +426,54 @@ because the equivalence macro ran the metal job's file instead of reading it
 metal revision's sign-off fails ``record`` with no row in
 ``runs/signoff.csv`` and fails ``equiv`` and ``rtl`` on the spare flops that
 copy two busy bits, which d7a873c and 32dd36c mend.
+
+Release 2.0, commit 3aa88f6
+---------------------------
+
+A clean clone of commit 3aa88f6 (RTL of 2f3d61a, the slice mends), with an
+empty home folder and the locked copies beside it, ran
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, which no
+longer builds the metal revision::
+
+    signoff: step build passed in 1245 s
+    SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: step signoff-run-tcc_slice passed in 1085 s
+    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: step signoff-run-tcc_top passed in 2632 s
+    SIGNOFF PASS tcc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: step signoff-run-tcc_top_eco passed in 2957 s
+
+The own checks that follow all passed::
+
+    signoff: step check-clock passed in 231 s
+    signoff: step check-flat-timing passed in 570 s
+    signoff: step check-ir passed in 383 s
+    signoff: step check-eco passed in 1522 s
+    bench-latency: 38 passed, 0 failed
+    signoff: total 11037 s
+    signoff: every level and check passed
+
+Its build step gave the final DEFs of the slice, the base top and the ECO
+revision byte for byte as the working build of 2f3d61a, on which the figures
+were recorded (SHA-256 compared), so the record check compared each level's
+figures with those of the same layout. Two CI trials ran beside it (on
+3aa88f6 and aaa3a09), and the slice's bench, coverage and mutants on a26f100
+for part of the time.
+
+Own checks of the base: clk through the hierarchy 517.0 to 562.9 ps at SS
+(skew 45.9 ps), csr_clk 657.5 to 665.9 ps; flat timing func setup +129.5 ps
+SS and hold +14.0 ps FF; drop 1.530% worst (VSS at slice 1), the top's share
+1.523% and the slice's 0.261%; 40 scan chains shifted through. On the ECO
+revision: flat timing func setup +101.5 ps SS and hold +14.0 ps FF, every
+clock figure within 5.7 ps of the base, 1,106 of 60,276 cells
+changed (1.83%, own count; the sign-off's figure is 2.08%), the base's five
+slice views read bit for bit, the fill port's 382 pins on the west edge in
+their order, and every fabric port at 650 ps.
+
+The mutation draws of the release runs left survivor 98 of the slice's
+control draw and survivor 102 of the top's. Commits a26f100 and aaa3a09 add
+the cases that kill them (``mutants.rst``); the sign-off's own draws in CI on
+aaa3a09 then caught every control mutant at both levels, and the slice's
+survivor 30 (slot 69) stays. The excerpts of the three release runs are
+``excerpts/tcc_slice_release_2_0.txt``, ``excerpts/tcc_top_release_2_0.txt``
+and ``excerpts/tcc_top_eco_release_2_0.txt``.

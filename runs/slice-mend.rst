@@ -109,3 +109,20 @@ spares would be a new patch, and folding the revision's RTL into the base
 would change the frozen design. Neither was done. The metal revision stays
 release 1.3's, built and judged at commit 32dd36c, and its targets leave
 ``make signoff``, the views and CI.
+
+Release run
+-----------
+
+``make signoff`` of 3aa88f6 from a clean clone (``runs/make-signoff.rst``,
+release 2.0) rebuilt the three final DEFs byte for byte and gave SIGNOFF
+PASS under the release bars at all three levels, with the record check
+comparing each level's figures with those above. Its mutation draws left
+survivor 98 of the slice's control draw (slot 253's held state after the
+edge, inverted for a P3 timer write) and survivor 102 of the top's (slot 115
+of slice 3 offered while its reissue holds it). Each got a case in the
+``slots`` run that fails on a copy of the RTL with the mutant applied by
+hand (a26f100, aaa3a09), and the sign-off's own draws then caught every
+control mutant at both levels (CI on aaa3a09).
+
+Not done: the metal revision on the new layout, and a flow change to keep the
+clock inverters out of data repair, which the README lists as open.
