@@ -24,7 +24,8 @@ built with ``TCC_METAL_REVISION``, named for example testbench run csr
 
 TCC-R45 and TCC-R46 are faults of the slice seen at the ports of release
 1.3, both under back-pressure or on back-to-back operations, and mended in
-release 2.0.
+release 2.0. TCC-R47 is a fault of the slice seen at the ports of release
+2.0, mended in release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -552,3 +553,15 @@ release 2.0.
      - ``test=slots`` (slot 0 freed by a response 2 edges before to 2 edges
        after a request, slot 14 of a full slice, and a slot freed by a
        TIMEOUT at AGE_TICK 1, 2, 3 and 6)
+   * - TCC-R47
+     - The age tick makes a slot due, and the due finder first offers it in
+       the cycle in which a response in P3 frees it. No operation can start
+       in that cycle, but the free finder still leaves the slot out as one
+       that pass 1 might take. The request two cycles behind finds the
+       credit but takes a higher slot, or RETRY with the table full.
+     - Medium
+     - The free slot finder leaves out only the held slots in the flops,
+       not the hold that pass 1 may take in the same cycle (specification,
+       section Free and due slots).
+     - ``test=slots`` (response and request around the tick on slot 0 of
+       slice 3, and a full slice 0 whose slot 0 alone falls due)

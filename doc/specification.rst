@@ -31,7 +31,7 @@ Slice          ``tcc_slice``  ``u_slice0`` to 26,000 cells,    25,016 cells,
 The top's figures are its own logic, without the slices. The latest
 synthesis gives 34,654 cells and 14,384 flops for the top and 26,634 cells
 and 4,410 flops for the slice. With the changes listed under `RTL freeze`_,
-``make synth-slice`` gives 29,300 cells and 4,487 flops for the slice.
+``make synth-slice`` gives 26,994 cells and 4,486 flops for the slice.
 
 The top came out at about twice its estimate. The estimate undercounted its
 queues, the per-slice issue, completion and miss FIFOs, and the park-list
@@ -416,10 +416,13 @@ The lowest free slot and the lowest due slot are found a cycle ahead of
 their use by two tree finders, and registered. The free finder works on the
 state that the slot flops take on the coming edge, so a slot that the
 operation in P3 frees (by a retire, a TIMEOUT or a FILL_ERROR) or allocates
-is seen by the operation in P2 a cycle later. It leaves out the slots held
-by the reissue engine and the due slot that pass 1 may take in the same
-cycle. An operation in P2 never meets another in P2 a cycle later, so its
-own allocation needs no exclusion.
+is seen by the operation in P2 a cycle later. It leaves out the slots that
+the reissue engine holds in the flops. The hold that pass 1 takes in the
+same cycle is not applied. Pass 1 starts at least two cycles after the
+previous start, so no operation is in P2 in the next cycle to use that
+finding, and from then on the held slot is left out. An operation in P2
+never meets another in P2 a cycle later, so its own allocation needs no
+exclusion either.
 
 The due finder works on the slot flops as they stand. When the operation in
 P3 changes the slot that it found, no due slot is offered in the next cycle,
@@ -1037,9 +1040,9 @@ The RTL was first frozen at commit f9e9562, on which both levels passed a
 whole sign-off run. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and is listed here with it. The first two
 changes below moved the freeze to commit 61b9667, the next three to commit
-7fce5de, and the last two to the next commit that changed ``rtl/``, which is
-the last one. Coverage, mutants, equivalence and every layout are run again
-on each.
+7fce5de, the next two to commit 2f3d61a, and the last to the next commit
+that changed ``rtl/``, which is the last one. Coverage, mutants, equivalence
+and every layout are run again on each.
 
 ============================================ =================================
 Change after the freeze                      Reason
@@ -1073,6 +1076,12 @@ after the coming edge, and the due finder    or a TIMEOUT was missed by the
 offers no slot that P3 changes (slot         request two cycles behind, which
 table)                                       took a higher slot or got RETRY
                                              with the table full (``test=slots``)
+The free slot finder leaves out held slots   A due slot that a response freed
+as the flops hold them, without the hold     in P3 in the cycle it was first
+that pass 1 may take in the same cycle       offered was missed by the request
+(slot table)                                 two cycles behind, which took a
+                                             higher slot or got RETRY with the
+                                             table full (``test=slots``)
 ============================================ =================================
 
 Metal revision

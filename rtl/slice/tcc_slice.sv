@@ -466,7 +466,6 @@ module tcc_slice
     .free_event         (mshr_free),
     .free_mshr          (mshr_free_id),
     .free_failed        (mshr_free_failed),
-    .hold_possible      (read_ready),
     .hold               (read_take),
     .read_slot          (slot_read),
     .read_valid         (slot_valid),

@@ -16,8 +16,7 @@ module tcc_slot_table
   input  logic [2:0]   free_mshr,
   input  logic         free_failed,
 
-  // Pass 1 may start, and starts, on the due slot in P0
-  input  logic         hold_possible,
+  // Pass 1 starts on the due slot in P0
   input  logic         hold,
 
   // Read for the operation in P1
@@ -150,13 +149,12 @@ module tcc_slot_table
     end
 
     // Find free slots in the state after the coming edge, so the op in P2 next cycle sees every slot that
-    // the op in P3 frees or takes now. Keep held slots and the due slot that pass 1 may take now out. Waking
-    // and aging never hold a slot. An op in P2 never meets one in P2 a cycle later, so its allocation needs no
-    // exclusion.
+    // the op in P3 frees or takes now. Keep slots held by the reissue engine out. Waking and aging never hold
+    // a slot. The hold that pass 1 takes now is left out: pass 1 starts only two or more cycles after the
+    // previous start, so no op is in P2 next cycle to use this finding, and the slot is held in the flops by
+    // the finding after. An op in P2 never meets one in P2 a cycle later, so its allocation needs no exclusion.
     assign held_next = (touch && update.write_timer) ? update_held : wait_state[slot] == WAIT_HELD;
-    assign free_candidates[slot] = !valid_next
-                                && !held_next
-                                && !(hold_possible && pending_slot == 8'(slot));
+    assign free_candidates[slot] = !valid_next && !held_next;
     assign pending_candidates[slot] = valid[slot] && !parked[slot]
                                    && ((wait_state[slot] == WAIT_NONE && due)
                                        || (wait_state[slot] == WAIT_MSHR && timer[slot][3]));
@@ -235,6 +233,9 @@ module tcc_slot_table
         else $error("tcc_slot_table: allocation beyond the last slot");
       assert (!(update.touch && update.write_valid && update.valid && valid[update.slot[SLOT_BITS-1:0]]))
         else $error("tcc_slot_table: slot %0d allocated twice", update.slot);
+      assert (!(update.touch && update.write_valid && update.valid
+                && wait_state[update.slot[SLOT_BITS-1:0]] == WAIT_HELD))
+        else $error("tcc_slot_table: held slot %0d allocated", update.slot);
     end
   end
   // synopsys translate_on
