@@ -3104,7 +3104,7 @@ module tcc_tb;
     completion_t done;
     int          waited;
     int          open;
-    watchdog = patience(40000);
+    watchdog = patience(60000);
     configure(0, 8, 2, TABLE_BASE);
     host.auto_resend = 1'b0;
     for (int slice = 0; slice < 4; slice++) begin
@@ -3225,6 +3225,8 @@ module tcc_tb;
     freed_by_timeout();
     timeout_in_full_table(253);
     held_slot_in_full_table(3, 115);
+    due_slot_freed_by_response();
+    due_slot_in_full_table();
     check_counters("freed slots");
 
     // The reset pins act directly in scan mode
@@ -3843,6 +3845,226 @@ module tcc_tb;
     fabric.auto_respond = 1'b1;
     drain(3000, "slot freed during its reissue");
     foreach (tags[index]) expect_status(tags[index], STATUS_OK, "slot below the one freed during its reissue");
+    configure(0, 8, 2, TABLE_BASE);
+  endtask
+
+  // Request A holds slot 0 of slice 3 and the only credit of its destination at age limit 1, so a write of AGE_TICK
+  // 40 makes slot 0 due at the first tick. The response to A and a request C of the destination are taken around
+  // that tick, one edge apart either way or on one edge, one spacing per round. Reissue pass 2 outranks requests,
+  // so a C that runs after the response finds slot 0 free in every legal order and must take it with the seq after
+  // A's. A C that got RETRY is sent again once A has completed and must take slot 0 as well. Each sweep starts with
+  // the response 41 edges after the write and moves outwards from there.
+  task automatic due_slot_freed_by_response();
+    logic [19:0] dest;
+    int          issued;
+    $display("cycle %0d: slot 300 freed by a response as it falls due", cycle);
+    dest = 20'h717CC;
+    memory_store.provide(dest, 1, 24'h9D086F);
+    warm_one(dest, "warm-up for the due slot freed by a response");
+    configure(0, 1, 2, TABLE_BASE);
+    fabric.auto_respond = 1'b0;
+    issued = 0;
+    for (int spacing = -1; spacing <= 1; spacing++) begin
+      string outcomes[9];
+      string line;
+      for (int step = 0; step < 9; step++) begin
+        int              offset;
+        logic [15:0]     first;
+        logic [15:0]     late;
+        transmit_t       first_word;
+        transmit_t       late_word;
+        longint unsigned start;
+        int              outcome;
+        string           where;
+        offset = 41 + ((step % 2 == 1) ? -(step + 1) / 2 : step / 2);
+        where = $sformatf("due slot 300 freed by a response %0d edges after the AGE_TICK write, request %0d edges %s",
+                          offset, spacing, "after the response");
+
+        // Take slot 0 and the only credit with A
+        first = host.send(dest);
+        await_issue(first, 1, first_word, 500);
+        if (first_word.slot_id !== 10'h300) begin
+          fail($sformatf("%s: host_tag %04h took slot_id %03h, expected 300", where, first, first_word.slot_id));
+        end
+
+        // Start aging, then answer A and send C around the first tick
+        shadow_age_tick = 32'd40;
+        csr_write(CSR_AGE_TICK, shadow_age_tick);
+        start = csr.completed_cycle;
+        fabric.respond(fabric.answer(first_word), start + longint'(offset) - 1);
+        answered_of[first] = 1;
+        late = host.send(dest, 4'h2, start + longint'(offset + spacing) - 1);
+        await_outcome(late, 0, 0, outcome, 500);
+        shadow_age_tick = 32'd0;
+        csr_write(CSR_AGE_TICK, shadow_age_tick);
+        if (fabric.last_response_cycle != start + longint'(offset)) begin
+          fail($sformatf("%s: response taken %0d edges after the write", where, fabric.last_response_cycle - start));
+        end
+        expect_spacing(late, fabric.last_response_cycle, spacing, where);
+
+        // Let A complete, through its reissue if the response came too late, and send a refused C again
+        serve(first, 500);
+        expect_status(first, STATUS_OK, where);
+        if (outcome == OUTCOME_ISSUED) begin
+          issued++;
+        end else begin
+          if (host.completion_cycle_of[late] > host.completion_cycle_of[first]) begin
+            fail($sformatf("%s: host_tag %04h got RETRY after the OK completion of host_tag %04h freed slot 300",
+                           where, late, first));
+          end
+          void'(host.send(dest, 4'h0, 0, late));
+          await_issue(late, 1, late_word, 500);
+        end
+        late_word = fabric.tx_of[late];
+        outcomes[offset - 37] = (fabric.issues(first) > 1) ? "A" : (outcome != OUTCOME_ISSUED) ? "R" :
+                                (late_word.slot_id === 10'h300) ? "I" : "H";
+        if (late_word.slot_id !== 10'h300 || late_word.seq !== fabric.tx_of[first].seq + 24'd1) begin
+          fail($sformatf("%s: host_tag %04h took slot_id %03h with seq %06h, expected 300 and %06h%s", where, late,
+                         late_word.slot_id, late_word.seq, fabric.tx_of[first].seq + 24'd1,
+                         (outcome == OUTCOME_ISSUED) ? "" : " (sent again after RETRY)"));
+        end
+
+        // Answer C and check that each request went out and completed as it should
+        reply(late);
+        drain(1000, where);
+        expect_status(late, STATUS_OK, where);
+        if (host.completions(first) != 1 || fabric.issues(late) != 1) begin
+          fail($sformatf("%s: host_tag %04h completed %0d times and host_tag %04h was sent %0d times", where, first,
+                         host.completions(first), late, fabric.issues(late)));
+        end
+      end
+      line = "";
+      foreach (outcomes[index]) line = {line, outcomes[index]};
+      $display("cycle %0d: due slot 300 freed by a response, request %0d edges after it: %s for 37 to 45 edges %s",
+               cycle, spacing, line, "after AGE_TICK (I issued, H issued on a higher slot, R RETRY, A reissued)");
+    end
+    if (issued == 0) fail("due slot 300 freed by a response: every request got RETRY, so none met the freed slot");
+    fabric.auto_respond = 1'b1;
+    configure(0, 8, 2, TABLE_BASE);
+  endtask
+
+  // Slice 0 full at age limit 2: request A of a destination with one credit takes slot 0 before a write of
+  // AGE_TICK 1,000, and 255 requests of another destination take slots 1 to 255 after the first tick, so slot 0
+  // alone falls due at the second tick. A new request C of A's destination and the response to A are taken one
+  // edge apart around that tick. A C that runs after the response finds the credit and slot 0 free and must be
+  // issued there, and a RETRY of C is correct only before A's completion. The other slots are answered after each
+  // round, because their age would make them due at the first tick of the next. The sweep starts with C on the
+  // second tick and moves outwards from there.
+  task automatic due_slot_in_full_table();
+    logic [19:0] dests[$];
+    logic [19:0] owner_dest;
+    logic [19:0] filler_dest;
+    int          issued;
+    string       outcomes[7];
+    string       line;
+    $display("cycle %0d: slot 000 of a full slice 0 freed by a response as it falls due", cycle);
+    owner_dest = 20'hFEFCE;
+    filler_dest = 20'hD1470;
+    memory_store.provide(owner_dest, 1, 24'h87B3BC);
+    memory_store.provide(filler_dest, 255, 24'h015000);
+    dests.push_back(owner_dest);
+    dests.push_back(filler_dest);
+    warm(dests, "warm-up for the due slot in a full table");
+    configure(0, 2, 2, TABLE_BASE);
+    fabric.auto_respond = 1'b0;
+    issued = 0;
+    for (int step = 0; step < 7; step++) begin
+      int              offset;
+      logic [15:0]     fillers[$];
+      logic [15:0]     first;
+      logic [15:0]     late;
+      transmit_t       first_word;
+      transmit_t       late_word;
+      transmit_t       word;
+      longint unsigned start;
+      int              outcome;
+      bit              used[256];
+      string           where;
+      offset = (step % 2 == 1) ? -(step + 1) / 2 : step / 2;
+      where = $sformatf("due slot 000 freed by a response in a full table, request %0d edges after the second tick",
+                        offset);
+
+      // Take slot 0 and the only credit with A, then start aging
+      first = host.send(owner_dest);
+      await_issue(first, 1, first_word, 500);
+      if (first_word.slot_id !== 10'h000) begin
+        fail($sformatf("%s: host_tag %04h took slot_id %03h, expected 000", where, first, first_word.slot_id));
+      end
+      shadow_age_tick = 32'd1000;
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      start = csr.completed_cycle;
+
+      // Take slots 1 to 255 after the first tick
+      used = '{default: 1'b0};
+      for (int index = 0; index < 255; index++) fillers.push_back(host.send(filler_dest, 4'h1, start + 1020));
+      foreach (fillers[index]) begin
+        await_issue(fillers[index], 1, word, 1500);
+        if (word.slot_id[9:8] != 2'd0 || word.slot_id[7:0] == 8'd0 || used[word.slot_id[7:0]]) begin
+          fail($sformatf("%s: slot_id %03h given out twice, on another slice or beside slot 000", where,
+                         word.slot_id));
+        end
+        used[word.slot_id[7:0]] = 1'b1;
+      end
+      if (cycle + 10 > start + 2000 + longint'(offset)) begin
+        fail($sformatf("%s: slots 1 to 255 taken only %0d cycles after the AGE_TICK write", where, cycle - start));
+      end
+
+      // Send C and the response to A around the second tick
+      fabric.respond(fabric.answer(first_word), start + 2000 + longint'(offset));
+      answered_of[first] = 1;
+      late = host.send(owner_dest, 4'h2, start + 1999 + longint'(offset));
+      await_outcome(late, 0, 0, outcome, 500);
+      shadow_age_tick = 32'd0;
+      csr_write(CSR_AGE_TICK, shadow_age_tick);
+      if (host.accept_cycle_of[late] != start + 2000 + longint'(offset)) begin
+        fail($sformatf("%s: request taken %0d edges after the write", where, host.accept_cycle_of[late] - start));
+      end
+      expect_spacing(late, fabric.last_response_cycle, -1, where);
+
+      // Let A complete, and send a refused C again, which must then take slot 0
+      serve(first, 500);
+      expect_status(first, STATUS_OK, where);
+      outcomes[offset + 3] = (fabric.issues(first) > 1) ? "A" : (outcome == OUTCOME_ISSUED) ? "I" : "R";
+      if (outcome == OUTCOME_ISSUED) begin
+        issued++;
+      end else begin
+        if (host.completion_cycle_of[late] > host.completion_cycle_of[first]) begin
+          fail($sformatf("%s: host_tag %04h got RETRY after the OK completion of host_tag %04h freed slot 000", where,
+                         late, first));
+        end
+        void'(host.send(owner_dest, 4'h0, 0, late));
+        await_issue(late, 1, late_word, 500);
+      end
+      late_word = fabric.tx_of[late];
+      if (late_word.slot_id !== 10'h000 || late_word.seq !== fabric.tx_of[first].seq + 24'd1) begin
+        fail($sformatf("%s: host_tag %04h took slot_id %03h with seq %06h, expected 000 and %06h%s", where, late,
+                       late_word.slot_id, late_word.seq, fabric.tx_of[first].seq + 24'd1,
+                       (outcome == OUTCOME_ISSUED) ? "" : " (sent again after RETRY)"));
+      end
+
+      // Answer every slot
+      reply(late);
+      foreach (fillers[index]) reply(fillers[index], index / 4);
+      drain(3000, where);
+      expect_status(late, STATUS_OK, where);
+      foreach (fillers[index]) begin
+        expect_status(fillers[index], STATUS_OK, "slot of the full table");
+        if (fabric.issues(fillers[index]) != 1) begin
+          fail($sformatf("%s: host_tag %04h on slot_id %03h reissued, slot 000 was to fall due alone", where,
+                         fillers[index], fabric.tx_of[fillers[index]].slot_id));
+        end
+      end
+      if (host.completions(first) != 1 || fabric.issues(late) != 1) begin
+        fail($sformatf("%s: host_tag %04h completed %0d times and host_tag %04h was sent %0d times", where, first,
+                       host.completions(first), late, fabric.issues(late)));
+      end
+    end
+    line = "";
+    foreach (outcomes[index]) line = {line, outcomes[index]};
+    $display("cycle %0d: due slot 000 in a full table: %s for -3 to 3 edges around the second tick %s", cycle, line,
+             "(I issued, R RETRY, A reissued)");
+    if (issued == 0) fail("due slot 000 in a full table: every request got RETRY, so none met the freed slot");
+    fabric.auto_respond = 1'b1;
     configure(0, 8, 2, TABLE_BASE);
   endtask
 
