@@ -16,8 +16,8 @@ Everything below applies to both revisions unless a table gives the two
 apart.
 
 Figures name the run that produced them. Runs are recorded with the project
-(see the run records). "release 2.0 run" is the ``make signoff`` run of
-release 2.0 from a clean checkout (see the run record make signoff).
+(see the run records). "release 2.1 run" is the ``make signoff`` run of
+release 2.1 from a clean checkout (see the run record make signoff).
 
 Outline and pins
 ----------------
@@ -65,19 +65,19 @@ shift it follows ``clk``.
 ================================= ============ =================================
 Clock figure                      Limit        Measured
 ================================= ============ =================================
-``clk`` insertion delay           595 ps       517.0 to 562.9 ps at SS, port to
+``clk`` insertion delay           595 ps       415.0 to 470.9 ps at SS, port to
                                                every register (own clock check,
-                                               release 2.0 run)
-``csr_clk`` insertion delay       714 ps       657.5 to 665.9 ps (same check)
-Skew through the hierarchy        100 ps       ``clk`` 45.9 ps, ``csr_clk``
-                                               8.4 ps (same check)
-Clock-pin slew at TT              60 ps        43.6 ps (top whole sign-off
-                                               run, release 2.0 run)
+                                               release 2.1 run)
+``csr_clk`` insertion delay       714 ps       564.5 to 579.8 ps (same check)
+Skew through the hierarchy        100 ps       ``clk`` 55.9 ps, ``csr_clk``
+                                               15.3 ps (same check)
+Clock-pin slew at TT              60 ps        39.5 ps (top whole sign-off
+                                               run, release 2.1 run)
 ================================= ============ =================================
 
 The ECO revision keeps the clock tree. Its own clock check at SS gives
-``clk`` 517.2 to 568.6 ps with 51.4 ps of skew and ``csr_clk`` 660.8 to
-669.2 ps with 8.4 ps of skew (release 2.0 run).
+``clk`` 415.1 to 471.0 ps with 55.9 ps of skew and ``csr_clk`` 566.4 to
+581.6 ps with 15.1 ps of skew (release 2.1 run).
 
 The Liberty views carry the insertion delay of each corner in their clock
 arcs, so a chip-level clock tree balanced on those views sees the block as it
@@ -141,17 +141,19 @@ with the margins below.
 ==================================== ============================ ============================
 Figure                               Base revision                ECO revision
 ==================================== ============================ ============================
-Setup WNS, func SS / TT / FF         +0.135 / +0.281 / +0.357 ns  +0.108 / +0.259 / +0.340 ns
-Hold WNS, func SS / TT / FF          +0.038 / +0.023 / +0.014 ns  +0.038 / +0.023 / +0.014 ns
-Shift setup SS / hold FF             +3.643 / +0.005 ns           +3.643 / +0.005 ns
-Flat, setup SS / hold FF             +129.5 / +14.0 ps            +101.5 / +14.0 ps
-Port skew, func / shift at SS        25.4 / 71.0 ps               31.8 / 73.9 ps
+Setup WNS, func SS / TT / FF         +0.175 / +0.313 / +0.386 ns  +0.156 / +0.287 / +0.359 ns
+Hold WNS, func SS / TT / FF          +0.032 / +0.018 / +0.010 ns  +0.032 / +0.018 / +0.010 ns
+Shift setup SS / hold FF             +3.666 / +0.010 ns           +3.665 / +0.011 ns
+Flat, setup SS / hold FF             +174.1 / +4.1 ps             +156.2 / +4.7 ps
+Port skew, func / shift at SS        23.5 / 46.7 ps               24.3 / 47.9 ps
 ==================================== ============================ ============================
 
-The figures are from the whole sign-off runs of the release 2.0 run, and the
+The figures are from the whole sign-off runs of the release 2.1 run, and the
 flat figures from the own flat timing check in the same run, through the
-slices' netlists and parasitics. The shift-mode hold of +0.005 ns is the port
-path from ``scan_in[19]`` into slice 3.
+slices' netlists and parasitics. The worst hold in both modes is the port
+path from ``fab_rsp_data[55]`` into the response skid. The flat check times
+that port against a register clock pin inside a slice and reads it at
++4.1 ps.
 
 AXI4 fill port
 --------------
@@ -224,17 +226,17 @@ rail is shared out between the levels, because their drops add.
 =============================== ========== =====================================
 Share                           Limit      Measured
 =============================== ========== =====================================
-Top, bumps to slice pins        2%         VDD 1.422%, VSS 1.523% (own drop
-                                           check, release 2.0 run)
-Inside each slice               1%         VDD 0.249%, VSS 0.261% (same
+Top, bumps to slice pins        2%         VDD 1.528%, VSS 1.665% (own drop
+                                           check, release 2.1 run)
+Inside each slice               1%         VDD 0.202%, VSS 0.213% (same
                                            check)
-Sum through the hierarchy       3%         1.530% worst, VSS at slice 1, and
-                                           1.523% at the top's own cells
-                                           (same check)
+Sum through the hierarchy       3%         1.665% worst, VSS at the top's
+                                           own cells, and 1.459% through a
+                                           slice, VSS at slice 1 (same check)
 =============================== ========== =====================================
 
-Power at the workload run is 160.6 mW, 141.7 mW of it in the slices
-(top whole sign-off run, release 2.0 run), counting 3 mW for each of the 26
+Power at the workload run is 160.2 mW, 141.6 mW of it in the slices
+(top whole sign-off run, release 2.1 run), counting 3 mW for each of the 26
 SRAM macros. If your package
 feeds the block more sparsely than the bump array above, the drop analysis
 must be run again.
@@ -251,7 +253,7 @@ There are 40 chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 5s to 5s + 4 run through slice s (s = 0 to 3), and chains 20 to 39
 through the top's own logic. Each chain holds at most 1,000 flops. The
 slice's chains hold 894 to 898 and the top's own chains 738 to 757 (own scan
-check, release 2.0 run). Every chain shifted a pattern through in the final
+check, release 2.1 run). Every chain shifted a pattern through in the final
 netlists. The divider and the reset synchronizers are on no chain.
 
 Spare cells
@@ -428,7 +430,7 @@ Estimates and unchecked items
 * No shift-mode Liberty model is written. Time scan shift from the netlist,
   the SPEF and the shift constraints.
 * The sign-off's antenna check had no item to judge, because the kit has no
-  antenna rules (top whole sign-off run, release 2.0 run), so antenna rules
+  antenna rules (top whole sign-off run, release 2.1 run), so antenna rules
   across the block's edge are unchecked.
 * The sign-off command does not hold the ECO revision's fabric budget of
   650 ps, because a locked 500 ps entry binds. An own check holds it.
@@ -453,10 +455,10 @@ Metal revision
 The metal revision (release 1.3) changes release 1.2's ECO revision through
 the spare cells alone, on that revision's taped-out base layers. It is the
 revision to integrate where those base layers are already made. It carries
-release 1.2's slice, with the two faults that release 2.0 mends (a replay
-ahead of its MSHR's held fill, and a slot freed in P3 missed by the next
-operation). Release 2.0 is made of new masks at every level and has no metal
-revision. The revision is built and its views written at commit 32dd36c.
+release 1.2's slice, with the faults that releases 2.0 and 2.1 mend (a
+replay ahead of its MSHR's held fill, and a slot freed in P3 missed by the
+next operation). Releases 2.0 and 2.1 are made of new masks at every level
+and have no metal revision. The revision is built and its views written at commit 32dd36c.
 
 * **What changed.** A write of ``CTX_BASE_LO`` or ``CTX_BASE_HI`` while a miss
   uses the context table base changes nothing and returns SLVERR, whatever

@@ -418,3 +418,27 @@ mutation runs are recorded in `mutants <mutants.rst>`_.
      - ECO incremental 14
      - 0
      - slice 58.6% routed, top 73.4%, ECO 2.08% of cells changed
+   * - `slot-mend <slot-mend.rst>`_, due slot freed in P3
+     - both and ECO
+     - b940b36, working build folder
+     - slice: whole sign-off with ``--record`` (PASS, 28); top and ECO: the
+       checks that give the recorded figures, with ``--record`` (all
+       passed)
+     - slice +0.135, top +0.175, ECO +0.156
+     - 0
+     - slice +0.016, top +0.010, ECO +0.010 (FF)
+     - ECO incremental 19
+     - 0
+     - slice 58.4% routed, 26,994 synthesized cells; ECO 2.10% of cells
+       changed
+   * - `make-signoff <make-signoff.rst>`_, release 2.1
+     - both and ECO
+     - 4088ee7 (RTL of b940b36), clean clone
+     - ``make signoff`` with ``--release`` at every level (slice PASS, top
+       PASS, ECO PASS; every own check passed) in 9,603 s
+     - slice +0.135, top +0.175, ECO +0.156
+     - 0
+     - slice +0.016, top +0.010, ECO +0.010 (FF)
+     - ECO incremental 19
+     - 0
+     - slice 58.4% routed, top 73.4%, ECO 2.10% of cells changed

@@ -105,6 +105,14 @@ passed again, so the row stays::
     signoff run eco_try.toml --only sdc -j 3 -D sdc=constraints/tcc_top.sdc
     PASS  sdc          20 of 20 items passed, 1515 s
 
+A tenth trial, with version 1.6d, ran on the ECO revision of the working
+build of b940b36 (release 2.1's layout), with the same entry and the base's
+constraints given. The ``input_delay`` items passed again, so the row
+stays::
+
+    signoff run eco_try.toml --only sdc -j 3 -D sdc=constraints/tcc_top.sdc
+    PASS  sdc          20 of 20 items passed, 1158 s
+
 make signoff run 3
 ------------------
 

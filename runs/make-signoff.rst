@@ -477,3 +477,50 @@ aaa3a09 then caught every control mutant at both levels, and the slice's
 survivor 30 (slot 69) stays. The excerpts of the three release runs are
 ``excerpts/tcc_slice_release_2_0.txt``, ``excerpts/tcc_top_release_2_0.txt``
 and ``excerpts/tcc_top_eco_release_2_0.txt``.
+
+Release 2.1, commit 4088ee7
+---------------------------
+
+A clean clone of commit 4088ee7 (RTL of b940b36, the slot mend), with an
+empty home folder and the locked copies beside it, ran
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``::
+
+    signoff: step build passed in 862 s
+    SIGNOFF PASS tcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: step signoff-run-tcc_slice passed in 1107 s
+    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: step signoff-run-tcc_top passed in 2372 s
+    SIGNOFF PASS tcc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: step signoff-run-tcc_top_eco passed in 2364 s
+
+The own checks that follow all passed::
+
+    signoff: step check-clock passed in 183 s
+    signoff: step check-flat-timing passed in 467 s
+    signoff: step check-ir passed in 316 s
+    signoff: step check-eco passed in 1495 s
+    bench-latency: 38 passed, 0 failed
+    signoff: total 9603 s
+    signoff: every level and check passed
+
+Its build step gave the final DEFs of the slice, the base top and the ECO
+revision byte for byte as the working build of b940b36, on which the figures
+were recorded (compared with ``cmp``), so the record check compared each
+level's figures with those of the same layout. A CI trial of 4088ee7 ran
+beside it and passed its 8 stages in 973 s.
+
+Own checks of the base: clk through the hierarchy 415.0 to 470.9 ps at SS
+(skew 55.9 ps), csr_clk 564.5 to 579.8 ps; flat timing func setup +174.1 ps
+SS and hold +4.1 ps FF; drop 1.665% worst (VSS at the top's own cells),
+1.459% through slice 1, the slice's share 0.213%; 40 scan chains shifted
+through. On the ECO revision: flat timing func setup +156.2 ps SS and hold
++4.7 ps FF, every clock figure within 1.9 ps of the base, 1,031 of 58,836
+cells changed (1.75%, own count; the sign-off's figure is 2.10%), the base's
+five slice views read bit for bit, the fill port's 382 pins on the west edge
+in their order, and every fabric port at 650 ps.
+
+The mutation draws left survivor 30 of the slice's draw (slot 69) and
+survivor 109 of the top's control draw (an MSHR's reset state), neither with
+a test (``mutants.rst``). The excerpts of the three release runs are
+``excerpts/tcc_slice_release_2_1.txt``, ``excerpts/tcc_top_release_2_1.txt``
+and ``excerpts/tcc_top_eco_release_2_1.txt``.

@@ -315,3 +315,21 @@ plusargs of its line in the list of runs. The case adds about 2,500 cycles
 to the run. The Verilator build of the sign-off and the mutation check
 itself were not run again, so the kill of 102 is not yet confirmed by its
 own draw.
+
+Release 2.1
+-----------
+
+The release 2.1 run and CI on 4088ee7 drew the same mutants. The slice's
+draws caught 29 of 30 (96.7%) and 20 of 20 in control logic, leaving survivor
+30 (slot 69, above). The top's draws caught 30 of 30 and 19 of 20 in control
+logic (95%), leaving one survivor::
+
+    survivor 109 (control): rtl/slice/tcc_mshr_file.sv:147: 'state[entry] <= MSHR_FETCH' stuck at 0,
+        in the logic of u_slice2.u_mshr_file.state
+
+It is the reset of an MSHR's state, the same change as top survivor 108
+above, and it has no test for the same reason: no read of the state reaches
+the ports unless the MSHR was allocated since the reset, and allocation
+writes the fetch state. The sign-off's own proof of it (``proofs/proof109``)
+ended without an answer within its time. This is an argument from the RTL,
+not a proof.
